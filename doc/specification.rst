@@ -1,0 +1,616 @@
+.. =============================================================================
+.. specification.rst : Gandak-EPB block specification
+.. =============================================================================
+
+=========================
+Gandak-EPB Specification
+=========================
+
+1 Design
+========
+
+Gandak-EPB is the receive bridge of one 100G Ethernet port of the SmartNIC.
+It takes a 100GBASE-R stream from four SerDes lanes and writes every frame
+into GPU memory as PCIe memory-write TLPs, which leave the block in 256-byte
+flits. The chip holds two instances, one per port. There is no RS-FEC,
+because the links stay in the rack and latency matters.
+
+Frames whose VLAN priority is enabled for cut-through leave as TLPs once their
+header is in. Each frame's last 16 bytes wait for the FCS verdict, and a failed
+FCS nullifies the frame's last TLP. All other frames are stored whole, sent
+only when their FCS is good, and dropped and counted otherwise. Late errors
+are marked and counted, as in the cut-through model of the tutorial
+"Cut-Through Forwarding (CTF) in Bridges and Bridged Networks".
+
+A 576-bit fabric bus passes north to south through the block in exactly two
+core_clk register stages.
+
+The block is built flat in ASAP7 at a 1.0 GHz core clock. It holds an estimated
+50,000 cells and 12 SRAM macros. One hardened level is planned, because a block
+of this size places, routes and signs off in well under an hour, and a
+partition would only add views, budgets and a second clock tree. Since there is
+no hierarchy, flat timing across levels does not apply.
+
+The data flow runs from west to east:
+
+#. Four lane front ends capture one 64-bit word per recovered clock, pass it
+   through an elastic buffer into core_clk, split it into five PCS lanes and
+   find 66-bit block lock on each.
+#. Deskew locks the alignment markers of the 20 PCS lanes, buffers each lane
+   in SRAM against at least 180 ns of skew and reads the blocks back in logical
+   lane order. A look-ahead reader two rounds ahead gives each frame's class
+   and length early.
+#. The descrambler and decoder turn two blocks a cycle into a 16-byte stream
+   with start, end and error controls.
+#. MAC receive strips preamble and SFD, realigns the frame to 16-byte words and
+   checks the CRC-32 and the length.
+#. The classifier parses the VLAN tag and selects one of 16 receive rings.
+#. The segmenter stages payload, cuts memory-write TLPs of up to 256 bytes,
+   holds each frame's tail for the verdict and schedules the east port.
+#. The flit layer packs TLP words into flits with a sequence number and a
+   CRC-64, keeps 64 flits for replay and runs Ack, Nak and posted credits
+   with the PCIe link layer.
+
+Registers and counters are reached through a 32-bit AXI4-Lite port on the
+south edge. The ports, formats and registers are given in the Gandak-EPB
+interface specification.
+
+2 Units and Pipeline
+====================
+
+The units are listed in data-flow order in the following table. Every unit is
+a module of its own. SRAMs, clock gates, clock muxes and synchronizers are
+instantiated only through their wrappers.
+
+=====================  =================  ==========================================================  ==================
+Unit                   Clock              Function                                                    Macros
+=====================  =================  ==========================================================  ==================
+Lane front end, x4     rx_lclkN, core     capture register, 8 x 64 elastic buffer with Gray           none
+                                          pointers, bit demux to 5 PCS lanes, block lock per lane
+Deskew                 core_clk           marker lock and lane number per PCS lane, write queues,     4 x 128x64 2-port
+                                          read-ahead buffers, reorder, marker removal, look-ahead
+Descrambler, decoder   core_clk           descrambler over two blocks a cycle, 64b/66b decode         none
+MAC receive            core_clk           preamble and SFD strip, realignment, CRC-32 with byte       none
+                                          mask, length check, verdict
+Classifier             core_clk           VLAN parse, ring select                                     none
+Segmenter              core_clk           staging, ring context, TLP cutting, headers, held tail,     4 x 128x64 2-port
+                                          status word, east scheduler, drops
+Flit layer             core_clk           flit packing, sequence number, CRC-64, replay, Ack/Nak,     4 x 256x128 1-port
+                                          posted credits
+Registers              cfg_clk            AXI4-Lite slave, configuration, ring table                  none
+Counters               core_clk           event counters, nullify latency monitor                     none
+Pass-through           core_clk           two register stages on the 576-bit bus, no reset            none
+Clocks and resets      all                scan clock muxes, reset synchronizers                       none
+=====================  =================  ==========================================================  ==================
+
+The pipeline of the frame path has a fixed depth from the deskew output
+register. The descrambled and decoded pair is registered in cycle 1, the
+realigned MAC word in cycle 2, and the CRC-32 verdict together with the
+classifier output in cycle 3, so the last word of a frame and its verdict reach
+the segmenter in the same cycle. The flit layer registers an accepted TLP word
+in its flit word register, where the CRC-64 is updated, and then in the east
+output register.
+
+The ring count is the parameter N_RINGS, planned at 16 and allowed from 8 to
+32. Throughput does not depend on it. After the first synthesis it is set
+within that range to bring the cell count nearest 50,000.
+
+A frame copies its ring's base address and current offset into a context of
+its own when it is admitted, and builds every TLP from that copy. Register
+writes and a register reset therefore take effect at the next frame start.
+The 64-bit base is written through a shadow register, which the write of the
+high word commits.
+
+3 Memories
+==========
+
+The 12 macros are the ASAP7 platform's abstract memories, as listed in the
+following table.
+
+=====================  =====  ===================  =============  ==============================================
+Use                    Count  Macro                Size (um)      Organisation
+=====================  =====  ===================  =============  ==============================================
+Deskew, one per lane   4      fakeregfile_128x64   8.36 x 33.6    5 PCS-lane queues of 25 blocks each
+Segmenter staging      4      fakeregfile_128x64   8.36 x 33.6    two pairs form 256 words of 128 bits (4 KB)
+Flit replay            4      fakeram_256x128      16.72 x 84.0   word w of a flit in bank w mod 4, 64 flits
+=====================  =====  ===================  =============  ==============================================
+
+The fakeregfile is the two-port memory, with separate read and write ports,
+both clocked by core_clk. The fakeram is single-port. The shipped behavioural
+model of the fakeregfile has ports that do not match its abstract, so the
+project has its own model of each macro. Read data are registered in the first
+flop after the macro, so they are used two cycles after the read request.
+
+The Liberty views of both macros are typical-only. Every timing figure that
+involves a macro is therefore an estimate, and the macros' delays are derated
+by 10% early and late instead of 5%.
+
+4 Rates and Budgets
+===================
+
+4.1 Lane Rates
+--------------
+
+A physical lane runs at 25.78125 Gb/s, which is one 64-bit word per rx_lclk
+cycle at 402.83 MHz. It carries five PCS lanes of 5.15625 Gb/s each, so one
+66-bit block arrives on a PCS lane every 12.8 ns. The 20 PCS lanes together
+deliver 20 blocks of 8 bytes every 12.8 ns, which is 12.5 bytes per core cycle.
+The datapath carries 16 bytes a cycle on each side, which leaves 28% of
+headroom over the line rate.
+
+4.2 Elastic Buffer
+------------------
+
+Each lane's elastic buffer holds 8 words of 64 bits. Its pointers cross in Gray
+code through two-flop synchronizers, and every pointer bus is bounded to
+0.8 ns. Core_clk can read one word per cycle, 2.48 times the write rate, so no
+rate difference accumulates. This holds at both ppm limits, because the write
+period changes by only 0.5 ps between +100 ppm (2.4822 ns) and -100 ppm
+(2.4827 ns). The depth is set by the pointer round trip alone, which is given
+in the following table.
+
+======================================================  ================  =============
+Step                                                    Time (ns)         Write cycles
+======================================================  ================  =============
+Write pointer bus and two core_clk stages, worst phase  0.8 + 3 x 1.0     1.5
+Read and read pointer update                            1.0               0.4
+Read pointer bus and two rx_lclk stages, worst phase    0.8 + 3 x 2.482   3.3
+Round trip                                              13.0              5.3
+======================================================  ================  =============
+
+The writer therefore sees at most 6 words in use, the one being written
+included, which leaves 2 entries of margin. A word that finds the buffer full
+is discarded, which does not happen in normal operation.
+
+4.3 Deskew Depth
+----------------
+
+A skew of 180 ns is 14.1 blocks of one PCS lane. Each deskew SRAM holds the 5
+PCS lanes of its physical lane in queues of 25 blocks (320 ns). The depth that
+a queue needs is given in the following table.
+
+====================================  ========
+Item                                  Blocks
+====================================  ========
+Skew, 180 ns                          14.1
+Look-ahead, two rounds                2
+Read-ahead buffer                     1
+Pipeline                              3
+Needed                                20.1
+Spare of 25                           4.9
+====================================  ========
+
+The 125 queue entries use 125 of the 128 SRAM words. The 2-bit sync header of
+each entry is kept in flops beside the SRAM (250 flops per lane).
+
+With the identity lane map, one SRAM holds five consecutive logical lanes, and
+its single read port cannot deliver two of them in one cycle. Each SRAM
+therefore feeds a read-ahead buffer of one round (5 blocks) for each of its two
+readers, the output path and the look-ahead. Each read port is then busy
+2 x 5 x 0.078 = 0.78 times a cycle at line rate, and the output reorders from
+the buffers at up to two blocks a cycle.
+
+4.4 East Load
+-------------
+
+A TLP needs one header word and one word per 16 bytes of payload. Each flit
+carries 15 TLP words and a trailer, so a word costs 16/15 of a slot. A frame of
+L bytes takes L + 20 bytes of line time (preamble, SFD and the mean
+inter-packet gap), which is (L + 20)/12.5 cycles.
+
+The east load for the frame sizes that load the port most is given in the
+following table. A cut-through frame adds a status DW after its last TLP,
+which needs an extra word when the payload fills its last word.
+
+=========  ===============  =====  ======  ===========  ======
+Length     Class            Words  Slots   Line cycles  Load
+=========  ===============  =====  ======  ===========  ======
+64         store-forward    5      5.33    6.72         79%
+64         cut-through      6      6.40    6.72         95.2%
+65         either           6      6.40    6.80         94.1%
+77         cut-through      7      7.47    7.76         96.2%
+80         cut-through      7      7.47    8.00         93.3%
+256        store-forward    17     18.13   22.08        82%
+2,048      cut-through      137    146.1   165.4        88%
+=========  ===============  =====  ======  ===========  ======
+
+The flit stream is busy at most 94.1% for frames of 65 bytes of either class,
+and at most 96.2% for cut-through frames of 77 bytes, whose 13 bytes in the
+last word fill four DWs and push the status DW into a word of its own. The
+east port therefore carries line rate at every frame size from 64 to 2,048
+bytes.
+
+4.5 Staging
+-----------
+
+The staging buffer is 256 words of 128 bits (4 KB), so it holds one whole
+2,048-byte frame (128 words) and the frame behind it. A frame is admitted at
+its start only if 2 KB are free. Space held by frames that have passed their
+FCS check and wait only for the east port counts as free, because such frames
+drain faster than a new frame arrives. With 256-byte TLPs the east port moves
+16 x 15/16 x 256/272 = 14.1 bytes of payload a cycle, against 12.5 bytes a
+cycle of arrival.
+
+A frame that does not find space is dropped at its start and counted. If a
+stall later fills the buffer, a store-and-forward frame (none of it sent yet)
+is dropped and counted, and a cut-through frame ends as an error with its last
+TLP nullified. No frame writes past its 2,048th byte. A longer
+store-and-forward frame is dropped as oversize, and a longer cut-through frame
+ends at byte 2,048 with its last TLP nullified.
+
+4.6 Replay
+----------
+
+The four replay banks hold 1,024 words of 128 bits, which is 64 flits of 16
+words. Word w of a flit is kept in bank w mod 4, at address 4f + w/4 for flit
+slot f. A flit that is being written uses each single-port bank once every four
+cycles, and a replay reads them in the same order, so neither needs more than
+one access per bank per cycle. New flits do not start during a replay.
+
+A replay of the full window of 64 flits lasts 1,024 cycles. This is longer than
+the staging buffer can absorb at line rate, so frames that arrive during a long
+replay and find no space are dropped at their start and counted. The 1,024
+sequence numbers are 16 times the window, so sequence comparisons are never
+ambiguous.
+
+A cut-through frame reserves window space before it is taken as cut-through.
+While its data arrive at line rate, the flits that carry it are filled with
+idle words between its TLPs, so the reservation must count flits rather than
+TLP words. A 2,048-byte frame arrives over 165.4 cycles and can touch
+12 flits, so 12 flits (180 TLP slots) are reserved for it.
+
+4.7 Nullify Budget
+------------------
+
+The nullify bound is 12 core cycles, from the cycle in which the word holding
+the last FCS byte leaves deskew (cycle 0) to the cycle in which the word that
+carries the status DW is at the east port.
+
+The bound is set by when a TLP's length is known. A TLP header states its
+length, but an Ethernet frame's length is known only at its end. The deskew
+look-ahead therefore runs two rounds ahead of its output with its own
+descrambler and block decoder. It gives each frame's class and its exact length
+at least 20 cycles before the words that carry them leave deskew. The TLPs of a
+cut-through frame are sent so that everything except the held tail has left
+before the verdict. The held tail words are kept in flops and are not read back
+from the staging SRAM.
+
+The east scheduler works to deadlines. For every cut-through frame in
+progress, D is the last cycle in which its last TLP may start so that the
+status word meets the bound, and W is the number of slots, trailer slots
+included, of its TLPs not yet started. Another TLP of n slots may start in
+cycle t only if t + n + W is at most D for every such frame. Until a frame's
+length is known, D and W are computed for the shortest length still possible.
+
+The stages of the nullify path are given in the following table for a tail of
+two words, a trailer slot and a wait behind the previous cut-through frame's
+status word.
+
+=======  ===========================================================================
+Cycle    Stage
+=======  ===========================================================================
+0        word holding the last FCS byte in the deskew output register
+1        descrambled and decoded
+2        MAC realignment
+3        CRC-32 over the byte-masked last word, verdict, classifier register
+4 to 5   the two held tail words leave the segmenter, the status DW in the second
+6        wait behind the previous cut-through frame's status word
+7        flit word register, CRC-64 updated
+8        trailer slot
+9        east output register
+=======  ===========================================================================
+
+This case gives 9 cycles. The number of tail words depends on the frame length
+L, as shown in the following table, where the last two rows take precedence
+over the first two.
+
+=====================================  ==========  ===================================  ======
+Length                                 Tail words  Cause                                Worst
+=====================================  ==========  ===================================  ======
+L mod 16 = 0, or 1 to 12               2           two payload words, or one and the    9
+                                                   extra status word
+L mod 16 = 13 to 15                    3           two payload words and the extra      10
+                                                   status word
+L = 256k + 1 to 256k + 12, k >= 1      3           the last TLP's header lies between   9
+                                                   the last 16 bytes
+L = 256k + 13 to 256k + 15, k >= 1     4           header and extra status word         10
+=====================================  ==========  ===================================  ======
+
+A frame of more than 256 bytes ends at least 22 cycles after the previous
+frame's verdict, so no wait behind a previous status word occurs with the
+header case. The planned worst case is therefore 10 cycles, which leaves
+2 cycles of the 12-cycle bound for stages that timing closure may add. Any
+stage added to this path is recorded against this budget. The latency itself
+is to be measured by the fcs run.
+
+A frame is taken as cut-through only when, at its look-ahead start, its class
+is cut-through, the link is active, no replay is running or waiting, posted credits
+for a whole 2,048-byte frame (8 header and 128 data credits) and 12 flits of
+window space are free of other reservations, and no stored TLP has been refused
+for 64 cycles or more. The credits and window space stay reserved until its
+last TLP starts. Otherwise the frame is stored and forwarded. A Nak that arrives
+while a frame is committed to cut-through starts its replay once that frame's
+last TLP has been sent. The east port has no ready signal, so no stall can
+arise outside the block.
+
+5 Clocks and Modes
+==================
+
+The clocks are listed in the following table.
+
+==============  =========  =======================  =================================================
+Clock           Period     Source                   Relation
+==============  =========  =======================  =================================================
+core_clk        1.000 ns   port, PCIe reference     main
+cfg_clk         2.000 ns   port, chip clock unit    core_clk divided by 2, rising edges aligned
+rx_lclk0 to 3   2.482 ns   ports, SerDes recovered  asynchronous to each other and to core_clk
+==============  =========  =======================  =================================================
+
+The rx_lclk period is 1/(402.83 MHz x 1.0001) = 2.4822 ns, rounded down. Cfg_clk
+is defined as a generated clock of core_clk on its own port. Paths between the
+two are timed as synchronous transfers of one core_clk period, so they need no
+synchronizer, and the two trees are balanced against each other.
+
+The core_clk and cfg_clk pins sit at the middle of the south edge, so that both
+trees start near the centre of the die. A root on the east edge would spend
+about 115 um of trunk, and with it most of the insertion budget. Every tree is
+held to 80 ps of skew and 350 ps of insertion delay. Register banks with a
+common enable get clock gates with a test enable.
+
+The block has two modes. In the functional mode (func) every clock runs from
+its own port. In scan shift mode (shift) every flop is clocked from the core_clk
+pin at 4 ns, because a clock mux behind each rx_lclk and behind cfg_clk selects
+core_clk while scan_mode is high.
+
+6 Resets
+========
+
+Every reset is active low at its port and reaches the logic only through a
+two-flop synchronizer of the target clock. The logic uses the synchronized
+signal as a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset. While scan_mode is high the synchronizer outputs are held
+inactive. The reset that each synchronizer makes is given in the following
+table.
+
+==================  ===========  =============================  ==========================================
+Synchronized reset  Clock        Source                         Logic
+==================  ===========  =============================  ==========================================
+core reset          core_clk     core_rst_n                     all core_clk logic except lane read sides
+cfg reset           cfg_clk      cfg_rst_n                      registers, ring table, AXI slave
+lane write reset N  rx_lclkN     rx_rst_nN and core_rst_n       write side of lane N's elastic buffer
+lane read reset N   core_clk     rx_rst_nN and core_rst_n       read side of lane N, its demux, its 5
+                                                                block-lock units, its deskew lane state
+==================  ===========  =============================  ==========================================
+
+The pass-through registers have no reset, so a reset of this block never
+disturbs the fabric bus.
+
+A reset of one domain alone has the effect given in the following table. No
+port accepts a transfer while the logic behind it is in reset.
+
+=============  ============================================  ==========================================================
+Reset          Clears                                        Seen at the ports
+=============  ============================================  ==========================================================
+rx_rst_nN      lane N on both sides of its elastic buffer,   Words on lane N are discarded. Deskew loses alignment, so
+               and the block and marker lock of its 5 PCS    the frame in progress ends as an error, a cut-through frame
+               lanes                                         with its last TLP nullified. Reception resumes once all 20
+                                                             PCS lanes are locked again. Stored frames still leave east.
+core_rst_n     all core_clk logic, including the flit        flit_valid, flit_sof and flit_eof are low, lnk\_ inputs are
+               layer's sequence number, replay window and    ignored and west words are discarded. After the reset,
+               credits, the counters, the ring offsets and   flit_link_reset is high until lnk_up is low, and no flit is
+               every lane                                    sent until lnk_up rises again. The next flit has sequence
+                                                             number 1. AXI accesses to core-side registers get SLVERR.
+                                                             The pass-through bus is unaffected.
+cfg_rst_n      registers, ring table and base shadows        The AXI port is not ready. Frames in progress complete
+                                                             from their ring contexts. Later frames are dropped at
+                                                             their start and counted, since rx_enable is 0.
+                                                             AM_INTERVAL returns to 16383, so the lanes relock at that
+                                                             interval.
+=============  ============================================  ==========================================================
+
+The flit layer's link state is valid only while lnk_up is high and restarts at
+each link-up. This is why a core reset is followed by a link reset request.
+The exact port behaviour of each reset is given in the Gandak-EPB interface
+specification, section 8.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle with an aspect ratio of 1.6:1, long east-west, at a
+starting utilization of 52% (standard cells and macros over the core). It is
+fixed at RTL freeze from the first synthesized area. The macros cover
+7,865 um2. With an estimated 9,000 um2 of cells the core is near
+228 x 143 um. The outline, the area and the utilization are to be measured at
+the first synthesis.
+
+7.2 Pins
+--------
+
+Pins are placed by side as given in the following table. Edge pins are on M4
+on the west and east edges and on M5 on the north and south edges.
+
+=======  ==========================================================================  =====
+Side     Ports                                                                       Pins
+=======  ==========================================================================  =====
+West     rx_dataN, rx_validN, rx_lclkN and rx_rst_nN centred on the Nth quarter,     268
+         lane 0 at the north
+North    pt_in, bit order west to east, in a window between the deskew column and    576
+         the replay row
+South    pt_out under the matching pt_in bit, core_clk and cfg_clk at the middle,    725
+         s_axil\_ and cfg_rst_n east of pt_out, and the scan ports west of it
+East     flit\_ outputs, lnk\_ inputs and core_rst_n, south of the replay row          168
+=======  ==========================================================================  =====
+
+7.3 Macro Placement and Channels
+--------------------------------
+
+The lane front ends sit against the west edge at their pins. The four deskew
+SRAMs form a column just east of them, one per lane at the lane's height. They
+are mirrored so that their pins face east toward the reorder logic. The
+descrambler, decoder, MAC and classifier follow toward the centre.
+
+The pass-through flops lie in two bands, stage 1 under the north pins and
+stage 2 over the south pins. The 576 wires between them run north-south on M5
+and M7, and the west-east datapath crosses them on M4 and M6. The core clock
+tree must cross the same bands.
+
+The staging SRAMs form a two-by-two group east of the centre, with their pins
+facing a common channel that holds the segmenter. The four replay SRAMs stand
+in a row along the north edge of the east third as two mirrored pairs. Each
+pair faces a common channel, with the flit layer and the east output registers
+below them.
+
+Each macro keeps a channel of at least 5 um in front of its pins for hold
+buffers. If the core turns out too short for the deskew column (134.4 um and its
+gaps), the deskew SRAMs stand in two columns of two.
+
+7.4 Routing Layers and Power Grid
+---------------------------------
+
+Signals route on M1 to M7. The power grid uses the M1 and M2 rails of the
+standard-cell rows and a mesh on M8 and M9, joined by via stacks. The macros'
+M4 power pins are reached through short straps over the macros.
+
+Static IR drop is held to 3% of the supply on each rail, which is 21 mV at the
+nominal 0.70 V. It is measured from the block's feed points at the activity of
+the workload run, with the macro powers given in the following table.
+
+=====================  =====  ==============  ===========
+Macro                  Count  Power (mW)      Total (mW)
+=====================  =====  ==============  ===========
+fakeram_256x128        4      3.0             12.0
+fakeregfile_128x64     8      1.5             12.0
+All macros             12                     24.0
+=====================  =====  ==============  ===========
+
+The cell power is to be measured by the workload run. The feed points model
+the chip's connections to the block on the M9 mesh. Their positions are stated
+by the flow's power settings and are provisional until the chip grid is
+known. The 3% is the block's share of the chip's IR budget, as described in
+the Gandak-EPB integration notes.
+
+8 Constraints
+=============
+
+The port budgets below apply in func mode. Input budgets are given as the
+stated delay for both the minimum and the maximum, and the output minimum is 0.
+
+====================  ==========  ===========  ============  ===============================================
+Ports                 Clock       Input delay  Output delay  Counted from
+====================  ==========  ===========  ============  ===============================================
+rx_dataN, rx_validN   rx_lclkN    1.0 ns       none          clock pin, since the data arrive with their clock
+lnk\_\*                 core_clk    450 ps       none          mean register clock arrival
+flit\_\*                core_clk    none         450 ps        mean register clock arrival
+pt_in, pt_out         core_clk    550 ps       550 ps        mean register clock arrival
+s_axil\_\*              cfg_clk     800 ps       800 ps        mean register clock arrival
+scan_in, scan_out     core_clk    500 ps       500 ps        mean register clock arrival, held in func mode
+====================  ==========  ===========  ============  ===============================================
+
+In shift mode every input and output is timed against core_clk at 4 ns with
+1.0 ns budgets. Every input is driven by a BUFx4 cell and every output drives
+4 fF.
+
+Setup uncertainty is 30 ps on core_clk and cfg_clk and 75 ps on each rx_lclk.
+Hold uncertainty is 10 ps. Timing uses 5% on-chip variation, early and late, on
+cells and nets at every corner, and 10% on the SRAM macros. Setup is checked at
+the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners.
+
+Each Gray pointer bus gets a maximum delay of 0.8 ns with clock latency left
+out and no hold check, so that its bits settle within one period of the
+reading clock. The elastic buffer words and the raw reset inputs get the same
+bound. The spread of arrival times across the bits of each Gray bus is held to
+150 ps by the project's own report. Every exception carries a comment that
+gives its reason, and there are no blanket false paths.
+
+Cells of the SLVT threshold are limited to 28% of all cells, and LVT is
+unrestricted. The CRC-32 and CRC-64 accumulators each close a one-cycle
+feedback loop and are planned without SLVT.
+
+9 Scan
+======
+
+Every flop is on one of 16 scan chains, each under 1,000 flops, driven from
+scan_in[15:0] to scan_out[15:0]. The chains shift at 4 ns (250 MHz) from the
+core_clk pin while scan_mode and scan_en are high. No chain mixes functional
+clock domains, so no lockup latch is needed. No chain ends on the first stage
+of a synchronizer. Clock gates take scan_en as their test enable, and scan_mode
+holds the reset synchronizer outputs inactive. The chain lengths are to be
+measured after scan insertion. Until the chains are stitched, the scan outputs
+are tied low in the RTL.
+
+10 Verification
+===============
+
+The specification and a Python reference model come before the RTL. The replay
+rules are model-checked in Murphi before the flit layer's RTL is written. One
+model covers the messages (flits, Ack and Nak with sequence numbers, loss on the
+link and a link drop) with 8 sequence numbers, a window of 4 and two messages
+in flight each way. A flit that the CRC rejects is a lost flit to the receiver,
+so corruption is modelled as loss. The second model, of the flit layer's
+pipeline with its single-port banks, the deferred replay and the cut-through
+reservations, is planned. Both check order, data, loss, duplication and
+deadlock, and neither models credits.
+
+Without a replay timer, a lost last flit, or a lost Ack with no traffic after
+it, leaves flits unacknowledged for ever. The message model therefore replays
+on a timer when nothing is in flight. In this design the timer belongs to the
+link layer, which then signals a Nak that names the last acknowledged flit.
+
+The self-checking top-level testbench is written from this specification by a
+different author from the RTL. It keeps to at most 12 runs and 40 s in total,
+with the alignment-marker interval shortened by a register so that lock is
+fast in simulation. The planned runs are given in the following table.
+
+==========  =================================================================================
+Run         Purpose
+==========  =================================================================================
+workload    line-rate sweep of 64 to 2,048 bytes, mixed cut-through and store-and-forward,
+            long stored frames followed by short ones, short frames of both classes behind a
+            stored 2,048-byte frame, printing line_rate_pct and giving the power activity
+skew        180 ns of skew across PCS lanes at full line rate, identity and reordered lane
+            maps, at both rx_lclk ppm limits
+fcs         bad FCS on both classes, a short cut-through frame behind long stored ones, a
+            512-byte cut-through frame behind a stored 256-byte TLP, back-to-back 64- to
+            79-byte frames with a trailer slot on the status word, frames with a full last
+            word, credit starvation and a Nak during a committed frame, printing
+            nullify_latency_cycles
+replay      Nak, Ack, window full, sequence wrap, credit starvation, a Nak with the window
+            nearly full during a cut-through frame, a link drop in mid-TLP
+overflow    long stall, drops at frame start, frames of 2,049 and 9,000 bytes behind a waiting
+            frame during a replay, recovery
+resets      each reset alone in mid-traffic and an access in the first cycle after each reset
+            ends, with a link model that keeps its state unless the link retrains
+registers   register map, a read and a write on one register, a counter increment meeting a
+            read, a ring disabled and a base rewritten in mid-frame, ring slots at 4 KB pages
+lanes       sync-header errors, block lock and marker lock loss and recovery
+==========  =================================================================================
+
+line_rate_pct is the lowest share of offered frames delivered over the sizes of
+the sweep at full line rate, and its target is 100. nullify_latency_cycles is
+the largest latency measured, counted as in section 4.7, and its target is at
+most 12.
+
+The sign-off command checks the testbench on RTL and netlists, coverage,
+mutants, equivalence, clock-domain crossings, timing in both modes, the layout,
+the power grid and static IR drop, DRC and LVS. The project's own scripts cover
+the targets that it does not measure, as listed in the following table.
+
+==================================  ==============================================
+Own check                           Target
+==================================  ==============================================
+Gray-bus delay and spread           0.8 ns, 150 ps across a bus
+Skew and insertion per domain       80 ps, 350 ps
+SLVT share                          28% of cells at most
+Utilization and floorplan           52% start, keep-outs, pin sides, macro
+                                    orientation, routing layers
+Scan shift simulation               every chain shifts a pattern through
+Four-state simulation               no unknown control output after reset
+==================================  ==============================================
+
+At the time of writing, no run of the models, the testbench, the flow or the
+sign-off command has been recorded. Every measured figure (area, utilization, outline, slack, skew,
+power, IR drop, throughput and nullify latency) is to be measured, and figures
+that involve the SRAMs will be estimates.

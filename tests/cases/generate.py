@@ -1,0 +1,650 @@
+#!/usr/bin/env python3
+# =============================================================================
+# generate.py : writes the testbench case files of every run
+# =============================================================================
+"""Writes tests/cases/RUN/{lane0..3.hex, expect.hex, config.hex}.
+
+Run from the repository root: python3 tests/cases/generate.py
+The testbench reads the files with $readmemh; see tb/README.rst for the
+record layouts.
+"""
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import epb_ref  # noqa: E402
+
+# -----------------------------------------------------------------------------
+# Record layout shared with the testbench
+# -----------------------------------------------------------------------------
+
+FLAG_CT_CLASS = 1 << 0
+FLAG_GOOD = 1 << 1
+FLAG_DELIVER = 1 << 2
+FLAG_LOSSY = 1 << 3
+FLAG_PREFIX = 1 << 4
+FLAG_NEVER = 1 << 5
+FLAG_MUST_CT = 1 << 6
+FLAG_LATENCY = 1 << 7
+FLAG_RING_DROP = 1 << 24
+FLAG_NULLIFY = 1 << 25
+
+EVENT_REG_WRITE = 1
+EVENT_RX_RESET = 2
+EVENT_CORE_RESET = 3
+EVENT_CFG_RESET = 4
+EVENT_LINK_DROP = 5
+EVENT_CREDIT_HOLD = 6
+EVENT_ACK_MODE = 7
+EVENT_NAK = 8
+EVENT_BAD_ACKNAK = 9
+EVENT_CHECK_LOCK = 10
+EVENT_READ_WRITE_MEET = 11
+EVENT_POLL_COUNTERS = 12
+EVENT_CORRUPT_FLIT = 13
+EVENT_DURING = 0x80
+
+ACK_NORMAL = 0
+ACK_HOLD = 1
+ACK_KEEP = 2
+
+CONFIG_MAGIC = 0x45504243
+RING_COUNT = 8
+RING_BASE = 0x0000_00A0_0000_0000
+RING_STRIDE = 0x0100_0000
+RING_PAGES = 4
+CT_MASK = 0xF0
+REQUESTER_ID = 0x0A5C
+LANE_WORDS_MAX = 65536
+EXPECT_WORDS_MAX = 1 << 20
+FIRST_MARKER_ROUND = 320
+
+
+def ring_register(ring, field):
+    return 0x800 + 16 * ring + 4 * field
+
+
+class Event:
+    def __init__(self, frame, code, arg=0, data=0, lead_blocks=0):
+        self.frame = frame
+        self.code = code
+        self.arg = arg
+        self.data = data
+        self.lead_blocks = lead_blocks
+
+
+class Run:
+    """One run: its frames, configuration and timed events."""
+
+    def __init__(self, name, seed, am_interval=255):
+        self.name = name
+        self.seed = seed
+        self.random = random.Random(seed)
+        self.am_interval = am_interval
+        self.lane_map = list(range(20))
+        self.skew_bits = [0] * 20
+        self.ppm = [100, -100, 50, -50]
+        self.phase_ps = [0, 700, 1300, 1900]
+        self.ctrl = 0x1 | 0x2 | (CT_MASK << 8)
+        self.prio_ring = list(range(8))
+        self.frames = []
+        self.events = []
+        self.exact_counters = False
+        self.lead_rounds = FIRST_MARKER_ROUND + am_interval + 1 + 40
+        self.relock_blocks = 20 * (3 * (am_interval + 1) + 320)
+        self.bad_lane = None
+        self.missing_marker = None
+
+    def frame(self, length, cut=None, good=True, gap=0, flags=0, group=0xFF, tagged=True,
+              pcp=None, sync_error_block=-1):
+        if pcp is None:
+            if cut is None:
+                cut = self.random.random() < 0.5
+            pcp = self.random.choice([4, 5, 6, 7] if cut else [0, 1, 2, 3])
+            if not cut and self.random.random() < 0.25:
+                tagged = False
+                pcp = 0
+        frame = epb_ref.Frame(ident=len(self.frames), length=length, pcp=pcp, tagged=tagged,
+                              fcs_good=good, gap_blocks=gap, flags=flags, group=group,
+                              sync_error_block=sync_error_block)
+        epb_ref.build_frame(frame, self.seed)
+        self.frames.append(frame)
+        return frame.ident
+
+    def event(self, frame, code, arg=0, data=0, lead_blocks=40):
+        self.events.append(Event(frame, code, arg, data, lead_blocks))
+
+
+# -----------------------------------------------------------------------------
+# Expectations
+# -----------------------------------------------------------------------------
+
+def apply_register(table, state, address, value):
+    if address == 0x008:
+        state["ctrl"] = value
+    elif address == 0x014:
+        for pcp in range(4):
+            state["prio"][pcp] = (value >> (8 * pcp)) & 0x1F
+    elif address == 0x018:
+        for pcp in range(4):
+            state["prio"][pcp + 4] = (value >> (8 * pcp)) & 0x1F
+    elif address >= 0x800:
+        ring = (address - 0x800) // 16
+        field = (address // 4) % 4
+        if field == 0:
+            state["shadow"][ring] = value & 0xFFFFF000
+        elif field == 1:
+            table.base[ring] = (value << 32) | state["shadow"][ring]
+        elif field == 2:
+            table.size[ring] = value & 0xFFFFF
+        elif value & 1:
+            table.enable[ring] = True
+        else:
+            table.disable(ring)
+
+
+def expectations(run):
+    """Per frame: flags, ring, slot address and TLPs; and predicted counters."""
+    table = epb_ref.RingTable(32)
+    for ring in range(RING_COUNT):
+        table.base[ring] = RING_BASE + ring * RING_STRIDE
+        table.size[ring] = RING_PAGES
+        table.enable[ring] = True
+    state = {"ctrl": run.ctrl, "prio": list(run.prio_ring), "shadow": [0] * 32}
+    counters = {name: 0 for name in epb_ref.COUNTER_NAMES}
+    records = []
+    for frame in run.frames:
+        for event in run.events:
+            during = event.code & EVENT_DURING
+            due = event.frame == frame.ident - 1 if during else event.frame == frame.ident
+            if not due:
+                continue
+            code = event.code & ~EVENT_DURING
+            if code == EVENT_REG_WRITE:
+                apply_register(table, state, event.arg, event.data)
+            elif code == EVENT_CORE_RESET:
+                table.offset = [0] * len(table.offset)
+            elif code == EVENT_CFG_RESET:
+                for ring in range(32):
+                    table.disable(ring)
+                    table.enable[ring] = ring < RING_COUNT
+                state["ctrl"] = run.ctrl
+                state["prio"] = list(run.prio_ring)
+        pcp = frame.pcp if frame.tagged else 0
+        ctrl = state["ctrl"]
+        cut = bool(ctrl & 0x2) and bool((ctrl >> (8 + pcp)) & 1)
+        ring = state["prio"][pcp]
+        address = table.admit(ring) if ctrl & 0x1 else None
+        good = epb_ref.frame_verdict_good(frame)
+        flags = frame.flags
+        if cut:
+            flags |= FLAG_CT_CLASS
+        if good:
+            flags |= FLAG_GOOD
+        if address is None:
+            flags |= FLAG_RING_DROP | FLAG_NEVER
+            flags &= ~(FLAG_DELIVER | FLAG_MUST_CT)
+            address = 0
+        elif not good and not cut:
+            flags |= FLAG_NEVER
+            flags &= ~FLAG_DELIVER
+        elif not good:
+            flags |= FLAG_NULLIFY
+        epb_ref.count_frame(counters, frame, cut, address != 0 or not flags & FLAG_RING_DROP)
+        written = frame.data
+        if frame.sync_error_block >= 0:
+            written = written[:8 * frame.sync_error_block]
+        tlp_list = epb_ref.tlps(written, address, REQUESTER_ID) if written else []
+        records.append((frame, flags | (frame.group << 8) | ((ring & 0x1F) << 16)
+                        | (pcp << 21), address, tlp_list))
+    return records, counters
+
+
+# -----------------------------------------------------------------------------
+# Files
+# -----------------------------------------------------------------------------
+
+def hex_lines(values, digits):
+    return "".join(format(value, "0{}x".format(digits)) + "\n" for value in values)
+
+
+def write_run(run, root):
+    lead = run.lead_rounds * 20
+    blocks, spans = epb_ref.encode_frames(run.frames, lead_blocks=lead)
+    blocks += [epb_ref.idle_block() for _ in range(20 * 60)]
+    scrambled = epb_ref.scramble_blocks(blocks, run.random.getrandbits(64))
+    aggregate, position = epb_ref.insert_markers(scrambled, run.am_interval, FIRST_MARKER_ROUND)
+    if run.bad_lane is not None:
+        lane, frame = run.bad_lane
+        first = position[spans[frame].start_block]
+        first += (lane - first) % 20
+        for index in range(40):
+            aggregate[first + 20 * index] |= 0b11
+    if run.missing_marker is not None:
+        lane, frame = run.missing_marker
+        first = position[spans[frame].start_block]
+        missing = 0
+        for index in range(first + (lane - first) % 20, len(aggregate), 20):
+            if missing < 5 and epb_ref.find_marker(aggregate[index]) == lane:
+                aggregate[index] = epb_ref.make_block(epb_ref.SYNC_CONTROL, [0] * 8)
+                missing += 1
+    streams = epb_ref.lane_bit_strings(aggregate, run.skew_bits)
+    words = epb_ref.interleave(streams, run.lane_map)
+    if len(words[0]) > LANE_WORDS_MAX:
+        raise ValueError("{}: {} lane words".format(run.name, len(words[0])))
+
+    def word_of(block_index):
+        block_index = min(max(block_index, 0), len(position) - 1)
+        return epb_ref.block_position(position[block_index], run.skew_bits, run.lane_map)
+
+    records, counters = expectations(run)
+    expect = []
+    for (frame, flags, address, tlp_list), span in zip(records, spans):
+        end_lane, end_word = word_of(span.last_fcs_block)
+        expect += [0xF0000000 | frame.ident, flags,
+                   frame.length | (min(frame.length, 2048) << 16),
+                   address & 0xFFFFFFFF, address >> 32,
+                   word_of(span.start_block)[1], end_word | (end_lane << 28), len(tlp_list)]
+        for header, payload in tlp_list:
+            expect += header + payload
+    if len(expect) > EXPECT_WORDS_MAX:
+        raise ValueError("{}: expectation too long".format(run.name))
+
+    config = [CONFIG_MAGIC, len(words[0]), len(run.frames), len(expect), run.am_interval,
+              run.ctrl, pack_prio(run.prio_ring[0:4]), pack_prio(run.prio_ring[4:8]),
+              REQUESTER_ID, RING_COUNT]
+    for ring in range(RING_COUNT):
+        base = RING_BASE + ring * RING_STRIDE
+        config += [base & 0xFFFFFFFF, base >> 32, RING_PAGES, 1]
+    config += run.lane_map
+    config += [ppm & 0xFFFFFFFF for ppm in run.ppm]
+    config += run.phase_ps
+    first_frame_word = word_of(spans[0].start_block)[1] if spans else 0
+    config += [first_frame_word, 1 if run.exact_counters else 0]
+    config += [counters[name] for name in epb_ref.COUNTER_NAMES]
+    assert len(config) == 88
+    for event in sorted(run.events, key=lambda item: item.frame):
+        start = spans[event.frame].start_block
+        word = word_of(start - event.lead_blocks)[1]
+        config += [word, event.code | (event.frame << 8), event.arg, event.data]
+    config += [0xFFFFFFFF] * 4
+
+    folder = os.path.join(root, run.name)
+    os.makedirs(folder, exist_ok=True)
+    banner = "// generated by tests/cases/generate.py, run {}\n".format(run.name)
+    for lane in range(4):
+        with open(os.path.join(folder, "lane{}.hex".format(lane)), "w") as handle:
+            handle.write(banner + hex_lines(words[lane], 16))
+    with open(os.path.join(folder, "expect.hex"), "w") as handle:
+        handle.write(banner + hex_lines(expect, 8))
+    with open(os.path.join(folder, "config.hex"), "w") as handle:
+        handle.write(banner + hex_lines(config, 8))
+    return len(words[0]), len(run.frames)
+
+
+def pack_prio(rings):
+    return sum((ring & 0x1F) << (8 * index) for index, ring in enumerate(rings))
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+SWEEP = [64, 65, 79, 128, 256, 512, 1024, 1518, 2048]
+
+
+def frames_for(length, nanoseconds):
+    return max(6, int(nanoseconds / ((length + 20) * 0.08)))
+
+
+def run_workload():
+    run = Run("workload", 11)
+    for group, length in enumerate(SWEEP):
+        for _ in range(frames_for(length, 1200)):
+            run.frame(length, flags=FLAG_DELIVER | FLAG_LOSSY, group=group)
+    group = len(SWEEP)
+    for _ in range(8):
+        run.frame(2048, cut=False, flags=FLAG_DELIVER | FLAG_LOSSY, group=group)
+        run.frame(64, cut=False, flags=FLAG_DELIVER | FLAG_LOSSY, group=group)
+        for _ in range(3):
+            run.frame(run.random.choice([64, 65, 100]), flags=FLAG_DELIVER | FLAG_LOSSY,
+                      group=group)
+    run.exact_counters = True
+    return run
+
+
+def run_skew(name, seed, permuted, ppm):
+    run = Run(name, seed)
+    if permuted:
+        run.random.shuffle(run.lane_map)
+    run.skew_bits = [run.random.randrange(0, 929) for _ in range(20)]
+    run.skew_bits[run.random.randrange(20)] = 0
+    run.skew_bits[run.random.randrange(20)] = 929
+    run.ppm = ppm
+    for _ in range(90):
+        length = run.random.choice([64, 65, 66, 100, 200, 256, 600, 1024, 1518, 2048])
+        run.frame(length, flags=FLAG_DELIVER)
+    run.exact_counters = True
+    return run
+
+
+def run_fcs():
+    run = Run("fcs", 21, am_interval=127)
+    deliver = FLAG_DELIVER
+    bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
+
+    # bad FCS on both classes
+    for length in [64, 300, 1518, 2048]:
+        run.frame(length, cut=False, good=False)
+        run.frame(length, cut=True, good=False, flags=bad_ct)
+        run.frame(length, cut=True, flags=deliver)
+
+    # short cut-through frame behind long stored frames (R1)
+    for long_length in [1518, 2048]:
+        run.frame(long_length, cut=False, flags=deliver)
+        run.frame(64, cut=False, flags=deliver)
+        run.frame(64, cut=True, good=False, flags=bad_ct, gap=20)
+
+    # stored TLP ahead of a longer cut-through frame (R2), two long frames
+    run.frame(256, cut=False, flags=deliver)
+    run.frame(512, cut=True, good=False, flags=bad_ct, gap=20)
+    run.frame(2048, cut=True, good=False, flags=bad_ct)
+    run.frame(2048, cut=True, good=False, flags=bad_ct, gap=20)
+
+    # back-to-back short cut-through frames with bad FCS (R8)
+    for repeat in range(3):
+        for length in range(65, 80):
+            run.frame(length, cut=True, good=repeat == 1 and length % 2 == 0,
+                      flags=bad_ct)
+        run.frame(64, cut=True, flags=deliver, gap=10)
+
+    # payload filling the last word (C2)
+    for length in [64, 128, 2048]:
+        run.frame(length, cut=True, good=False, flags=bad_ct)
+        run.frame(length, cut=True, flags=deliver)
+    run.frame(64, cut=False, flags=deliver, gap=20)
+
+    # long cut-through frame behind stored frames (C6)
+    for _ in range(4):
+        run.frame(256, cut=False, flags=deliver)
+    run.frame(1518, cut=True, good=False, flags=bad_ct)
+    run.frame(512, cut=False, flags=deliver)
+    run.frame(1024, cut=True, good=False, flags=FLAG_LATENCY, gap=40)
+
+    # credit starvation (R10): class may fall back to store-and-forward
+    hold = run.frame(200, cut=True, flags=deliver)
+    for _ in range(16):
+        run.frame(300, cut=True, good=False, flags=FLAG_LATENCY)
+        run.frame(300, cut=True, flags=FLAG_DELIVER | FLAG_LOSSY)
+    release = run.frame(64, cut=True, flags=deliver, gap=1500)
+    run.event(hold, EVENT_CREDIT_HOLD, 1, lead_blocks=0)
+    run.event(release, EVENT_CREDIT_HOLD, 0, lead_blocks=60)
+
+    # Nak while a cut-through frame is committed (R10)
+    nak_frame = run.frame(1518, cut=True, good=False, flags=bad_ct, gap=60)
+    run.event(nak_frame, EVENT_NAK | EVENT_DURING, 0)
+    nak_frame = run.frame(2048, cut=True, good=False, flags=bad_ct, gap=60)
+    run.event(nak_frame, EVENT_NAK | EVENT_DURING, 1)
+    for _ in range(4):
+        run.frame(65, cut=True, flags=deliver)
+    return run
+
+
+def run_replay():
+    run = Run("replay", 31, am_interval=127)
+    deliver = FLAG_DELIVER
+    short = [64, 65, 66, 70, 96]
+
+    def burst(count, flags):
+        first = None
+        for _ in range(count):
+            index = run.frame(run.random.choice(short), flags=flags)
+            first = index if first is None else first
+        return first
+
+    burst(60, deliver)
+    mark = burst(40, deliver)
+    run.event(mark, EVENT_CORRUPT_FLIT, 0)
+    mark = burst(40, deliver)
+    run.event(mark, EVENT_CORRUPT_FLIT, 1)
+    mark = burst(30, deliver)
+    run.event(mark, EVENT_BAD_ACKNAK, 0)
+
+    # window full: Acks withheld
+    mark = burst(250, FLAG_DELIVER | FLAG_LOSSY)
+    run.event(mark, EVENT_ACK_MODE, ACK_HOLD)
+    mark = burst(60, FLAG_DELIVER | FLAG_LOSSY)
+    run.event(mark, EVENT_ACK_MODE, ACK_NORMAL)
+
+    # credit starvation
+    mark = burst(80, FLAG_DELIVER | FLAG_LOSSY)
+    run.event(mark, EVENT_CREDIT_HOLD, 1)
+    mark = burst(60, FLAG_DELIVER | FLAG_LOSSY)
+    run.event(mark, EVENT_CREDIT_HOLD, 0)
+
+    # Nak with 60 flits outstanding during a cut-through frame (C1)
+    mark = burst(100, FLAG_DELIVER | FLAG_LOSSY)
+    run.event(mark, EVENT_ACK_MODE, ACK_KEEP, 60)
+    long_frame = run.frame(2048, cut=True, flags=FLAG_DELIVER | FLAG_LOSSY, gap=5)
+    run.event(long_frame, EVENT_NAK | EVENT_DURING, 1)
+    mark = burst(20, FLAG_DELIVER | FLAG_LOSSY)
+    run.event(mark, EVENT_ACK_MODE, ACK_NORMAL, lead_blocks=0)
+
+    # sequence wrap past 1023
+    for _ in range(frames_for(150, 18000)):
+        run.frame(run.random.choice([64, 128, 256]), flags=deliver)
+    return run
+
+
+def run_overflow():
+    run = Run("overflow", 41, am_interval=127)
+    deliver = FLAG_DELIVER
+    lossy = FLAG_DELIVER | FLAG_LOSSY
+    for _ in range(20):
+        run.frame(run.random.choice([64, 256, 1024]), flags=deliver)
+
+    # long stall through withheld credits
+    mark = run.frame(512, flags=lossy)
+    run.event(mark, EVENT_CREDIT_HOLD, 1)
+    for _ in range(40):
+        run.frame(run.random.choice([64, 300, 1518, 2048]), flags=lossy)
+    mark = run.frame(64, flags=lossy)
+    run.event(mark, EVENT_CREDIT_HOLD, 0)
+    for _ in range(10):
+        run.frame(run.random.choice([64, 300]), flags=lossy)
+    for _ in range(10):
+        run.frame(run.random.choice([64, 256, 1024]), flags=deliver)
+
+    # oversize frames behind a waiting frame during a replay (R7)
+    mark = run.frame(256, flags=lossy, gap=10)
+    run.event(mark, EVENT_ACK_MODE, ACK_HOLD)
+    for _ in range(30):
+        run.frame(run.random.choice([1024, 2048]), flags=lossy)
+    nak = run.frame(2048, cut=False, flags=lossy)
+    run.event(nak, EVENT_NAK, 1, lead_blocks=0)
+    run.event(nak, EVENT_ACK_MODE, ACK_NORMAL, lead_blocks=0)
+    run.frame(2049, cut=False, flags=FLAG_LOSSY)
+    run.frame(9000, cut=False, flags=FLAG_LOSSY)
+    run.frame(2049, cut=True, flags=FLAG_LOSSY)
+    run.frame(9000, cut=True, flags=FLAG_LOSSY, gap=4000)
+
+    # oversize cut-through frames with the link idle
+    run.frame(2049, cut=True, flags=FLAG_DELIVER | FLAG_MUST_CT, gap=40)
+    run.frame(9000, cut=True, flags=FLAG_DELIVER | FLAG_MUST_CT, gap=40)
+    run.frame(2049, cut=False, gap=40)
+    run.frame(9000, cut=False, gap=40)
+    run.frame(60, cut=False, gap=20)
+    run.frame(60, cut=True, flags=FLAG_DELIVER | FLAG_MUST_CT, gap=20)
+
+    # recovery
+    for _ in range(30):
+        run.frame(run.random.choice([64, 128, 1024, 2048]), flags=deliver)
+    return run
+
+
+def run_resets():
+    run = Run("resets", 51, am_interval=63)
+    deliver = FLAG_DELIVER
+    relock_blocks = run.relock_blocks
+
+    def traffic(count, flags=deliver):
+        first = None
+        for _ in range(count):
+            index = run.frame(run.random.choice([64, 200, 700, 1518]), flags=flags)
+            first = index if first is None else first
+        return first
+
+    traffic(10)
+    for lane in range(4):
+        mark = traffic(6, FLAG_LOSSY | FLAG_PREFIX)
+        run.event(mark + 2, EVENT_RX_RESET, lane, 100, lead_blocks=-30)
+        traffic(1, FLAG_LOSSY | FLAG_PREFIX)
+        run.frames[-1].gap_blocks = relock_blocks
+        traffic(6)
+
+    # core reset in mid-traffic, link kept until the block asks for retraining
+    run.frames[-1].gap_blocks = 1600
+    mark = traffic(8, FLAG_LOSSY | FLAG_PREFIX)
+    run.event(mark + 4, EVENT_CORE_RESET, 0, 100, lead_blocks=-30)
+    traffic(1, FLAG_LOSSY | FLAG_PREFIX)
+    run.frames[-1].gap_blocks = relock_blocks
+    traffic(8)
+
+    # cfg reset in mid-frame with a read outstanding
+    long_frame = run.frame(1518, cut=True, flags=deliver, gap=2000)
+    run.event(long_frame, EVENT_CFG_RESET | EVENT_DURING, 0, 60)
+    traffic(8)
+
+    # link drop in mid-TLP (C3)
+    run.frames[-1].gap_blocks = 1600
+    mark = run.frame(2048, cut=True, flags=FLAG_LOSSY | FLAG_PREFIX)
+    run.event(mark, EVENT_LINK_DROP | EVENT_DURING, 0, 40)
+    traffic(4, FLAG_LOSSY | FLAG_PREFIX)
+    run.frames[-1].gap_blocks = 200
+    traffic(10)
+    return run
+
+
+def run_registers():
+    run = Run("registers", 61, am_interval=127)
+    deliver = FLAG_DELIVER
+
+    def traffic(count, flags=deliver, cut=None):
+        first = None
+        for _ in range(count):
+            index = run.frame(run.random.choice([64, 300, 1024]), cut=cut, flags=flags)
+            first = index if first is None else first
+        return first
+
+    mark = traffic(30)
+    run.event(mark, EVENT_POLL_COUNTERS, 0, 500)
+    run.event(mark + 20, EVENT_READ_WRITE_MEET, 0, 7)
+
+    # ring disabled in mid-frame (R5)
+    ring_disabled = run.frame(1518, pcp=5, flags=deliver, gap=300)
+    run.event(ring_disabled, EVENT_REG_WRITE | EVENT_DURING, ring_register(5, 3), 0)
+    run.frame(300, pcp=5, gap=1000)
+    reenable = run.frame(300, pcp=5, flags=deliver, gap=1000)
+    run.event(reenable, EVENT_REG_WRITE, ring_register(5, 3), 1, lead_blocks=500)
+    traffic(5)
+
+    # base rewritten in mid-frame (R5)
+    rebased = run.frame(1518, pcp=6, flags=deliver, gap=300)
+    new_base = 0x0000_0123_4560_0000
+    run.event(rebased, EVENT_REG_WRITE | EVENT_DURING, ring_register(6, 0), new_base & 0xFFFFFFFF)
+    run.event(rebased, EVENT_REG_WRITE | EVENT_DURING, ring_register(6, 1), new_base >> 32)
+    for _ in range(4):
+        run.frame(256, pcp=6, flags=deliver)
+    traffic(5)
+
+    # ring index past the table, ring of size 0, receive disabled
+    moved = run.frame(64, pcp=3, gap=1000)
+    run.event(moved, EVENT_REG_WRITE, 0x014, 0x1F020100, lead_blocks=500)
+    run.frame(64, pcp=2, flags=deliver, gap=1000)
+    sized = run.frame(64, pcp=2, gap=1000)
+    run.event(sized, EVENT_REG_WRITE, 0x014, 0x03020100, lead_blocks=500)
+    run.event(sized, EVENT_REG_WRITE, ring_register(2, 2), 0, lead_blocks=450)
+    stopped = run.frame(64, pcp=1, gap=1000)
+    run.event(stopped, EVENT_REG_WRITE, ring_register(2, 2), RING_PAGES, lead_blocks=500)
+    run.event(stopped, EVENT_REG_WRITE, 0x008, run.ctrl & ~0x1, lead_blocks=450)
+    restarted = run.frame(64, pcp=1, flags=deliver, gap=1000)
+    run.event(restarted, EVENT_REG_WRITE, 0x008, run.ctrl, lead_blocks=500)
+    masked = run.frame(300, pcp=7, good=False, gap=1000)
+    run.event(masked, EVENT_REG_WRITE, 0x008, run.ctrl & ~0x8000, lead_blocks=500)
+    restored = run.frame(300, pcp=7, good=False, flags=deliver | FLAG_MUST_CT, gap=1000)
+    run.event(restored, EVENT_REG_WRITE, 0x008, run.ctrl, lead_blocks=500)
+    traffic(10)
+    run.exact_counters = True
+    return run
+
+
+def run_lanes():
+    run = Run("lanes", 71, am_interval=63)
+    run.random.shuffle(run.lane_map)
+    deliver = FLAG_DELIVER
+    relock_blocks = run.relock_blocks
+
+    def traffic(count, flags=deliver):
+        for _ in range(count):
+            run.frame(run.random.choice([64, 150, 600, 1518]), flags=flags)
+
+    traffic(10)
+
+    # single sync-header errors inside frames
+    for length in [600, 1518]:
+        run.frame(length, cut=True, sync_error_block=20, flags=FLAG_DELIVER | FLAG_PREFIX
+                  | FLAG_MUST_CT)
+        run.frame(length, cut=False, sync_error_block=20, flags=FLAG_NEVER)
+        traffic(3)
+
+    # block lock loss on one lane: 40 bad headers in a row on logical lane 7
+    mark = run.frame(1518, cut=True, flags=FLAG_LOSSY | FLAG_PREFIX)
+    run.bad_lane = (7, mark)
+    run.event(mark, EVENT_CHECK_LOCK, 1, lead_blocks=-2000)
+    traffic(3, FLAG_LOSSY | FLAG_PREFIX)
+    run.frames[-1].gap_blocks = relock_blocks
+    checked = run.frame(64, flags=deliver)
+    run.event(checked, EVENT_CHECK_LOCK, 0, lead_blocks=100)
+    traffic(10)
+
+    # marker lock loss: five markers of logical lane 12 missing
+    mark = run.frame(300, flags=FLAG_LOSSY | FLAG_PREFIX)
+    run.missing_marker = (12, mark)
+    traffic(4, FLAG_LOSSY | FLAG_PREFIX)
+    run.frames[-1].gap_blocks = 20 * 6 * (run.am_interval + 1)
+    lost = run.frame(64, flags=FLAG_LOSSY | FLAG_PREFIX)
+    run.event(lost, EVENT_CHECK_LOCK, 1, lead_blocks=20 * (run.am_interval + 1))
+    run.frames[-1].gap_blocks = relock_blocks
+    checked = run.frame(64, flags=deliver)
+    run.event(checked, EVENT_CHECK_LOCK, 0, lead_blocks=100)
+    traffic(10)
+    return run
+
+
+def all_runs():
+    return [
+        run_workload(),
+        run_skew("skew_identity", 12, False, [100, 100, -100, -100]),
+        run_skew("skew_reordered", 13, True, [-100, 100, -100, 100]),
+        run_fcs(),
+        run_replay(),
+        run_overflow(),
+        run_resets(),
+        run_registers(),
+        run_lanes(),
+    ]
+
+
+def main():
+    root = HERE
+    for run in all_runs():
+        words, frames = write_run(run, root)
+        print("{:16s} {:6d} lane words {:5d} frames".format(run.name, words, frames))
+
+
+if __name__ == "__main__":
+    main()

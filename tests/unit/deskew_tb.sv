@@ -15,6 +15,8 @@ module deskew_tb;
   localparam int PERIOD      = AM_INTERVAL + 1;
   localparam int FIRST_POS   = 40;                 // first lane position sent
   localparam int MIN_LEAD    = 20;                 // look-ahead lead in cycles
+  localparam int OUT_LEAD    = 24;                 // look-ahead take to output
+  localparam int EVENT_LEAD  = 21;                 // descriptor to output
   localparam logic [7:0] PRIO_MASK = 8'b1010_0101;
 
   int sim_cycles;
@@ -213,30 +215,35 @@ module deskew_tb;
     logic [2:0] pcp;
     int         length;
     logic       error;
-    int         anchor;    // block whose departure the event must precede
+    int         anchor;    // block that completes the event
+    int         first;     // first data block, or last FCS byte block
+    logic       boundary;  // frame ends on a block boundary
     int         cycle;
   } atom_t;
 
   atom_t reference [$];
   atom_t observed [$];
 
-  task automatic add_start(logic [7:0] tci_bytes [3], int length, int anchor);
+  task automatic add_start(logic [7:0] tci_bytes [3], int length, int anchor, int first);
     atom_t atom;
-    atom        = '{default: 0};
-    atom.fin    = 1'b0;
-    atom.pcp    = (length >= 15 && tci_bytes[0] == 8'h81 && tci_bytes[1] == 8'h00) ? tci_bytes[2][7:5] : 3'd0;
-    atom.cut    = PRIO_MASK[atom.pcp];
-    atom.anchor = anchor;
+    atom             = '{default: 0};
+    atom.fin         = 1'b0;
+    atom.pcp         = (length >= 15 && tci_bytes[0] == 8'h81 && tci_bytes[1] == 8'h00) ? tci_bytes[2][7:5] : 3'd0;
+    atom.cut         = PRIO_MASK[atom.pcp];
+    atom.anchor      = anchor;
+    atom.first       = first;
     reference.push_back(atom);
   endtask
 
-  task automatic add_fin(int length, logic error, int anchor);
+  task automatic add_fin(int length, logic error, int anchor, int last, logic boundary);
     atom_t atom;
-    atom        = '{default: 0};
-    atom.fin    = 1'b1;
-    atom.length = length;
-    atom.error  = error;
-    atom.anchor = anchor;
+    atom             = '{default: 0};
+    atom.fin         = 1'b1;
+    atom.length      = length;
+    atom.error       = error;
+    atom.anchor      = anchor;
+    atom.first       = last;
+    atom.boundary    = boundary;
     reference.push_back(atom);
   endtask
 
@@ -275,7 +282,7 @@ module deskew_tb;
         end
         length += 8;
         if (length == 16) begin
-          add_start(tci_bytes, length, first_data);
+          add_start(tci_bytes, length, index, first_data);
           sent = 1'b1;
         end
       end
@@ -296,20 +303,21 @@ module deskew_tb;
           end
         end
         length += rest;
+        // Both events come with the frame's last byte
         if (length > 0) begin
           if (!sent) begin
-            add_start(tci_bytes, length, first_data);
+            add_start(tci_bytes, length, (rest > 0) ? index : index - 1, first_data);
           end
-          add_fin(length, 1'b0, index);
+          add_fin(length, 1'b0, (rest > 0) ? index : index - 1, (rest > 0) ? index : index - 1, rest == 0);
         end
         open = 1'b0;
       end
       else if (open) begin
         if (length > 0) begin
           if (!sent) begin
-            add_start(tci_bytes, length, first_data);
+            add_start(tci_bytes, length, index - 1, first_data);
           end
-          add_fin(length, 1'b1, index);
+          add_fin(length, 1'b1, index - 1, index - 1, 1'b1);
         end
         open = 1'b0;
       end
@@ -332,10 +340,15 @@ module deskew_tb;
   int segments_checked = 0;
   int events_checked = 0;
   int min_lead = 1 << 30;
-  int double_ends = 0;
+  int first_lead_min = 1 << 30;
+  int first_lead_max = 0;
+  int fcs_lead_min = 1 << 30;
+  int fcs_lead_max = 0;
+  int boundary_ends = 0;
 
   task automatic check_segment();
-    int covered;
+    int   covered;
+    int   lead;
     if (segment_first < 0) begin
       if (observed.size() != 0) begin
         $display("ERROR: %0d look-ahead events but no output in the segment", observed.size());
@@ -363,16 +376,6 @@ module deskew_tb;
       errors++;
     end
 
-    // Pairs that end two frames (one event waits a cycle)
-    for (int i = 1; i < reference.size() && i < observed.size(); i++) begin
-      for (int j = i - 1; j >= 0 && j >= i - 2; j--) begin
-        if (reference[i].fin && reference[j].fin && reference[i].anchor == reference[j].anchor + 1
-            && ((reference[j].anchor - segment_first) % 2) == 0) begin
-          double_ends++;
-        end
-      end
-    end
-
     foreach (observed[i]) begin
       if (i < reference.size()) begin
         if (observed[i].fin != reference[i].fin
@@ -384,12 +387,33 @@ module deskew_tb;
           errors++;
         end
         else if (reference[i].anchor < segment_next) begin
+          // Exact lead to the block that completes the event
+          if (out_cycle[reference[i].anchor] - observed[i].cycle != EVENT_LEAD) begin
+            $display("ERROR: event %0d at cycle %0d, its block left at %0d, lead %0d instead of %0d",
+                     i, observed[i].cycle, out_cycle[reference[i].anchor],
+                     out_cycle[reference[i].anchor] - observed[i].cycle, EVENT_LEAD);
+            errors++;
+          end
           if (out_cycle[reference[i].anchor] - observed[i].cycle < MIN_LEAD) begin
             $display("ERROR: event %0d at cycle %0d, its block left at %0d", i, observed[i].cycle, out_cycle[reference[i].anchor]);
             errors++;
           end
           if (out_cycle[reference[i].anchor] - observed[i].cycle < min_lead) begin
             min_lead = out_cycle[reference[i].anchor] - observed[i].cycle;
+          end
+
+          // Leads to the first data block and to the last FCS byte
+          lead = out_cycle[reference[i].first] - observed[i].cycle;
+          if (!reference[i].fin && reference[i].first < segment_next) begin
+            first_lead_min = (lead < first_lead_min) ? lead : first_lead_min;
+            first_lead_max = (lead > first_lead_max) ? lead : first_lead_max;
+          end
+          if (reference[i].fin && reference[i].boundary) begin
+            boundary_ends++;
+          end
+          if (reference[i].fin && reference[i].first < segment_next) begin
+            fcs_lead_min = (lead < fcs_lead_min) ? lead : fcs_lead_min;
+            fcs_lead_max = (lead > fcs_lead_max) ? lead : fcs_lead_max;
           end
           events_checked++;
         end
@@ -413,6 +437,19 @@ module deskew_tb;
   int first_out_cycle = -1;
   int last_out_cycle = 0;
   int steady_pairs = 0;
+  int window_first = -1;
+  int window_last = 0;
+  int window_pairs = 0;
+  int window_count = 0;
+
+  // Look-ahead takes in order, each with the cycle its pair must leave
+  typedef struct {
+    int               due;
+    logic [1:0][65:0] pair;
+  } take_t;
+
+  take_t takes [$];
+  int    pairs_timed = 0;
   int max_lag = 0;
   int delivered_round [20];
   int map_seen = 0;
@@ -533,6 +570,36 @@ module deskew_tb;
           steady_pairs++;
         end
 
+        // Rate over whole rounds after the start, so the start-up lag does not count
+        if (flushes == 0 && cycle >= sim_cycles / 4 && ((segment_next - 2) % 20) == 0) begin
+          if (window_first < 0) begin
+            window_first = cycle;
+          end
+          else begin
+            window_last  = cycle;
+            window_count = window_pairs;
+          end
+        end
+        if (window_first >= 0) begin
+          window_pairs++;
+        end
+
+        // Same pair exactly OUT_LEAD cycles after the look-ahead took it
+        if (takes.size() == 0) begin
+          $display("ERROR: cycle %0d: output pair the look-ahead has not taken", cycle);
+          errors++;
+        end
+        else begin
+          if (takes[0].due != cycle || takes[0].pair != out_block) begin
+            if (errors < 20) begin
+              $display("ERROR: cycle %0d: output pair due at %0d, or its data differ", cycle, takes[0].due);
+            end
+            errors++;
+          end
+          void'(takes.pop_front());
+          pairs_timed++;
+        end
+
         // Output lag behind the latest stream, in rounds
         slowest = 1 << 30;
         for (int s = 0; s < 20; s++) begin
@@ -545,7 +612,19 @@ module deskew_tb;
         end
       end
 
+      if (takes.size() != 0 && takes[0].due < cycle) begin
+        if (errors < 20) begin
+          $display("ERROR: cycle %0d: pair due at %0d did not leave", cycle, takes[0].due);
+        end
+        errors++;
+        void'(takes.pop_front());
+      end
+      if (dut.la_pair_valid) begin
+        takes.push_back('{due: cycle - 1 + OUT_LEAD, pair: dut.la_pair});
+      end
+
       if (out_flush) begin
+        takes.delete();
         flushes++;
         $display("cycle %0d: flush", cycle);
         if (cycle < flush_from || cycle > flush_to) begin
@@ -652,9 +731,19 @@ module deskew_tb;
       errors++;
     end
     else begin
-      rate_milli = (steady_pairs * 2000) / (last_out_cycle - first_out_cycle + 1);
-      $display("pairs %0d, blocks per cycle %0d.%03d, lag %0d rounds, lead %0d cycles, events %0d, double ends %0d",
-               pairs_out, rate_milli / 1000, rate_milli % 1000, max_lag, min_lead, events_checked, double_ends);
+      rate_milli = (window_last > window_first) ? (window_count * 2000) / (window_last - window_first) : 0;
+      $display("pairs %0d, blocks per cycle %0d.%03d, lag %0d rounds, lead %0d cycles, events %0d",
+               pairs_out, rate_milli / 1000, rate_milli % 1000, max_lag, min_lead, events_checked);
+      $display("pairs timed %0d, start to first data %0d..%0d, fin to last FCS byte %0d..%0d, boundary ends %0d",
+               pairs_timed, first_lead_min, first_lead_max, fcs_lead_min, fcs_lead_max, boundary_ends);
+      if (boundary_ends < 20) begin
+        $display("ERROR: only %0d frames timed that end on a block boundary", boundary_ends);
+        errors++;
+      end
+      if (pairs_timed < 1000) begin
+        $display("ERROR: only %0d output pairs timed", pairs_timed);
+        errors++;
+      end
       // Line rate without the marker rounds, 1.5625 * 63 / 64 blocks a cycle
       if (flush_to == 0 && rate_milli < (1562 * AM_INTERVAL) / PERIOD - 10) begin
         $display("ERROR: output below line rate");

@@ -28,7 +28,8 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module deskew_tb --Mdir "$buil
 }
 
 status=0
-for args in "+seed=1" "+seed=2 +identity=1" "+seed=3 +reset_cycle=6000 +cycles=14000" "+seed=4 +marker_loss_cycle=3000 +cycles=15000"; do
+for args in "+seed=1" "+seed=2 +identity=1" "+seed=3 +reset_cycle=6000 +cycles=14000" "+seed=4 +marker_loss_cycle=3000 +cycles=15000" \
+            "+seed=5 +identity=1 +skew=280"; do
   log="$build/run_$(echo "$args" | tr -d '+ =').log"
   "$build/deskew_tb" $args > "$log" 2>&1 || true
   result=$(grep BENCH "$log" | tail -n 1)

@@ -11,7 +11,7 @@ module segmenter_tb;
   localparam int MAX_FR    = 256;
   localparam int MAX_CYC   = 200000;
   localparam int LAT_BOUND = 12;
-  localparam int LAT_PLAN  = 9;
+  localparam int LAT_PLAN  = 10;
 
   // Frame expectations
   localparam int EXP_SF     = 0;
@@ -108,6 +108,7 @@ module segmenter_tb;
   int  f_gap      [MAX_FR];
   int  f_expect   [MAX_FR];
   bit  f_lat_free [MAX_FR];
+  bit  f_early    [MAX_FR];
 
   // Observed
   bit      f_admitted [MAX_FR];
@@ -120,7 +121,9 @@ module segmenter_tb;
   int      f_lat      [MAX_FR];
   int      f_present  [MAX_FR];
   bit      f_corrupt  [MAX_FR];
+  bit      f_ovf      [MAX_FR];
 
+  int  fr_frame;
   int  errors;
   int  line_rate;
   bit  done_driving;
@@ -144,6 +147,7 @@ module segmenter_tb;
     f_gap[n_frames]      = gap;
     f_expect[n_frames]   = expect_kind;
     f_lat_free[n_frames] = 1'b0;
+    f_early[n_frames]    = 1'b0;
     n_frames++;
   endtask
 
@@ -155,6 +159,8 @@ module segmenter_tb;
   // ---------------------------------------------------------------------------
   // Line model: look-ahead events, then the frame words LEAD cycles later
   // ---------------------------------------------------------------------------
+  // A frame that starts at byte 8 of a deskew word reaches the segmenter one
+  // cycle early, all but its last word.
   typedef struct packed {
     bit        valid;
     bit [15:0] frame;
@@ -242,7 +248,11 @@ module segmenter_tb;
           item.word  = 16'(gen_word);
           item.sof   = gen_word == 0;
           item.eof   = seen_next == f_len[gen_frame];
-          sched[(cyc + 1 + LEAD) % 64] <= item;
+          if (f_early[gen_frame] && !item.eof) begin
+            sched[(cyc + LEAD) % 64] <= item;
+          end else begin
+            sched[(cyc + 1 + LEAD) % 64] <= item;
+          end
           gen_seen <= seen_next;
           gen_word <= gen_word + 1;
           if (item.eof) begin
@@ -290,9 +300,18 @@ module segmenter_tb;
       end
     end
     fr_valid <= rst_n & item.valid;
+    fr_frame <= int'(item.frame);
     fr_data  <= data;
     fr_ctl   <= ctl;
     sched[(cyc + 1) % 64].valid <= 1'b0;
+  end
+
+  // Staging overflow seen by the design on a frame's words, checked against
+  // the loss of every good frame, and deciding the counter of a failed one
+  always @(posedge clk) begin
+    if (rst_n && fr_valid && dut.u_frames.cur_admit && dut.u_frames.ovf_now) begin
+      f_ovf[fr_frame] = 1'b1;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -585,6 +604,7 @@ module segmenter_tb;
 
   // Admission as seen from the counter events, in frame order
   int       admit_next;
+  int       stale_seen;
   longint   ring_model [N_RINGS];
 
   always @(posedge clk) begin
@@ -600,6 +620,11 @@ module segmenter_tb;
         f_dropped[admit_next] = 1'b1;
       end else begin
         f_admitted[admit_next] = 1'b1;
+        // An offset beyond a reduced size counts as 0
+        if (ring_model[r] >= longint'(ring_size[r]) * 4096) begin
+          ring_model[r] = 0;
+          stale_seen++;
+        end
         f_slot[admit_next]     = {ring_base[r][63:12], 12'd0} + ring_model[r];
         ring_model[r]          = ring_model[r] + 2048;
         if (ring_model[r] >= longint'(ring_size[r]) * 4096) begin
@@ -652,6 +677,7 @@ module segmenter_tb;
       f_lat[f]      = -1;
       f_present[f]  = -1;
       f_corrupt[f]  = 1'b0;
+      f_ovf[f]      = 1'b0;
     end
   endtask
 
@@ -794,6 +820,21 @@ module segmenter_tb;
           f_lat_free[n_frames - 1] = 1'b1;
         end
       end
+      "early": begin
+        int lens [14] = '{17, 31, 32, 64, 65, 79, 255, 256, 257, 511, 1000, 1518, 2048, 2049};
+        for (int k = 0; k < 4; k++) begin
+          foreach (lens[i]) begin
+            ct(lens[i], (i + k) % 3 == 0, 1 + (i % 2));
+            f_early[n_frames - 1] = ((i + k) % 2 == 0) || (k == 3);
+            sf(lens[i], (i + k) % 4 == 1, 1);
+            f_early[n_frames - 1] = ((i + k) % 2 == 1) || (k == 3);
+          end
+        end
+        for (int k = 0; k < 40; k++) begin
+          ct(65 + (k % 15), k % 2 == 0, 1);
+          f_early[n_frames - 1] = k % 3 != 0;
+        end
+      end
       "oversize": begin
         // Frames behind a waiting frame during a replay
         nak_at     = 120;
@@ -838,6 +879,9 @@ module segmenter_tb;
       end
       if (test_name == "r5" && cyc == 150) begin
         ring_base[5] <= 64'h0000_7777_0000_0000;
+      end
+      if (test_name == "r5" && cyc == 420) begin
+        ring_size[1] <= 20'd1;
       end
       if (test_name == "r5" && cyc == 700) begin
         ring_enable[5] <= 1'b0;
@@ -924,14 +968,19 @@ module segmenter_tb;
           fail($sformatf("frame %0d stored, expected cut-through", f));
         end
       end
-      if (f_dec_err[f]) begin
+      if (!bad && (f_ovf[f] != lost) && test_name != "c3") begin
+        fail($sformatf("frame %0d overflow %0d, lost %0d", f, f_ovf[f], lost));
+      end
+
+      // Overflow before decode before length before FCS
+      if (lost || f_ovf[f]) begin
+        n_ovf++;
+      end else if (f_dec_err[f]) begin
         n_dec++;
       end else if (f_len[f] < 64 || oversize) begin
         n_len++;
       end else if (f_fcs_bad[f]) begin
         n_fcs++;
-      end else if (lost) begin
-        n_ovf++;
       end else begin
         n_ok++;
       end
@@ -984,8 +1033,14 @@ module segmenter_tb;
         fail($sformatf("ring %0d offset %h, expected %h", r, ring_offset[r], ring_model[r]));
       end
     end
+    if (test_name == "r5" && stale_seen == 0) begin
+      fail("no frame found its ring offset beyond a reduced size");
+    end
     if (test_name == "r5" && ev_count[CNT_DROP_RING] == 0) begin
       fail("disabled ring dropped no frame");
+    end
+    if (test_name == "c5" && n_ct >= 60) begin
+      fail("no cut-through frame was stored behind the refused stored frame");
     end
     if (test_name == "r10" && hold_cycles == 0) begin
       fail("no Nak was held back by a committed cut-through frame");
@@ -1010,6 +1065,7 @@ module segmenter_tb;
     mark_pending    = 1'b0;
     after_link_up   = 1'b0;
     admit_next      = 0;
+    stale_seen      = 0;
     trailer_on_flag = 0;
     for (int k = 0; k < 16; k++) begin
       ev_count[k] = 0;

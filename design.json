@@ -1,0 +1,152 @@
+{
+  "top": "gandak_epb",
+  "files": [
+    "rtl/epb_pkg.sv",
+    "rtl/epb_am_lock.sv",
+    "rtl/epb_block_decode.sv",
+    "rtl/epb_block_gearbox.sv",
+    "rtl/epb_block_lock.sv",
+    "rtl/epb_classifier.sv",
+    "rtl/epb_clock_gate.sv",
+    "rtl/epb_clock_mux.sv",
+    "rtl/epb_counters.sv",
+    "rtl/epb_crc32_128.sv",
+    "rtl/epb_crc64_128.sv",
+    "rtl/epb_crc64_64.sv",
+    "rtl/epb_descrambler.sv",
+    "rtl/epb_lane_demux.sv",
+    "rtl/epb_link_state.sv",
+    "rtl/epb_passthrough.sv",
+    "rtl/epb_seg_admit.sv",
+    "rtl/epb_seg_ct.sv",
+    "rtl/epb_seg_frames.sv",
+    "rtl/epb_seg_sched.sv",
+    "rtl/epb_seg_tlp.sv",
+    "rtl/epb_sram_1p_256x128.sv",
+    "rtl/epb_sram_2p_128x64.sv",
+    "rtl/epb_sync_bit.sv",
+    "rtl/epb_clock_reset.sv",
+    "rtl/epb_deskew_input.sv",
+    "rtl/epb_deskew_reorder.sv",
+    "rtl/epb_elastic_buffer.sv",
+    "rtl/epb_flit_pack.sv",
+    "rtl/epb_lookahead.sv",
+    "rtl/epb_mac_rx.sv",
+    "rtl/epb_read_ahead.sv",
+    "rtl/epb_regs.sv",
+    "rtl/epb_replay_buffer.sv",
+    "rtl/epb_rx_decode.sv",
+    "rtl/epb_segmenter.sv",
+    "rtl/epb_deskew_lane.sv",
+    "rtl/epb_flit_tx.sv",
+    "rtl/epb_lane_front.sv",
+    "rtl/epb_deskew.sv",
+    "rtl/gandak_epb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "rx_lclk0",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    },
+    {
+      "port": "rx_lclk1",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    },
+    {
+      "port": "rx_lclk2",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    },
+    {
+      "port": "rx_lclk3",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gandak_epb_tb",
+    "files": [
+      "tb/gandak_epb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=skew +case=skew_identity",
+      "+test=skew +case=skew_reordered",
+      "+test=fcs",
+      "+test=replay",
+      "+test=overflow",
+      "+test=resets",
+      "+test=registers",
+      "+test=lanes"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/epb_ref.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/gandak_epb_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

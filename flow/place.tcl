@@ -1,0 +1,50 @@
+# =============================================================================
+# place.tcl : global placement, scan stitch, repair
+# =============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/checks.tcl
+
+load_design
+
+# -----------------------------------------------------------------------------
+# First placement, which orders the scan chains
+# -----------------------------------------------------------------------------
+
+global_placement -skip_io -density $place_density
+source $flow_dir/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
+# Timing-driven placement and repair
+# -----------------------------------------------------------------------------
+
+global_placement -skip_io -timing_driven -density $place_density
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Scan buffers and repair cells join the supplies
+global_connect
+
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Checks and reports
+# -----------------------------------------------------------------------------
+
+check_constraint_names
+check_constrained
+check_macros
+check_supplies 0
+
+report_design_area > $::env(REPORT_DIR)/place_area.txt
+report_worst_slack -max > $::env(REPORT_DIR)/place_slack.txt
+report_worst_slack -min >> $::env(REPORT_DIR)/place_slack.txt
+report_tns >> $::env(REPORT_DIR)/place_slack.txt
+report_checks -path_delay max -group_path_count 5 > $::env(REPORT_DIR)/place_paths.txt
+
+save_stage 2_place

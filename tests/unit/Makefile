@@ -17,7 +17,7 @@ tb_mac_rx_FILES      = $(PKG) $(RTL)/epb_crc32_128.sv $(RTL)/epb_mac_rx.sv $(RTL
 tb_regs_FILES        = $(PKG) $(SIM)/icg_cell.sv $(RTL)/epb_clock_gate.sv $(RTL)/epb_regs.sv
 tb_counters_FILES    = $(PKG) $(RTL)/epb_counters.sv
 tb_passthrough_FILES = $(RTL)/epb_passthrough.sv
-tb_clock_reset_FILES = $(PKG) $(RTL)/epb_sync_bit.sv $(RTL)/epb_clock_mux.sv $(RTL)/epb_clock_reset.sv
+tb_clock_reset_FILES = $(PKG) $(SIM)/clock_mux_cells.sv $(RTL)/epb_sync_bit.sv $(RTL)/epb_clock_mux.sv $(RTL)/epb_clock_reset.sv
 
 .PHONY: all $(BENCHES)
 

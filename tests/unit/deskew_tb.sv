@@ -40,6 +40,7 @@ module deskew_tb;
   logic [19:0]       blk_lock;
   logic              out_valid;
   logic [1:0][65:0]  out_block;
+  logic [1:0]        out_end;
   logic              out_flush;
   la_desc_t          la;
   logic [19:0]       am_lock;
@@ -61,6 +62,7 @@ module deskew_tb;
     .scan_en      (1'b0),
     .out_valid    (out_valid),
     .out_block    (out_block),
+    .out_end      (out_end),
     .out_flush    (out_flush),
     .la           (la),
     .am_lock      (am_lock),
@@ -224,6 +226,10 @@ module deskew_tb;
   atom_t reference [$];
   atom_t observed [$];
 
+  // End flags by the first block of each pair
+  logic [1:0] end_reference [int];
+  logic [1:0] end_observed [int];
+
   task automatic add_start(logic [7:0] tci_bytes [3], int length, int anchor, int first);
     atom_t atom;
     atom             = '{default: 0};
@@ -249,7 +255,10 @@ module deskew_tb;
 
   task automatic build_reference(int first, int last);
     logic [57:0] history;
+    logic [57:0] peek_history;
     logic [63:0] payload;
+    logic [7:0]  peek_type;
+    logic [1:0]  peek_header;
     logic [7:0]  tci_bytes [3];
     logic [1:0]  header;
     logic [7:0]  block_type;
@@ -260,6 +269,7 @@ module deskew_tb;
     int          rest;
 
     reference.delete();
+    end_reference.delete();
     history = '0;
     open    = 1'b0;
     sent    = 1'b0;
@@ -329,6 +339,21 @@ module deskew_tb;
         first_data = index + 1;
         tci_bytes  = '{8'h00, 8'h00, 8'h00};
       end
+
+      // End flags of a pair from the block after it
+      if (((index - first) % 2) == 1 && index + 1 < tx_data.size()) begin
+        peek_history = history;
+        peek_header  = tx_data[index + 1][1:0];
+        for (int i = 0; i < 8; i++) begin
+          peek_type[i] = tx_data[index + 1][i + 2] ^ peek_history[19] ^ peek_history[0];
+          peek_history = {tx_data[index + 1][i + 2], peek_history[57:1]};
+        end
+        end_reference[index - 1] = 2'd0;
+        if (open && !(peek_header == 2'b10)
+            && !(peek_header == 2'b01 && peek_type inside {8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF})) begin
+          end_reference[index - 1] = {!(peek_header == 2'b01 && peek_type == 8'h87), 1'b1};
+        end
+      end
     end
   endtask
 
@@ -345,6 +370,8 @@ module deskew_tb;
   int fcs_lead_min = 1 << 30;
   int fcs_lead_max = 0;
   int boundary_ends = 0;
+  int pair_ends = 0;
+  int pair_error_ends = 0;
 
   task automatic check_segment();
     int   covered;
@@ -419,6 +446,23 @@ module deskew_tb;
         end
       end
     end
+    // End flags of every pair that left
+    for (int pair = segment_first; pair < segment_next; pair += 2) begin
+      if (!end_observed.exists(pair) || !end_reference.exists(pair) || end_observed[pair] != end_reference[pair]) begin
+        if (errors < 20) begin
+          $display("ERROR: pair at block %0d end flags %0b, expected %0b", pair,
+                   end_observed.exists(pair) ? end_observed[pair] : 2'bxx,
+                   end_reference.exists(pair) ? end_reference[pair] : 2'bxx);
+        end
+        errors++;
+      end
+      else begin
+        pair_ends       += int'(end_reference[pair][0]);
+        pair_error_ends += int'(end_reference[pair][1]);
+      end
+    end
+    end_observed.delete();
+
     $display("segment from block %0d to %0d: %0d events, %0d timed", segment_first, segment_next,
              observed.size(), covered);
     segments_checked++;
@@ -559,6 +603,7 @@ module deskew_tb;
           end
           out_cycle[segment_next]     = cycle;
           out_cycle[segment_next + 1] = cycle;
+          end_observed[segment_next]  = out_end;
           segment_next += 2;
         end
         pairs_out++;
@@ -736,6 +781,11 @@ module deskew_tb;
                pairs_out, rate_milli / 1000, rate_milli % 1000, max_lag, min_lead, events_checked);
       $display("pairs timed %0d, start to first data %0d..%0d, fin to last FCS byte %0d..%0d, boundary ends %0d",
                pairs_timed, first_lead_min, first_lead_max, fcs_lead_min, fcs_lead_max, boundary_ends);
+      $display("pair end flags %0d, error ends %0d", pair_ends, pair_error_ends);
+      if (pair_ends < 20 || pair_error_ends < 5) begin
+        $display("ERROR: too few pairs with end flags");
+        errors++;
+      end
       if (boundary_ends < 20) begin
         $display("ERROR: only %0d frames timed that end on a block boundary", boundary_ends);
         errors++;

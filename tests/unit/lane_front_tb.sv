@@ -143,9 +143,11 @@ module lane_front_tb;
   logic             dec_in_valid;
   logic [1:0][65:0] dec_in_block;
   logic             dec_in_flush;
+  logic [1:0]       dec_in_end;
   logic             dec_out_valid;
   logic [127:0]     dec_out_data;
   blk_ctl_t [1:0]   dec_out_ctl;
+  logic [1:0]       dec_out_end;
   logic             dec_out_flush;
 
   epb_rx_decode dut_decode (
@@ -154,9 +156,11 @@ module lane_front_tb;
     .in_valid  (dec_in_valid),
     .in_block  (dec_in_block),
     .in_flush  (dec_in_flush),
+    .in_end    (dec_in_end),
     .out_valid (dec_out_valid),
     .out_data  (dec_out_data),
     .out_ctl   (dec_out_ctl),
+    .out_end   (dec_out_end),
     .out_flush (dec_out_flush)
   );
 
@@ -164,7 +168,6 @@ module lane_front_tb;
   // Transmit model: frames, reference scrambler, five PCS lanes
   // ---------------------------------------------------------------------------
   logic [65:0] tx_block    [5][BLOCKS];
-  logic [65:0] plain_block [5][BLOCKS];
   int          offset      [5];
 
   function automatic logic [7:0] term_type(input int n);
@@ -243,7 +246,6 @@ module lane_front_tb;
         sync    = 2'b01;
         payload = 64'h1E;
       end
-      plain_block[s][j] = {payload, sync};
 
       // Reference scrambler, payload bit 0 first
       for (int i = 0; i < 64; i++) begin
@@ -391,6 +393,7 @@ module lane_front_tb;
   blk_ctl_t     expect_ctl0 [$];
   blk_ctl_t     expect_ctl1 [$];
   logic         expect_check [$];
+  logic [1:0]   expect_end [$];
   logic [65:0]  pair_low;
   logic         pair_low_valid;
   int           pairs_fed;
@@ -398,6 +401,7 @@ module lane_front_tb;
   int           terms_checked;
   logic         flush_sent;
   logic         flush_request;
+  logic [57:0]  ref_state;
 
   initial begin
     pairs_fed     = 0;
@@ -405,7 +409,19 @@ module lane_front_tb;
     terms_checked = 0;
     ref_frame     = 1'b0;
     flush_request = 1'b0;
+    ref_state     = '0;
   end
+
+  // Reference descrambler, restarted with the decoder on every flush
+  function automatic logic [65:0] descramble(input logic [65:0] block);
+    logic [65:0] plain;
+    plain[1:0] = block[1:0];
+    for (int i = 2; i < 66; i++) begin
+      plain[i]  = block[i] ^ ref_state[19] ^ ref_state[0];
+      ref_state = {block[i], ref_state[57:1]};
+    end
+    return plain;
+  endfunction
 
   task automatic feed_pair(input int index_high);
     blk_ctl_t    ctl [2];
@@ -415,18 +431,19 @@ module lane_front_tb;
     logic [65:0] plain;
 
     logic        flush;
+    logic [1:0]  end_flags;
 
     // The flush with the second pair clears the frame state left by the first
     flush = (pairs_fed == 1) || (index_high == FLUSH_WITH_PAIR);
     if (flush) begin
       ref_frame = 1'b0;
+      ref_state = '0;
     end
     if (index_high == FLUSH_ALONE - 2) begin
       flush_request = 1'b1;
     end
     for (int b = 0; b < 2; b++) begin
-      plain      = plain_block[source[0]][index_high - 1 + b];
-      plain[1:0] = tx_block[source[0]][index_high - 1 + b][1:0];
+      plain = descramble(tx_block[source[0]][index_high - 1 + b]);
       if (corrupt != 0 && pairs_fed == 40 && b == 1) begin
         plain[20] = ~plain[20];
       end
@@ -438,6 +455,9 @@ module lane_front_tb;
     expect_ctl0.push_back(ctl[0]);
     expect_ctl1.push_back(ctl[1]);
     expect_check.push_back(pairs_fed > 0);
+    end_flags = 2'($urandom);
+    expect_end.push_back(end_flags);
+    dec_in_end   <= end_flags;
     dec_in_valid <= 1'b1;
     dec_in_block <= {blk_data[0], pair_low};
     dec_in_flush <= flush;
@@ -456,12 +476,14 @@ module lane_front_tb;
   always @(posedge core_clk) begin
     dec_in_valid <= 1'b0;
     dec_in_flush <= 1'b0;
+    dec_in_end   <= 2'd0;
     flush_sent   <= dec_in_flush;
 
     // Flush without a pair
     if (flush_request) begin
       dec_in_flush <= 1'b1;
       ref_frame     = 1'b0;
+      ref_state     = '0;
       flush_request = 1'b0;
     end
 
@@ -524,7 +546,15 @@ module lane_front_tb;
       $display("ERROR decoder flush output %b expected %b", dec_out_flush, flush_sent);
       errors++;
     end
+    if (!dec_out_valid && dec_out_end != 2'd0) begin
+      $display("ERROR decoder end flags %b without a pair", dec_out_end);
+      errors++;
+    end
     if (dec_out_valid) begin
+      if (expect_end.size() != 0 && dec_out_end != expect_end.pop_front()) begin
+        $display("ERROR decoder pair %0d: end flags %b differ", pairs_checked, dec_out_end);
+        errors++;
+      end
       if (expect_data.size() == 0) begin
         $display("ERROR decoder output without input");
         errors++;

@@ -17,6 +17,7 @@ module tb_mac_rx;
   logic [127:0]               in_data = '0;
   blk_ctl_t [1:0]             in_ctl = '0;
   logic                       in_flush = 1'b0;
+  logic [1:0]                 in_end = 2'd0;
 
   logic                       mac_valid;
   logic [127:0]               mac_data;
@@ -42,6 +43,7 @@ module tb_mac_rx;
     .in_data     (in_data),
     .in_ctl      (in_ctl),
     .in_flush    (in_flush),
+    .in_end      (in_end),
     .mac_valid   (mac_valid),
     .mac_data    (mac_data),
     .mac_sof     (mac_sof),
@@ -91,6 +93,7 @@ module tb_mac_rx;
   logic [63:0] blk_data  [$];
   bit          blk_flush [$];     // flush acts before this block
   int          blk_cycle [int];   // cycle in which the block was presented
+  int          blk_gap [int];     // empty cycles before the pair at this block
   int          flush_cycle [int];
 
   logic [7:0]  exp_byte   [$];    // bytes of every expected frame in order
@@ -109,6 +112,8 @@ module tb_mac_rx;
   int          latency_late = 0;
   int          fcs_good_frames = 0;
   int          end_start_cycles = 0;
+  int          closed_early = 0;
+  int          flush_padded = 0;
   int          back_to_back = 0;
   int          last_eof_cycle = -10;
 
@@ -239,6 +244,12 @@ module tb_mac_rx;
     end
   endtask
 
+  // Frame whose closing block comes after gap empty cycles
+  task automatic add_gap_frame(int length, bit aligned, int close, int gap);
+    add_frame(length, aligned, 1'b0, 1'b0, close, length / 8, 0);
+    blk_gap[exp_close[exp_close.size() - 1]] = gap;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Driver: two blocks a cycle, optional bubbles
   // ---------------------------------------------------------------------------
@@ -246,27 +257,54 @@ module tb_mac_rx;
   int lone_flush_percent = 0;
   int next_block = 0;
   bit driving_done = 1'b0;
+  bit drive_open = 1'b0;
+
+  // End flags as deskew gives them: the frame is open after block 1 and the
+  // next block neither carries data nor is a terminate with data. A flush
+  // before the next block hides it, as the look-ahead then saw the old stream.
+  function automatic logic [1:0] pair_end(int index, bit open_after);
+    blk_kind_e  kind;
+    logic [2:0] count;
+    if (!open_after || blk_flush[index]) begin
+      return 2'd0;
+    end
+    kind  = blk_kind[index];
+    count = blk_bytes[index];
+    if (kind == BLK_DATA || (kind == BLK_TERM && count != 3'd0)) begin
+      return 2'd0;
+    end
+    return {kind != BLK_TERM, 1'b1};
+  endfunction
 
   task automatic drive_stream();
-    while (next_block < blk_kind.size()) begin
+    int stop;
+    stop = blk_kind.size();
+    while (next_block < stop) begin
       @(negedge clk);
       in_valid = 1'b0;
       in_flush = 1'b0;
+      in_end   = 2'd0;
+      if (blk_gap.exists(next_block) && blk_gap[next_block] > 0) begin
+        blk_gap[next_block]--;
+        continue;
+      end
       if (blk_flush[next_block] && ($urandom() % 100) < lone_flush_percent) begin
         in_flush = 1'b1;
         flush_cycle[next_block] = cycle + 1;
         blk_flush[next_block] = 1'b0;
+        drive_open = 1'b0;
         continue;
       end
       if (!blk_flush[next_block] && ($urandom() % 100) < bubble_percent) begin
         continue;
       end
-      if (next_block + 1 >= blk_kind.size()) begin
+      while (next_block + 2 >= blk_kind.size()) begin
         push_block(BLK_IDLE, 3'd0, '0, 1'b0);
       end
       if (blk_flush[next_block]) begin
         in_flush = 1'b1;
         flush_cycle[next_block] = cycle + 1;
+        drive_open = 1'b0;
       end
       in_valid = 1'b1;
       for (int k = 0; k < 2; k++) begin
@@ -274,7 +312,9 @@ module tb_mac_rx;
         in_ctl[k].term_bytes = blk_bytes[next_block + k];
         in_data[64*k +: 64]  = blk_data[next_block + k];
         blk_cycle[next_block + k] = cycle + 1;
+        drive_open = (in_ctl[k].kind == BLK_START) || (drive_open && in_ctl[k].kind == BLK_DATA);
       end
+      in_end = pair_end(next_block + 2, drive_open);
       if (in_ctl[0].kind == BLK_TERM && in_ctl[1].kind == BLK_START) begin
         end_start_cycles++;
       end
@@ -283,6 +323,7 @@ module tb_mac_rx;
     @(negedge clk);
     in_valid = 1'b0;
     in_flush = 1'b0;
+    in_end   = 2'd0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -299,6 +340,10 @@ module tb_mac_rx;
     bit          fcs_good;
     int          close_cycle;
     int          expected_cycle;
+    int          reported;
+    bit          padded;
+
+    padded = 0;
 
     index = frames_out;
     if (index >= exp_len.size()) begin
@@ -308,6 +353,21 @@ module tb_mac_rx;
     end
     start  = exp_start[index];
     length = exp_len[index];
+
+    // A flush after the frame's last word has gone ends it with eight zero bytes
+    if (exp_flush[index] && got.size() == length + 8) begin
+      for (int i = length; i < length + 8; i++) begin
+        if (got[i] !== 8'd0) begin
+          $display("ERROR: frame %0d flush word byte %0d is %02x", index, i, got[i]);
+          errors++;
+          break;
+        end
+      end
+      void'(got.pop_back());
+      repeat (7) void'(got.pop_back());
+      flush_padded++;
+      padded = 1;
+    end
 
     if (got.size() != length) begin
       $display("ERROR: frame %0d has %0d bytes, expected %0d", index, got.size(), length);
@@ -327,7 +387,8 @@ module tb_mac_rx;
     end
     fcs_good = (crc == 32'hDEBB_20E3);
     fcs_good_frames += int'(fcs_good);
-    if (fr_ctl.fcs_ok !== fcs_good) begin
+    // The added word's bytes are outside the CRC, so only dec_err counts there
+    if (!padded && fr_ctl.fcs_ok !== fcs_good) begin
       $display("ERROR: frame %0d fcs_ok %0b, expected %0b", index, fr_ctl.fcs_ok, fcs_good);
       errors++;
     end
@@ -335,21 +396,28 @@ module tb_mac_rx;
       $display("ERROR: frame %0d dec_err %0b, expected %0b", index, fr_ctl.dec_err, exp_err[index]);
       errors++;
     end
-    if (fr_ctl.len_ok !== (length >= 64 && length <= 2048)) begin
-      $display("ERROR: frame %0d len_ok %0b for %0d bytes", index, fr_ctl.len_ok, length);
+    reported = padded ? length + 8 : length;
+    if (fr_ctl.len_ok !== (reported >= 64 && reported <= 2048)) begin
+      $display("ERROR: frame %0d len_ok %0b for %0d bytes", index, fr_ctl.len_ok, reported);
       errors++;
     end
-    if (int'(fr_ctl.length) != ((length >= 16376) ? 16383 : length)) begin
-      $display("ERROR: frame %0d length %0d, expected %0d", index, fr_ctl.length, length);
+    if (int'(fr_ctl.length) != ((reported >= 16376) ? 16383 : reported)) begin
+      $display("ERROR: frame %0d length %0d, expected %0d", index, fr_ctl.length, reported);
       errors++;
     end
 
-    // Latency from the block holding the last byte
-    close_cycle = exp_flush[index] ? flush_cycle[exp_close[index]] : blk_cycle[exp_close[index]];
+    // Latency from the block holding the last byte. Only a flush may close a
+    // frame late: every other end is known with the last data block.
     expected_cycle = blk_cycle[exp_last[index]] + 2;
-    if (close_cycle + 1 > expected_cycle) begin
-      expected_cycle = close_cycle + 1;
-      latency_late++;
+    if (exp_flush[index]) begin
+      close_cycle = flush_cycle[exp_close[index]];
+      if (close_cycle + 1 > expected_cycle) begin
+        expected_cycle = close_cycle + 1;
+        latency_late++;
+      end
+    end
+    else if (!blk_cycle.exists(exp_close[index]) || blk_cycle[exp_close[index]] > blk_cycle[exp_last[index]] + 1) begin
+      closed_early++;
     end
     if (eof_cycle != expected_cycle) begin
       $display("ERROR: frame %0d (%0d bytes) eof in cycle %0d, expected %0d", index, length, eof_cycle, expected_cycle);
@@ -488,6 +556,19 @@ module tb_mac_rx;
       add_frame(200, bit'(blocks % 2), 1'b1, 1'b0, 3, blocks, 1);
     end
 
+    // Data ending on block 1, then a terminate or an error block after a gap
+    for (int gap = 1; gap <= 8; gap++) begin
+      add_gap_frame(64 + 16 * (gap % 3), 1'b1, 0, gap);
+      add_gap_frame(72 + 16 * (gap % 3), 1'b0, 0, gap);
+      add_gap_frame(96, 1'b1, 1, gap);
+      add_gap_frame(88, 1'b0, 1, gap);
+      add_gap_frame(128, 1'b1, 2, gap);
+      add_gap_frame(8, 1'b0, 0, gap);
+      add_gap_frame(16, 1'b1, 1, gap);
+      add_gap_frame(112, 1'b1, 3, gap);
+      add_gap_frame(104, 1'b0, 3, gap);
+    end
+
     // Saturating length
     add_frame(16500, 1'b0, 1'b0, 1'b0, 0, 0, 1);
     add_frame(16379, 1'b1, 1'b0, 1'b0, 0, 0, 1);
@@ -520,6 +601,12 @@ module tb_mac_rx;
              fcs_good_frames, latency_checked, latency_late);
     $display("end and start in one cycle %0d, end and start in consecutive output cycles %0d",
              end_start_cycles, back_to_back);
+    $display("closed before a late closing block %0d, flush ends with an added word %0d",
+             closed_early, flush_padded);
+    if (closed_early < 40) begin
+      $display("ERROR: too few frames closed by the end flags");
+      errors++;
+    end
     if (end_start_cycles == 0 || back_to_back == 0) begin
       $display("ERROR: frame boundary cases not reached");
       errors++;

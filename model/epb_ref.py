@@ -455,6 +455,9 @@ class RingTable:
     def admit(self, ring):
         if ring >= len(self.base) or not self.enable[ring] or self.size[ring] == 0:
             return None
+        # an offset left past a reduced size starts the ring again
+        if self.offset[ring] >= self.size[ring] * PAGE_BYTES:
+            self.offset[ring] = 0
         address = self.base[ring] + self.offset[ring]
         self.offset[ring] = (self.offset[ring] + SLOT_BYTES) % (self.size[ring] * PAGE_BYTES)
         return address

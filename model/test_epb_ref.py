@@ -132,5 +132,28 @@ class EastSide(unittest.TestCase):
         self.assertNotEqual(epb_ref.flit_crc(words, 1023), good)
 
 
+class Rings(unittest.TestCase):
+
+    def test_slot_wrap(self):
+        table = epb_ref.RingTable(2)
+        table.base[1] = 0xA0_0000_0000
+        table.size[1] = 1
+        table.enable[1] = True
+        self.assertEqual(table.admit(1), 0xA0_0000_0000)
+        self.assertEqual(table.admit(1), 0xA0_0000_0800)
+        self.assertEqual(table.admit(1), 0xA0_0000_0000)
+        self.assertIsNone(table.admit(0))
+
+    def test_offset_past_reduced_size(self):
+        table = epb_ref.RingTable(1)
+        table.size[0] = 4
+        table.enable[0] = True
+        for _ in range(5):
+            table.admit(0)
+        table.size[0] = 2
+        self.assertEqual(table.admit(0), 0)
+        self.assertEqual(table.offset[0], 0x800)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -7,12 +7,13 @@
 #   tests/run_bench.sh                  all runs of design.json's bench entry
 #   tests/run_bench.sh +test=fcs        one run with the given plusargs
 # RTL_FILES overrides the design file list (for example a stub of the top),
-# DESIGN_JSON the description read (default design.json).
+# DESIGN_JSON the description read (default design.json), BENCH_BUILD the
+# build folder (default build/bench).
 
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # Files and runs from design.json
@@ -62,6 +63,11 @@ if [ $# -gt 0 ]; then
 else
   mapfile -t runs < <(read_design plusargs)
 fi
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=("+test=workload" "+test=skew +case=skew_identity" "+test=skew +case=skew_reordered"
+        "+test=fcs" "+test=replay" "+test=overflow" "+test=resets" "+test=registers"
+        "+test=lanes")
+fi
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
@@ -70,7 +76,11 @@ for run in "${runs[@]}"; do
   "$build/Vgandak_epb_tb" $run "+period_ns=$period" > "$build/$name.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$build/$name.log" | tail -1)
-  printf '%-36s %6.1f s  %s\n' "$name" "$seconds" "$last"
-  [ "$last" = "BENCH PASS" ] || status=1
+  shown=$last
+  if [ "$last" != "BENCH PASS" ]; then
+    status=1
+    shown=$(grep -m1 '^BENCH FAIL' "$build/$name.log" || echo "$last")
+  fi
+  printf '%-36s %6.1f s  %s\n' "$name" "$seconds" "$shown"
 done
 exit $status

@@ -63,6 +63,20 @@ LANE_WORDS_MAX = 65536
 EXPECT_WORDS_MAX = 1 << 20
 FIRST_MARKER_ROUND = 320
 
+# 4,096 core cycles of the flit layer's replay timer and some margin, in
+# blocks of the aggregate stream (0.64 ns each)
+REPLAY_TIMER_BLOCKS = 8000
+
+# a replay of 60 flits and the drain of a full staging buffer, with margin
+REPLAY_DRAIN_BLOCKS = 4000
+
+# idle blocks after which no earlier frame holds a reservation, and after
+# which 4 KB of stored frames have left
+RESERVATION_GAP_BLOCKS = 200
+STORED_DRAIN_BLOCKS = 1000
+ALIGN_MARKER_ROUNDS = 3
+LOCK_MARGIN_ROUNDS = 60
+
 
 def ring_register(ring, field):
     return 0x800 + 16 * ring + 4 * field
@@ -94,8 +108,11 @@ class Run:
         self.frames = []
         self.events = []
         self.exact_counters = False
-        self.lead_rounds = FIRST_MARKER_ROUND + am_interval + 1 + 40
-        self.relock_blocks = 20 * (3 * (am_interval + 1) + 320)
+        # Deskew starts its queues at the marker round after the one that
+        # completes marker lock, so the first frame follows the third round
+        self.lead_rounds = (FIRST_MARKER_ROUND + (ALIGN_MARKER_ROUNDS - 1) * (am_interval + 1)
+                            + LOCK_MARGIN_ROUNDS)
+        self.relock_blocks = 20 * ((ALIGN_MARKER_ROUNDS + 1) * (am_interval + 1) + 320)
         self.bad_lane = None
         self.missing_marker = None
 
@@ -349,18 +366,22 @@ def run_fcs():
         run.frame(64, cut=False, flags=deliver)
         run.frame(64, cut=True, good=False, flags=bad_ct, gap=20)
 
-    # stored TLP ahead of a longer cut-through frame (R2), two long frames
+    # stored TLP ahead of a longer cut-through frame (R2); the stored frames
+    # leave before the two long frames, which would otherwise find one refused
+    # for 64 cycles and be stored (C5)
     run.frame(256, cut=False, flags=deliver)
-    run.frame(512, cut=True, good=False, flags=bad_ct, gap=20)
+    run.frame(512, cut=True, good=False, flags=bad_ct, gap=STORED_DRAIN_BLOCKS)
     run.frame(2048, cut=True, good=False, flags=bad_ct)
     run.frame(2048, cut=True, good=False, flags=bad_ct, gap=20)
 
-    # back-to-back short cut-through frames with bad FCS (R8)
+    # back-to-back short cut-through frames with bad FCS (R8); each one holds
+    # credits and 12 replay flits until its last TLP starts, so only the first
+    # three of a burst are sure to find them free
     for repeat in range(3):
         for length in range(65, 80):
-            run.frame(length, cut=True, good=repeat == 1 and length % 2 == 0,
-                      flags=bad_ct)
-        run.frame(64, cut=True, flags=deliver, gap=10)
+            flags = bad_ct if length < 68 else FLAG_DELIVER | FLAG_LATENCY
+            run.frame(length, cut=True, good=repeat == 1 and length % 2 == 0, flags=flags)
+        run.frame(64, cut=True, flags=deliver, gap=RESERVATION_GAP_BLOCKS)
 
     # payload filling the last word (C2)
     for length in [64, 128, 2048]:
@@ -385,7 +406,9 @@ def run_fcs():
     run.event(release, EVENT_CREDIT_HOLD, 0, lead_blocks=60)
 
     # Nak while a cut-through frame is committed (R10)
-    nak_frame = run.frame(1518, cut=True, good=False, flags=bad_ct, gap=60)
+    # no frame is taken as cut-through while a replay runs or waits, so the
+    # second one follows the first one's replay
+    nak_frame = run.frame(1518, cut=True, good=False, flags=bad_ct, gap=REPLAY_DRAIN_BLOCKS)
     run.event(nak_frame, EVENT_NAK | EVENT_DURING, 0)
     nak_frame = run.frame(2048, cut=True, good=False, flags=bad_ct, gap=60)
     run.event(nak_frame, EVENT_NAK | EVENT_DURING, 1)
@@ -414,9 +437,10 @@ def run_replay():
     mark = burst(30, deliver)
     run.event(mark, EVENT_BAD_ACKNAK, 0)
 
-    # window full: Acks withheld
+    # window full: Acks withheld past the replay timer, which then replays
     mark = burst(250, FLAG_DELIVER | FLAG_LOSSY)
     run.event(mark, EVENT_ACK_MODE, ACK_HOLD)
+    run.frames[-1].gap_blocks = REPLAY_TIMER_BLOCKS
     mark = burst(60, FLAG_DELIVER | FLAG_LOSSY)
     run.event(mark, EVENT_ACK_MODE, ACK_NORMAL)
 
@@ -433,6 +457,9 @@ def run_replay():
     run.event(long_frame, EVENT_NAK | EVENT_DURING, 1)
     mark = burst(20, FLAG_DELIVER | FLAG_LOSSY)
     run.event(mark, EVENT_ACK_MODE, ACK_NORMAL, lead_blocks=0)
+
+    # frames arriving during that replay of 60 flits may be dropped at their start
+    run.frames[-1].gap_blocks = REPLAY_DRAIN_BLOCKS
 
     # sequence wrap past 1023
     for _ in range(frames_for(150, 18000)):

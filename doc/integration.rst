@@ -16,6 +16,10 @@ registers sit behind an AXI4-Lite port on the south edge. The ports and
 protocols are given in the Gandak-EPB interface specification, and sizes and
 budgets in the Gandak-EPB specification.
 
+At its first placement, with N_RINGS = 16, the die measures 264.4 x 166.9 um
+around a core of 260.1 x 162.5 um. The block is built with N_RINGS = 8, whose
+figures are to be measured, and the outline is fixed at RTL freeze.
+
 2 Clocks
 ========
 
@@ -71,15 +75,20 @@ is as follows:
 #. Release each rx_rst_nN once its SerDes has locked and rx_lclkN is running.
    The lane's write side is reset on rx_lclkN, so a lane clock that is stopped
    during a reset leaves that side in reset until the clock runs.
-#. Program the ring table, PRIO_RING, REQUESTER_ID and AM_INTERVAL, then set
-   CTRL.rx_enable and the cut-through bits.
+#. Program the ring table, PRIO_RING, REQUESTER_ID and AM_INTERVAL (at least
+   40), then set CTRL.rx_enable and the cut-through bits.
 
 After every core reset, the block raises flit_link_reset and keeps it high until
 lnk_up falls. The link layer must answer it by retraining the link, because the
 block restarts its sequence numbers and credits only at a link-up. The block
-sends no flit until lnk_up has fallen and risen again. The link layer must also
-run the replay timer and signal a Nak that names the last acknowledged flit
-when it expires, since the block has no timer of its own.
+sends no flit until lnk_up has fallen and risen again. lnk_up must stay low for
+at least 3 core_clk cycles each time it falls.
+
+The block runs its own replay timer of 4,096 core_clk cycles, so a lost last
+flit or a lost Ack does not stall it. The link layer should Ack every flit
+within that time of its trailer. Otherwise a timer replay resends the
+unacknowledged flits, which is harmless because the link layer discards the
+duplicates.
 
 A register reset alone returns AM_INTERVAL to 16383 and clears CTRL, so
 software must program the registers again after it.
@@ -158,8 +167,11 @@ scan_out[15:0]  out    chain outputs, one per chain
 core_clk        in     the shift clock, 4 ns (250 MHz)
 ==============  =====  ==================================================================
 
-The 16 chains are under 1,000 flops each, and no chain mixes functional clock
-domains, so no lockup latch is needed. The scan ports have 1.0 ns budgets in
+No chain mixes functional clock domains, so no lockup latch is needed. The plan
+held each of the 16 chains under 1,000 flops. The first synthesis, with
+N_RINGS = 16, has 22,585 registers, about 1,412 flops per chain and about
+5.6 us of shift per load at 4 ns. This is an open item, and the chip's test time should allow
+for the longer chains until it is closed. The scan ports have 1.0 ns budgets in
 shift mode and 500 ps in functional mode, where the tester holds them. The
 chain lengths and the scan order are written with the netlist and are to be
 measured after scan insertion. Scan_mode must be low and scan_en low in

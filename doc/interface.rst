@@ -161,15 +161,21 @@ Lane  M0    M1    M2        Lane  M0    M1    M2
 ====  ====  ====  ====      ====  ====  ====  ====
 
 On each PCS lane a marker is followed by AM_INTERVAL data-stream blocks and
-then by the next marker. AM_INTERVAL is a register with the reset value 16383.
-All 20 lanes carry their markers in the same round of the transmit order.
+then by the next marker. AM_INTERVAL is a register with the reset value 16383,
+and it must be at least 40. All 20 lanes carry their markers in the same round
+of the transmit order.
 
 A stream gains marker lock when two markers of the same lane value are
 AM_INTERVAL + 1 blocks apart. It loses marker lock after 4 consecutive expected
 marker positions without that marker, or when it loses block lock. Deskew is
 aligned while all 20 streams are marker-locked with 20 distinct lane numbers.
 It absorbs at least 180 ns (14.1 blocks) of skew between any two PCS lanes.
-When deskew loses alignment, the frame in progress ends as an error.
+
+Deskew starts to pass data at the marker round after the one that completes
+marker lock. AM_LOCK[31] can therefore read 1 up to one marker interval before
+any frame is received, and software must not take it as a sign that frames
+are flowing. When deskew loses alignment, the frame in progress ends as a
+decode error, and one end-of-frame word of 8 zero bytes may be added to it.
 
 3.4 Transmit Order and Scrambler
 --------------------------------
@@ -233,13 +239,13 @@ Initial value        0xFFFFFFFF
 Final XOR            0xFFFFFFFF
 Check                0xCBF43926 over the ASCII bytes "123456789"
 FCS byte order       FCS byte 0 holds bits [7:0] of the CRC value
-Good-frame residue   0xDEBB20E3 in the LSB-first register over DA to FCS,
-                     before the final XOR (0xC704DD7B in MSB-first form)
+Good-frame residue   0xDEBB20E3 in the reflected register after DA to FCS,
+                     before the final XOR (0xC704DD7B is its bit reversal)
 ===================  ======================================================
 
 A frame is good when its FCS is correct, its length is 64 to 2,048 bytes and it
 ended well. Otherwise its verdict is bad. A bad verdict is counted by its first
-cause in the order decode error, length error, FCS error.
+cause in the order decode error, length error, FCS error (section 4.3).
 
 4.2 VLAN, Class and Ring
 ------------------------
@@ -249,7 +255,10 @@ then bits [7:5] of byte 14, and otherwise PCP is 0. The frame is of the
 cut-through class if CTRL.ct_enable is 1 and bit PCP of CTRL.ct_prio_mask is 1.
 Its ring r is the PRIO_RING entry for PCP.
 
-At its start the frame is checked in the following order:
+A frame's start is seen by the deskew look-ahead, exactly 21 cycles before the
+deskew output of the pair that completes the start. That pair holds frame
+byte 14, or the frame's end if it comes first. At this look-ahead start the
+frame is checked in the following order:
 
 #. If r is not below N_RINGS, ring r is disabled, RING_SIZE_r is 0, or
    CTRL.rx_enable is 0, the frame is dropped and counted in DROP_RING.
@@ -261,25 +270,28 @@ At its start the frame is checked in the following order:
    advances.
 
 An admitted frame of the cut-through class is sent as cut-through only if all
-the following hold at its look-ahead start, at least 20 cycles before its
-header word leaves deskew:
+the following hold at its look-ahead start:
 
 - the link is active,
 - no replay is running and no Nak is waiting,
 - 8 posted header credits and 128 posted data credits are free of other
   reservations,
 - 12 flits of the replay window are free of other reservations,
-- no stored TLP has been refused by the scheduler for 64 cycles or more.
+- the store rule below is not in force.
 
 Otherwise it is stored and forwarded. A cut-through frame keeps its credits and
 window space reserved until its last TLP starts.
+
+Once a stored TLP has been refused by the scheduler for 64 cycles, every new
+frame is stored and forwarded until that frame and every stored frame queued
+behind it have been sent.
 
 4.3 Outcomes
 ------------
 
 Every admitted frame ends in exactly one of the outcomes in the following
-table. A frame is counted when its outcome is decided, which for a sent frame
-is when its last TLP has been sent.
+table. The outcome is counted when the frame retires, which is when its last
+TLP has been sent or when it is discarded.
 
 =================================  ===================================  ===================================
 Case                               East port                            Counters besides FRAMES_RX
@@ -299,8 +311,9 @@ Link drop before its end           the frame is discarded               DROP_LIN
                                                                         cut-through
 =================================  ===================================  ===================================
 
-A link drop decides the outcome before any other cause, and a staging overflow
-before the verdict. Bytes past the 2,048th are never written to memory.
+Where several causes apply, the outcome is the first in the order link drop,
+staging overflow, decode error, length error, FCS error. Bytes past the
+2,048th are never written to memory.
 
 5 TLPs
 ======
@@ -361,9 +374,10 @@ status DW and whose other DWs are zero. The status DW is not counted in the
 TLP's Length. Store-and-forward frames carry no status DW.
 
 The words of one TLP occupy consecutive TLP slots, and only a trailer or the
-start of the next flit can come between them. Idle words are sent only between
-TLPs. The TLPs of one frame are sent in order, and TLPs of a stored frame can be
-sent between the TLPs of a cut-through frame.
+start of the next flit can come between them. This holds also when a Nak
+arrives in the middle of a TLP (section 7.2). Idle words are sent only between
+TLPs. The TLPs of one frame are sent in order, and TLPs of a stored frame can
+be sent between the TLPs of a cut-through frame.
 
 6 Flits
 =======
@@ -412,40 +426,54 @@ The link state is valid only while lnk_up is high, and it restarts at each
 link-up. The link is active while lnk_up is high and no link reset requested
 after a core reset is outstanding. While lnk_up is low:
 
-- no flit is sent, and flit_valid is low from the third cycle after lnk_up is
+- no flit is sent, and flit_valid is low from the second cycle after lnk_up is
   sampled low, so that an unfinished flit is abandoned without its trailer,
 - Ack, Nak and credit inputs are ignored and not counted,
 - the credits read 0, the replay buffer is emptied and sequence numbering
   restarts.
+
+lnk_up must stay low for at least 3 cycles, so that no word of the old link
+can be taken as a word of the new one.
 
 7.2 Sequence Numbers, Ack and Nak
 ---------------------------------
 
 The first flit after each link-up has sequence number 1, and each new flit
 takes the next number modulo 1024. The acknowledged number starts at 0 at
-link-up. A flit counts as sent once its trailer has been at the east port.
+link-up. A flit counts as sent once its trailer has left the east port.
 
 An Ack or Nak with number N is valid if N is the last acknowledged number or
 the number of a sent, unacknowledged flit. Any other is ignored and counted in
 ACKNAK_ERRORS. A valid Ack acknowledges and frees every flit up to N. A valid
 Nak acknowledges every flit up to N and sends every unacknowledged flit from
 N + 1 on again, in order and unchanged, with the same sequence number and CRC.
-The replay starts after the flit in progress ends. A Nak whose N is the last
-sent flit acknowledges only. Replayed TLPs use no credits.
+The replay starts after the flit in progress ends. A Nak whose N is the newest
+flit whose trailer has left the east port acknowledges only. Replayed TLPs use
+no credits.
+
+A Nak that arrives in the middle of a TLP lets that TLP finish, so that its
+words stay in consecutive slots. The open flit is then filled with idle words,
+and the replay starts after its trailer. The start of a replay leaves one
+cycle with flit_valid low on the east port.
 
 A Nak that arrives while a cut-through frame is committed starts its replay
 once the last TLP of every frame committed at its arrival has been sent. Until
 then only the TLPs of those frames start, and no frame is taken as cut-through.
 A second Nak while one is waiting replaces it. A Nak during a replay restarts
 the replay from its N + 1 after the current flit. An Ack during a replay frees
-its flits when the replay ends, and the replay runs on to the last sent flit.
-New flits do not start during a replay.
+its flits but does not shorten the running replay, which still resends them,
+and the partner discards them as duplicates. New flits do not start during a
+replay.
 
 Ack and Nak share one port, so at most one arrives per cycle.
 
-The block has no replay timer. The link layer must signal a Nak that names the
-last acknowledged flit when its own replay timer expires, so that a lost last
-flit or a lost Ack cannot leave flits unacknowledged for ever.
+A replay timer covers a lost last flit or a lost Ack. Its counter runs while
+complete unacknowledged flits exist and no replay runs or waits, and every
+valid Ack or Nak restarts it. After 4,096 cycles it acts as a Nak of the last
+acknowledged number. That replay is deferred by a committed cut-through frame
+like any other, and it is not counted in NAKS. The partner should Ack each
+flit within 4,096 cycles of its trailer to avoid a timer replay, which is
+harmless since the partner discards the duplicates.
 
 7.3 Window and Credits
 ----------------------
@@ -527,14 +555,19 @@ reset.
 ----------
 
 The registers sit behind a 32-bit AXI4-Lite slave on cfg_clk with a 12-bit byte
-address. Address bits [1:0] are ignored, AWPROT and ARPROT are ignored, and a
-write changes only the bytes whose WSTRB bits are set.
+address. Address bits [1:0] are ignored, AWPROT and ARPROT are ignored, and
+WSTRB is honoured per byte lane, so a write changes only the bytes whose
+strobe bits are set.
 
-A write is accepted when AWVALID and WVALID are both high, and AWREADY and
-WREADY rise together in the accepting cycle. BVALID follows. At most one write
-and one read are outstanding. A write takes effect at the end of the cycle in
-which it is accepted, and a read returns the value that the register holds in
-the cycle in which it is accepted.
+Cycles in this section are cfg_clk cycles. The readies are registered. AWREADY
+and WREADY rise together one cycle after AWVALID and WVALID are both high, and
+ARREADY rises one cycle after ARVALID. A transfer is accepted in the cycle in
+which its valid and ready are both high. A write takes effect in the cycle
+after its acceptance, and a read samples the register in the cycle after its
+acceptance, so a read and a write accepted in the same cycle give the value
+before the write. BVALID and RVALID rise two cycles after acceptance. At most
+one write and one read are outstanding, and a new request is not accepted until
+the previous response of its kind has been taken.
 
 The responses are OKAY, SLVERR for a core-side register while the core domain
 is in reset, and DECERR for an unmapped address, whose reads return 0. Writes to
@@ -553,7 +586,7 @@ Address         Name                 Side   Access  Reset       Content
 0x000           ID                   cfg    RO      0x45504201  block identifier
 0x004           PARAMS               cfg    RO      N_RINGS     [5:0] N_RINGS
 0x008           CTRL                 cfg    RW      0           enables and cut-through mask
-0x00C           AM_INTERVAL          cfg    RW      16383       [13:0] blocks between markers
+0x00C           AM_INTERVAL          cfg    RW      16383       [13:0] blocks between markers, at least 40
 0x010           REQUESTER_ID         cfg    RW      0           [15:0] requester ID of every TLP
 0x014           PRIO_RING_LO         cfg    RW      0           rings of PCP 0 to 3
 0x018           PRIO_RING_HI         cfg    RW      0           rings of PCP 4 to 7
@@ -601,7 +634,7 @@ Register          Bits     Field
 ================  =======  ==================================================================
 BLOCK_LOCK        19:0     bit 5N+s is the block lock of stream s of lane N
 AM_LOCK           19:0     bit 5N+s is the marker lock of stream s of lane N
-AM_LOCK           31       deskew is aligned
+AM_LOCK           31       deskew is aligned, up to one marker interval before data pass
 LINK_STATUS       0        lnk_up has been seen high since the core reset
 LINK_STATUS       1        the link is active
 LINK_STATUS       2        a replay is running
@@ -636,31 +669,32 @@ They are listed in the following table.
 ==  ===============  ==================================================================
 k   Name             Counts
 ==  ===============  ==================================================================
-0   FRAMES_RX        frames seen by the MAC, at their start
+0   FRAMES_RX        frames seen, at their look-ahead start
 1   FRAMES_OK        good frames whose last TLP has been sent
 2   FRAMES_CT        frames sent as cut-through
 3   NULLIFIED        cut-through frames whose last TLP was nullified
 4   FCS_ERRORS       admitted frames ending with a bad FCS and no other error
 5   LENGTH_ERRORS    admitted frames shorter than 64 or longer than 2,048 bytes
 6   DECODE_ERRORS    admitted frames ending by a decode error, alignment loss or reset
-7   DROP_RING        frames dropped at their start by the ring check
-8   DROP_NOSPACE     frames dropped at their start for lack of staging space
+7   DROP_RING        frames dropped by the ring check, at their look-ahead start
+8   DROP_NOSPACE     frames dropped for lack of staging space, at their look-ahead start
 9   DROP_OVERFLOW    admitted frames ended by a full staging buffer
 10  DROP_LINK        admitted frames discarded by a link drop
 11  TLPS             TLP headers sent, replays excluded
 12  FLITS            new flits sent
 13  FLITS_REPLAY     flits sent again by a replay
-14  NAKS             valid Naks
+14  NAKS             valid Naks, timer replays excluded
 15  ACKNAK_ERRORS    Acks and Naks ignored as invalid
 ==  ===============  ==================================================================
 
-Every frame seen by the MAC increments FRAMES_RX. A frame dropped at its start
-increments only its drop counter besides. An admitted frame ends in exactly one
-of FRAMES_OK, FCS_ERRORS, LENGTH_ERRORS, DECODE_ERRORS, DROP_OVERFLOW and
-DROP_LINK, and a cut-through frame also increments FRAMES_CT. Once no frame is
-in progress, FRAMES_RX therefore equals the sum of those six counters and the
-two start drops. Every event is counted, even when several fall on one counter
-in one cycle.
+Every frame increments FRAMES_RX at its look-ahead start, and a frame dropped
+at its start increments only its drop counter besides, at the same time. An
+admitted frame ends in exactly one of FRAMES_OK, FCS_ERRORS, LENGTH_ERRORS,
+DECODE_ERRORS, DROP_OVERFLOW and DROP_LINK, which is counted when the frame
+retires, with the precedence of section 4.3. A cut-through frame also
+increments FRAMES_CT. Once no frame is in progress, FRAMES_RX therefore equals
+the sum of those six counters and the two start drops. Every event is counted,
+even when several fall on one counter in one cycle.
 
 10 Requests That Meet
 =====================
@@ -697,8 +731,14 @@ Nak during a committed cut-through frame        The replay starts after the fram
                                                 Only TLPs of committed frames start until then.
 Nak during a replay                             The replay restarts from the Nak's N + 1 after the current
                                                 flit.
-Ack during a replay                             The flits are freed when the replay ends, and the replay runs
-                                                on unchanged.
+Ack during a replay                             The flits are freed, and the running replay is not shortened.
+                                                The flits it covers are still resent.
+Nak in the middle of a TLP                      The TLP finishes in consecutive slots, idle words fill the open
+                                                flit, and the replay starts after its trailer.
+Nak naming the newest flit whose trailer has    It only acknowledges, and nothing is replayed.
+left the east port
+Replay timer expiry during a committed          The timer replay waits for the frame's last TLP, as a Nak
+cut-through frame                               does.
 Nak while the window is full                    The replay runs, since it needs no window space.
 lnk_up falls in mid-TLP                         The flit is abandoned, the frame is discarded and counted in
                                                 DROP_LINK, and the first word after link-up is a header.

@@ -25,11 +25,12 @@ are marked and counted, as in the cut-through model of the tutorial
 A 576-bit fabric bus passes north to south through the block in exactly two
 core_clk register stages.
 
-The block is built flat in ASAP7 at a 1.0 GHz core clock. It holds an estimated
-50,000 cells and 12 SRAM macros. One hardened level is planned, because a block
-of this size places, routes and signs off in well under an hour, and a
-partition would only add views, budgets and a second clock tree. Since there is
-no hierarchy, flat timing across levels does not apply.
+The block is built flat in ASAP7 at a 1.0 GHz core clock. It holds 12 SRAM
+macros and, at its first synthesis, 80,820 cells (section 7.1). One hardened
+level is planned, because a block of this size places, routes and signs off in
+well under an hour, and a partition would only add views, budgets and a second
+clock tree. Since there is no hierarchy, flat timing across levels does not
+apply.
 
 The data flow runs from west to east:
 
@@ -38,8 +39,8 @@ The data flow runs from west to east:
    find 66-bit block lock on each.
 #. Deskew locks the alignment markers of the 20 PCS lanes, buffers each lane
    in SRAM against at least 180 ns of skew and reads the blocks back in logical
-   lane order. A look-ahead reader two rounds ahead gives each frame's class
-   and length early.
+   lane order. A look-ahead reader gives each frame's class and length
+   21 cycles before the data that complete them leave deskew.
 #. The descrambler and decoder turn two blocks a cycle into a 16-byte stream
    with start, end and error controls.
 #. MAC receive strips preamble and SFD, realigns the frame to 16-byte words and
@@ -92,8 +93,10 @@ in its flit word register, where the CRC-64 is updated, and then in the east
 output register.
 
 The ring count is the parameter N_RINGS, planned at 16 and allowed from 8 to
-32. Throughput does not depend on it. After the first synthesis it is set
-within that range to bring the cell count nearest 50,000.
+32. Throughput does not depend on it. The plan estimated about 50,000 cells,
+and the first synthesis, at N_RINGS = 16, gave 80,820. N_RINGS is therefore set
+to 8, its minimum, which comes nearest to the estimate. The cell count at
+N_RINGS = 8 is to be measured.
 
 A frame copies its ring's base address and current offset into a context of
 its own when it is admitted, and builds every TLP from that copy. Register
@@ -162,8 +165,8 @@ The writer therefore sees at most 6 words in use, the one being written
 included, which leaves 2 entries of margin. A word that finds the buffer full
 is discarded, which does not happen in normal operation.
 
-4.3 Deskew Depth
-----------------
+4.3 Deskew and Look-Ahead
+-------------------------
 
 A skew of 180 ns is 14.1 blocks of one PCS lane. Each deskew SRAM holds the 5
 PCS lanes of its physical lane in queues of 25 blocks (320 ns). The depth that
@@ -189,6 +192,26 @@ therefore feeds a read-ahead buffer of one round (5 blocks) for each of its two
 readers, the output path and the look-ahead. Each read port is then busy
 2 x 5 x 0.078 = 0.78 times a cycle at line rate, and the output reorders from
 the buffers at up to two blocks a cycle.
+
+The look-ahead reads the queues ahead of the output, and the output replays the
+look-ahead's read schedule exactly 24 cycles later. Each look-ahead event (a
+frame's start with its class, or its end with its length) comes exactly
+21 cycles before the deskew output of the pair that completes it. The
+decoder, MAC and classifier add 3 cycles, so every end-of-frame word reaches
+the segmenter exactly 24 cycles after its end event. Other words of a frame
+that starts at byte 8 of a word may arrive one cycle early. A frame-end flag
+travels beside each deskew pair, so that a frame whose data end exactly at a
+pair boundary is closed with that pair and not with the next one.
+
+A deskew flush (loss of alignment or a lane reset) ends the frame in progress
+as a decode error. The MAC may add one end-of-frame word of 8 zero bytes to
+it. Look-ahead descriptors of frames that had not completely left deskew are
+discarded.
+
+Deskew starts to pass data at the marker round after the one that completes
+marker lock on all 20 PCS lanes. The aligned bit (AM_LOCK[31]) can therefore
+read 1 up to one marker interval before frames are received. AM_INTERVAL must
+be at least 40.
 
 4.4 East Load
 -------------
@@ -253,6 +276,12 @@ replay and find no space are dropped at their start and counted. The 1,024
 sequence numbers are 16 times the window, so sequence comparisons are never
 ambiguous.
 
+A replay timer covers a lost last flit or a lost Ack. It runs while complete
+unacknowledged flits exist and no replay runs or waits, restarts on every
+valid Ack or Nak, and after 4,096 cycles acts as a Nak of the last acknowledged
+number. This is four times the replay of a full window. A partner that Acks
+every flit within 4,096 cycles of its trailer sees no timer replay.
+
 A cut-through frame reserves window space before it is taken as cut-through.
 While its data arrive at line rate, the flits that carry it are filled with
 idle words between its TLPs, so the reservation must count flits rather than
@@ -268,12 +297,13 @@ carries the status DW is at the east port.
 
 The bound is set by when a TLP's length is known. A TLP header states its
 length, but an Ethernet frame's length is known only at its end. The deskew
-look-ahead therefore runs two rounds ahead of its output with its own
-descrambler and block decoder. It gives each frame's class and its exact length
-at least 20 cycles before the words that carry them leave deskew. The TLPs of a
-cut-through frame are sent so that everything except the held tail has left
-before the verdict. The held tail words are kept in flops and are not read back
-from the staging SRAM.
+look-ahead therefore runs ahead of its output with its own descrambler and
+block decoder. It gives each frame's class and its exact length 21 cycles
+before the pair that completes them leaves deskew, and the end-of-frame word
+reaches the segmenter exactly 24 cycles after the end event (section 4.3). The
+TLPs of a cut-through frame are sent so that everything except the held tail
+has left before the verdict. The held tail words are kept in flops and are not
+read back from the staging SRAM.
 
 The east scheduler works to deadlines. For every cut-through frame in
 progress, D is the last cycle in which its last TLP may start so that the
@@ -318,20 +348,25 @@ L = 256k + 13 to 256k + 15, k >= 1     4           header and extra status word 
 
 A frame of more than 256 bytes ends at least 22 cycles after the previous
 frame's verdict, so no wait behind a previous status word occurs with the
-header case. The planned worst case is therefore 10 cycles, which leaves
-2 cycles of the 12-cycle bound for stages that timing closure may add. Any
-stage added to this path is recorded against this budget. The latency itself
-is to be measured by the fcs run.
+header case. The worst case is therefore 10 cycles against the bound of 12,
+which leaves 2 cycles for stages that timing closure may add. Any stage added
+to this path is recorded against this budget. The latency itself is measured
+by the fcs run, which prints it.
 
 A frame is taken as cut-through only when, at its look-ahead start, its class
 is cut-through, the link is active, no replay is running or waiting, posted credits
 for a whole 2,048-byte frame (8 header and 128 data credits) and 12 flits of
-window space are free of other reservations, and no stored TLP has been refused
-for 64 cycles or more. The credits and window space stay reserved until its
-last TLP starts. Otherwise the frame is stored and forwarded. A Nak that arrives
-while a frame is committed to cut-through starts its replay once that frame's
-last TLP has been sent. The east port has no ready signal, so no stall can
-arise outside the block.
+window space are free of other reservations, and the store rule below is not in
+force. The credits and window space stay reserved until its last TLP starts.
+Otherwise the frame is stored and forwarded. A Nak that arrives while a frame
+is committed to cut-through starts its replay once that frame's last TLP has
+been sent. The east port has no ready signal, so no stall can arise outside the
+block.
+
+The deadlines can refuse a stored TLP for as long as short cut-through frames
+keep arriving (review case C5). Once a stored TLP has been refused for
+64 cycles, new frames are therefore stored and forwarded until that frame and
+every stored frame queued behind it have been sent.
 
 5 Clocks and Modes
 ==================
@@ -422,9 +457,29 @@ specification, section 8.
 The outline is a rectangle with an aspect ratio of 1.6:1, long east-west, at a
 starting utilization of 52% (standard cells and macros over the core). It is
 fixed at RTL freeze from the first synthesized area. The macros cover
-7,865 um2. With an estimated 9,000 um2 of cells the core is near
-228 x 143 um. The outline, the area and the utilization are to be measured at
-the first synthesis.
+7,865 um2.
+
+The plan estimated about 9,000 um2 of cells and a core near 228 x 143 um. The
+first synthesis of the full RTL (commit 2ea2f54), with N_RINGS = 16, and its
+placement (run place-1) gave the figures in the following table. Timing at
+that stage uses ideal clocks, before the clock tree is built, and rests on the
+typical-only SRAM views, so the slack is an estimate.
+
+=================================  ====================  ======================
+Quantity                           Plan                  Measured
+=================================  ====================  ======================
+Cells                              about 50,000          80,820
+Registers                          not estimated         22,585
+Cell area by synthesis             about 9,000 um2       20,158 um2
+Core                               228 x 143 um          260.1 x 162.5 um
+Die                                not estimated         264.4 x 166.9 um
+Placed utilization                 52% at the start      53%
+Setup WNS, slow corner             0 ps or more          +73 ps, ideal clocks
+=================================  ====================  ======================
+
+N_RINGS is set to 8 to bring the cell count nearer the estimate (section 2).
+The figures at N_RINGS = 8, and the outline that is fixed at RTL freeze, are to
+be measured.
 
 7.2 Pins
 --------
@@ -532,66 +587,128 @@ feedback loop and are planned without SLVT.
 9 Scan
 ======
 
-Every flop is on one of 16 scan chains, each under 1,000 flops, driven from
-scan_in[15:0] to scan_out[15:0]. The chains shift at 4 ns (250 MHz) from the
-core_clk pin while scan_mode and scan_en are high. No chain mixes functional
-clock domains, so no lockup latch is needed. No chain ends on the first stage
-of a synchronizer. Clock gates take scan_en as their test enable, and scan_mode
-holds the reset synchronizer outputs inactive. The chain lengths are to be
-measured after scan insertion. Until the chains are stitched, the scan outputs
+Every flop is on one of 16 scan chains, driven from scan_in[15:0] to
+scan_out[15:0]. The chains shift at 4 ns (250 MHz) from the core_clk pin while
+scan_mode and scan_en are high. No chain mixes functional clock domains, so
+no lockup latch is needed. No chain ends on the first stage of a synchronizer.
+Clock gates take scan_en as their test enable, and scan_mode holds the reset
+synchronizer outputs inactive. Until the chains are stitched, the scan outputs
 are tied low in the RTL.
+
+The plan held each chain under 1,000 flops. The first synthesis has 22,585
+registers at N_RINGS = 16, so the 16 chains hold about 1,412 flops each, and
+one load takes about 5.6 us of shift. This is an open item. The chain count is
+fixed by the scan ports (scan_in[15:0] and scan_out[15:0]), so the chains come
+under 1,000 flops only with at most 16,000 registers, about 6,600 fewer. The
+register count at N_RINGS = 8 and the chain lengths after scan insertion are
+to be measured.
 
 10 Verification
 ===============
 
-The specification and a Python reference model come before the RTL. The replay
-rules are model-checked in Murphi before the flit layer's RTL is written. One
-model covers the messages (flits, Ack and Nak with sequence numbers, loss on the
-link and a link drop) with 8 sequence numbers, a window of 4 and two messages
-in flight each way. A flit that the CRC rejects is a lost flit to the receiver,
-so corruption is modelled as loss. The second model, of the flit layer's
-pipeline with its single-port banks, the deferred replay and the cut-through
-reservations, is planned. Both check order, data, loss, duplication and
-deadlock, and neither models credits.
+10.1 Model Checking
+-------------------
 
-Without a replay timer, a lost last flit, or a lost Ack with no traffic after
-it, leaves flits unacknowledged for ever. The message model therefore replays
-on a timer when nothing is in flight. In this design the timer belongs to the
-link layer, which then signals a Nak that names the last acknowledged flit.
+The specification and a Python reference model come before the RTL. The replay
+rules are model-checked in Murphi before the flit layer's RTL is written, and
+make model runs both models. The message model covers flits, Ack and Nak with
+sequence numbers, loss and corruption on the link, the replay and one link
+drop, with 8 sequence numbers, a window and replay buffer of 4 flits, 2 flits
+and 2 Acks or Naks in flight and data values modulo 8. It treats the flit
+layer as atomic per flit. The pipeline model follows the flit layer cycle by
+cycle with flits of 4 words, 4 single-port banks, a window of 2 flits,
+4 sequence numbers, read data 2 cycles after the request, one committed
+cut-through frame and one link drop. It leaves out link loss (covered by the
+message model), the replay timer, credits, the core reset, the link reset
+request, CRC values and more than one cut-through frame in progress. Both check
+order, loss, duplication, data and deadlock, and the pipeline model also
+checks that traffic can always drain.
+
+The counterexamples that the models found, and the rules that they led to, are
+given in the following table. Each counterexample is a test of the flit layer's
+unit bench, named in the last column.
+
+==================================  ===============================================  ===================
+Counterexample                      Rule                                             Test
+==================================  ===============================================  ===================
+Window full and the last flit or    Replay timer of 4,096 cycles (section 4.6)       replay_timer
+Ack lost, nothing in flight
+Ack during a replay covers flits    The Ack frees them, and the running replay       ack_during_replay
+not yet resent                      still resends them
+Idle words of a committed frame     The reservation counts flits, idle slots         idle_fill_window
+fill the window                     included
+replay_hold one cycle late lets a   replay_hold is set by the clock edge that        nak_at_commit
+replay start under a committed      commits the frame, and is sampled unregistered
+frame
+Replay end meets the next new       One empty cycle on the east port at the          replay_then_new
+flit at the east register           replay start
+lnk_up low for one cycle            flit_valid low from the second cycle, and        link_drop
+                                    lnk_up low for at least 3 cycles
+==================================  ===============================================  ===================
+
+10.2 Testbench
+--------------
 
 The self-checking top-level testbench is written from this specification by a
 different author from the RTL. It keeps to at most 12 runs and 40 s in total,
 with the alignment-marker interval shortened by a register so that lock is
-fast in simulation. The planned runs are given in the following table.
+fast in simulation. The expected frames, TLPs and counters of each run come
+from the reference model. The runs are given in the following table.
 
-==========  =================================================================================
-Run         Purpose
-==========  =================================================================================
-workload    line-rate sweep of 64 to 2,048 bytes, mixed cut-through and store-and-forward,
-            long stored frames followed by short ones, short frames of both classes behind a
-            stored 2,048-byte frame, printing line_rate_pct and giving the power activity
-skew        180 ns of skew across PCS lanes at full line rate, identity and reordered lane
-            maps, at both rx_lclk ppm limits
-fcs         bad FCS on both classes, a short cut-through frame behind long stored ones, a
-            512-byte cut-through frame behind a stored 256-byte TLP, back-to-back 64- to
-            79-byte frames with a trailer slot on the status word, frames with a full last
-            word, credit starvation and a Nak during a committed frame, printing
-            nullify_latency_cycles
-replay      Nak, Ack, window full, sequence wrap, credit starvation, a Nak with the window
-            nearly full during a cut-through frame, a link drop in mid-TLP
-overflow    long stall, drops at frame start, frames of 2,049 and 9,000 bytes behind a waiting
-            frame during a replay, recovery
-resets      each reset alone in mid-traffic and an access in the first cycle after each reset
-            ends, with a link model that keeps its state unless the link retrains
-registers   register map, a read and a write on one register, a counter increment meeting a
-            read, a ring disabled and a base rewritten in mid-frame, ring slots at 4 KB pages
-lanes       sync-header errors, block lock and marker lock loss and recovery
-==========  =================================================================================
+==============  =================================================================================
+Run             Purpose
+==============  =================================================================================
+workload        line-rate sweep of 64 to 2,048 bytes, mixed cut-through and store-and-forward,
+                long stored frames followed by short ones, short frames of both classes behind a
+                stored 2,048-byte frame, printing line_rate_pct and giving the power activity
+skew_identity   180 ns of skew across PCS lanes at full line rate, identity lane map, lanes at
+                both rx_lclk ppm limits
+skew_reordered  the same with a reordered lane map
+fcs             bad FCS on both classes, a short cut-through frame behind long stored ones, a
+                cut-through frame behind stored 256-byte TLPs, back-to-back short frames with
+                bad FCS, frames with a full last word, credit starvation and a Nak during a
+                committed frame, printing nullify_latency_cycles
+replay          Nak, an invalid Ack or Nak, window full with Acks withheld past the replay timer,
+                credit starvation, a Nak with 60 flits outstanding during a cut-through frame,
+                sequence wrap
+overflow        long stall, drops at frame start, frames of 2,049 and 9,000 bytes behind a waiting
+                frame during a replay, recovery
+resets          each reset alone in mid-traffic and an access in the first cycle after each reset
+                ends, a register reset with a read outstanding, a link drop in mid-TLP, with a
+                link model that keeps its state unless the link retrains
+registers       register map, a read and a write on one register, a counter increment meeting a
+                read, a ring disabled and a base rewritten in mid-frame, ring index, ring size
+                and rx_enable drops
+lanes           sync-header errors, block lock and marker lock loss and recovery
+==============  =================================================================================
 
 line_rate_pct is the lowest share of offered frames delivered over the sizes of
 the sweep at full line rate, and its target is 100. nullify_latency_cycles is
 the largest latency measured, counted as in section 4.7, and its target is at
 most 12.
+
+Unit benches check each unit alone, as given in the following table.
+
+=====================  ==========================================================================
+Unit bench             Cases
+=====================  ==========================================================================
+lane front end         block lock at both ppm limits, with gaps, resets and corrupted headers,
+                       and the block decoder
+deskew                 skew, lane maps, look-ahead events against the output, frame-end flags,
+                       flush
+segmenter              one case per review finding (r1, r2, r5, r8, r9, r10, c1, c2, c3, c5,
+                       c6), stall, early end, oversize
+flit layer             CRC reference, sequence wrap, window full, Nak, Nak during a replay,
+                       invalid numbers, replay_hold, credits, core reset, the marked word and the
+                       six model counterexamples
+MAC, CRC-32            CRC-32 against a bit-serial reference, verdicts, classifier
+registers, counters    register map, a read and a write in one cycle, resets, counter reads
+                       meeting increments, latency monitor
+clocks, pass-through   reset synchronizers, scan clock muxes, two-stage delay
+=====================  ==========================================================================
+
+10.3 Sign-Off
+-------------
 
 The sign-off command checks the testbench on RTL and netlists, coverage,
 mutants, equivalence, clock-domain crossings, timing in both modes, the layout,
@@ -610,7 +727,7 @@ Scan shift simulation               every chain shifts a pattern through
 Four-state simulation               no unknown control output after reset
 ==================================  ==============================================
 
-At the time of writing, no run of the models, the testbench, the flow or the
-sign-off command has been recorded. Every measured figure (area, utilization, outline, slack, skew,
-power, IR drop, throughput and nullify latency) is to be measured, and figures
-that involve the SRAMs will be estimates.
+At the time of writing, the first synthesis and placement are recorded
+(section 7.1). Every other measured figure (routed area, slack after the clock
+tree, skew, power, IR drop, throughput and nullify latency) is to be measured,
+and figures that involve the SRAMs will be estimates.

@@ -122,6 +122,7 @@ module segmenter_tb;
   int      f_present  [MAX_FR];
   bit      f_corrupt  [MAX_FR];
   bit      f_ovf      [MAX_FR];
+  int      f_rid      [MAX_FR];
 
   int  fr_frame;
   int  errors;
@@ -438,7 +439,7 @@ module segmenter_tb;
     if (dw0[31:29] != 3'b011 || dw0[28:24] != 5'd0 || dw0[23:10] != 14'd0) begin
       fail($sformatf("bad DW0 %h", dw0));
     end
-    if (dw1[31:16] != requester_id || dw1[15:8] != 8'd0) begin
+    if (dw1[15:8] != 8'd0) begin
       fail($sformatf("bad DW1 %h", dw1));
     end
     // Frame id in the payload, else the oldest frame of this slot expecting this TLP
@@ -453,6 +454,9 @@ module segmenter_tb;
     if (f >= n_frames || !f_admitted[f]) begin
       fail($sformatf("TLP for unknown frame %0d addr %h", f, addr));
       return;
+    end
+    if (int'(dw1[31:16]) != f_rid[f]) begin
+      fail($sformatf("frame %0d TLP %0d requester ID %h, %h at admission", f, chunk, dw1[31:16], f_rid[f]));
     end
     eff_len = min_int(f_len[f], 2048);
     bytes   = min_int(eff_len - 256 * chunk, 256);
@@ -620,6 +624,7 @@ module segmenter_tb;
         f_dropped[admit_next] = 1'b1;
       end else begin
         f_admitted[admit_next] = 1'b1;
+        f_rid[admit_next]      = int'(requester_id);
         // An offset beyond a reduced size counts as 0
         if (ring_model[r] >= longint'(ring_size[r]) * 4096) begin
           ring_model[r] = 0;
@@ -737,6 +742,26 @@ module segmenter_tb;
           ct(65 + (k % 15), 1'b1, 1 + (k % 2));
         end
       end
+      "ctsf": begin
+        // Long cut-through frames behind a long stored one at line rate:
+        // nothing may be lost, a frame may be taken as stored
+        for (int k = 0; k < 3; k++) begin
+          sf(2048, 1'b0);
+          for (int j = 0; j < 3; j++) begin
+            add_frame(2048, 5, 1'b1, 1'b0, EXP_EITHER);
+          end
+        end
+        sf(64, 1'b0, 600);
+        ct(2048, 1'b0, 2);
+        add_frame(2048, 5, 1'b1, 1'b0, EXP_EITHER);
+      end
+      "rid": begin
+        // Requester ID rewritten while frames are in progress
+        for (int k = 0; k < 8; k++) begin
+          ct(1500, k % 3 == 0);
+          sf(1000, 1'b0);
+        end
+      end
       "r9": begin
         for (int k = 0; k < 3; k++) begin
           sf(2048, 1'b0);
@@ -826,6 +851,10 @@ module segmenter_tb;
           foreach (lens[i]) begin
             ct(lens[i], (i + k) % 3 == 0, 1 + (i % 2));
             f_early[n_frames - 1] = ((i + k) % 2 == 0) || (k == 3);
+          // Behind a stored 2 KB frame the staging buffer has no room for it
+          if (i == 13) begin
+            f_expect[n_frames - 1] = EXP_EITHER;
+          end
             sf(lens[i], (i + k) % 4 == 1, 1);
             f_early[n_frames - 1] = ((i + k) % 2 == 1) || (k == 3);
           end
@@ -848,7 +877,7 @@ module segmenter_tb;
         add_frame(2049, 5, 1'b1, 1'b0, EXP_CT, 1200);
         add_frame(9000, 5, 1'b1, 1'b0, EXP_CT);
         sf(2049, 1'b0);
-        ct(2048, 1'b1);
+        add_frame(2048, 5, 1'b1, 1'b1, EXP_EITHER);
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -890,6 +919,9 @@ module segmenter_tb;
         ring_enable[5] <= 1'b1;
         ring_base[5]   <= 64'h0000_8888_0000_3000;
         ring_size[5]   <= 20'd3;
+      end
+      if (test_name == "rid" && (cyc % 97) == 0) begin
+        requester_id <= requester_id + 16'h0101;
       end
       if (test_name == "stall") begin
         stall <= ($urandom % 100) < 15;

@@ -107,13 +107,9 @@ end;
 
 procedure start_replay(first : seq_t);
 begin
-  if first = next_seq then
-    replaying := false;
-    undefine replay_seq;
-  else
-    replaying := true;
-    replay_seq := first;
-  end;
+  assert first != next_seq "replay of a flit not yet sent";
+  replaying := true;
+  replay_seq := first;
 end;
 
 procedure free_acknowledged();
@@ -179,7 +175,8 @@ begin
   number := acks[0].seq;
   assert seq_diff(number, acked_seq) <= outstanding() "Ack or Nak outside the window";
   acked_seq := number;
-  if acks[0].nak then
+  -- a Nak of the last sent flit only acknowledges
+  if acks[0].nak & seq_add(number, 1) != next_seq then
     start_replay(seq_add(number, 1));
   end;
   if !replaying then

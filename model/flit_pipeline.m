@@ -14,6 +14,7 @@ const
   VALUE_COUNT  : 4;
   FULL_WINDOW  : WINDOW * TRAILER_SLOT;
   CUT_WORDS    : 3;
+  STORED_WORDS : 2;
   CUT_GAPS     : 1;
   RESERVATION  : CUT_WORDS + CUT_GAPS;
   LINK_DROPS   : 1;
@@ -56,7 +57,8 @@ var
   flit_seq        : seq_t;
   next_seq        : seq_t;
   acked_seq       : seq_t;
-  last_complete   : seq_t;
+  last_sent       : seq_t;
+  tlp_open        : boolean;
   free_words      : free_t;
   advance_q       : advance_t;
   nak_pending     : boolean;
@@ -73,11 +75,13 @@ var
   read_macro      : word_t;
   read_q          : word_t;
   east_q          : word_t;
+  east_new        : boolean;
 
   -- segmenter model
   next_value      : value_t;
   committed       : boolean;
   cut_left        : 0..CUT_WORDS;
+  stored_left     : 0..STORED_WORDS-1;
   gaps_left       : 0..CUT_GAPS;
   reserved_left   : 0..RESERVATION;
 
@@ -104,10 +108,16 @@ begin
   return (a + SEQ_COUNT - b) % SEQ_COUNT;
 end;
 
--- complete flits from acked_seq + 1 to last_complete
-function complete_unacked() : 0..SEQ_COUNT-1;
+-- sent flits (trailer at the east port) from acked_seq + 1 to last_sent
+function sent_unacked() : 0..SEQ_COUNT-1;
 begin
-  return seq_diff(last_complete, acked_seq);
+  return seq_diff(last_sent, acked_seq);
+end;
+
+-- a replay starts only at a sent, unacknowledged flit
+function sent_flit(s : seq_t) : boolean;
+begin
+  return seq_diff(s, acked_seq) >= 1 & seq_diff(s, acked_seq) <= sent_unacked();
 end;
 
 function entry_of(s : seq_t) : entry_t;
@@ -145,7 +155,8 @@ begin
   undefine flit_seq;
   next_seq := 1;
   acked_seq := 0;
-  last_complete := 0;
+  last_sent := 0;
+  tlp_open := false;
   free_words := FULL_WINDOW;
   advance_q := 0;
   nak_pending := false;
@@ -159,6 +170,7 @@ begin
   clear_word(read_macro);
   clear_word(read_q);
   clear_word(east_q);
+  east_new := false;
   undefine banks;
   for b : bank_t do
     for e : entry_t do
@@ -183,6 +195,7 @@ procedure segmenter_restart();
 begin
   committed := false;
   cut_left := 0;
+  stored_left := 0;
   gaps_left := 0;
   reserved_left := 0;
 end;
@@ -193,14 +206,16 @@ end;
 -- commit  : the segmenter takes a cut-through frame if the rules let it
 -- respond : the partner drives its Ack or Nak on the port
 -- corrupt : the partner finds the flit ending this cycle corrupted
+-- nak_now : the partner Naks its last good flit now
 -- up      : lnk_up this cycle
 -- ---------------------------------------------------------------------------
 ruleset present : boolean; commit : boolean; respond : boolean;
-        corrupt : boolean; up : boolean do
+        corrupt : boolean; nak_now : boolean; up : boolean do
 rule "core clock"
   (up | drops_left > 0 | !up_in) &
   (up_in | !up | down_count = DOWN_CYCLES) &
-  (!corrupt | (east_q.valid & east_q.word = TRAILER_SLOT & up_in))
+  (!corrupt | (east_q.valid & east_q.word = TRAILER_SLOT & up_in)) &
+  (!nak_now | (!response_due & !rx_nak_sent & up_in & !corrupt))
 ==>
 var
   active         : boolean;
@@ -216,6 +231,10 @@ var
   in_range       : boolean;
   start_replay   : boolean;
   cut_word       : boolean;
+  stored_word    : boolean;
+  eot            : boolean;
+  trailer_left   : boolean;
+  trailer_seq    : seq_t;
   used           : 0..1;
   next_word      : word_t;
   next_east      : word_t;
@@ -225,16 +244,22 @@ begin
   active := link_state = ACTIVE;
   flush := !active | !up_q;
   replay_busy := nak_pending | closing | replaying | bubble;
+  -- a TLP in progress ends before the flit is closed for a replay
   if flit_open then
-    tlp_ready := active & up_q & !closing & slot != TRAILER_SLOT;
+    tlp_ready := active & up_q & (tlp_open | !closing) & slot != TRAILER_SLOT;
   else
-    tlp_ready := active & up_q & !closing & !replaying & !bubble & free_words > 0;
+    tlp_ready := active & up_q & (tlp_open | !closing) & !replaying & !bubble & free_words > 0;
   end;
 
-  -- Segmenter: cut-through words first, stored words only from unreserved space
-  cut_word := committed & cut_left > 0;
-  if present & !cut_word then
-    present := free_words >= 1 + reserved_left & !flush;
+  -- Segmenter: a stored TLP's words back to back, then cut-through words
+  -- first, a new stored TLP only from unreserved space; each cut-through
+  -- word is a TLP of its own
+  stored_word := stored_left > 0;
+  cut_word := committed & cut_left > 0 & !stored_word;
+  if stored_word then
+    present := !flush;
+  elsif present & !cut_word then
+    present := free_words >= STORED_WORDS + reserved_left & !flush;
   end;
   if !present & cut_word & gaps_left = 0 & flit_open & slot != TRAILER_SLOT then
     present := true;
@@ -243,6 +268,14 @@ begin
     assert tlp_ready | (flit_open & slot = TRAILER_SLOT) "cut-through word refused";
   end;
   accept := present & tlp_ready;
+  eot := cut_word | stored_left = 1;
+
+  -- Link partner: a Nak of its last good flit at any time
+  if nak_now then
+    response_due := true;
+    response_nak := true;
+    response_seq := seq_add(rx_expect_seq, SEQ_COUNT - 1);
+  end;
 
   -- Link partner: check the east register, answer at the trailer
   if up_in & east_q.valid then
@@ -290,13 +323,14 @@ begin
   -- Ack and Nak stage: range check on the registered port
   in_range := false;
   if active & up_q & acknak_q_valid then
-    in_range := seq_diff(acknak_q_seq, acked_seq) <= complete_unacked();
+    in_range := seq_diff(acknak_q_seq, acked_seq) <= sent_unacked();
     assert in_range "Ack or Nak outside the window";
   end;
 
   -- Accept stage
   trailer := flit_open & slot = TRAILER_SLOT;
   idle_slot := flit_open & !trailer & !accept;
+  assert !(idle_slot & tlp_open & !flush) "idle word inside a TLP";
   clear_word(next_word);
   if accept then
     if flit_open then
@@ -310,7 +344,7 @@ begin
     set_word(next_word, false, 0, flit_seq, slot);
   end;
   open_after := (flit_open & !trailer) | (!flit_open & accept);
-  start_replay := closing & !open_after;
+  start_replay := closing & nak_pending & !tlp_open & !open_after;
 
   -- Replay read request and flit word write share the single-port banks
   write_bank := BANKS;
@@ -342,7 +376,12 @@ begin
   end;
 
   -- Register updates
+  trailer_left := east_q.valid & east_new & east_q.word = TRAILER_SLOT;
+  if trailer_left then
+    trailer_seq := east_q.seq;
+  end;
   east_q := next_east;
+  east_new := word_q.valid & !flush;
   if flush then
     clear_word(read_q);
     clear_word(read_macro);
@@ -367,6 +406,9 @@ begin
     end;
   else
     word_q := next_word;
+    if accept then
+      tlp_open := !eot;
+    end;
     assert free_words >= used "window overrun";
     free_words := free_words - used + TRAILER_SLOT * advance_q;
     advance_q := 0;
@@ -377,7 +419,6 @@ begin
       next_seq := seq_add(next_seq, 1);
     end;
     if trailer then
-      last_complete := flit_seq;
       flit_open := false;
       undefine slot;
       undefine flit_seq;
@@ -392,12 +433,13 @@ begin
     bubble := false;
     if replaying then
       if replay_word = TRAILER_SLOT then
-        if nak_pending & nak_first != next_seq then
+        if nak_pending then
+          assert sent_flit(nak_first) "replay restarts at a flit not yet sent";
           replay_seq := nak_first;
           replay_word := 0;
           nak_pending := false;
           undefine nak_first;
-        elsif seq_add(replay_seq, 1) = next_seq | nak_pending then
+        elsif seq_add(replay_seq, 1) = next_seq then
           replaying := false;
           undefine replay_seq;
           undefine replay_word;
@@ -412,26 +454,33 @@ begin
         replay_word := replay_word + 1;
       end;
     elsif start_replay then
+      assert sent_flit(nak_first) "replay starts at a flit not yet sent";
       closing := false;
-      if nak_first != next_seq then
-        replaying := true;
-        replay_seq := nak_first;
-        replay_word := 0;
-      end;
+      replaying := true;
+      replay_seq := nak_first;
+      replay_word := 0;
       nak_pending := false;
       undefine nak_first;
-    elsif nak_pending & !committed & !replaying then
-      closing := true;
+    else
+      closing := nak_pending & (closing | !committed);
     end;
 
-    -- Ack and Nak apply
+    -- Ack and Nak apply; naming the last sent flit leaves nothing to resend
     if in_range then
       advance_q := seq_diff(acknak_q_seq, acked_seq);
-      acked_seq := acknak_q_seq;
-      if acknak_q_nak | nak_pending then
+      if acknak_q_seq = last_sent then
+        nak_pending := false;
+        undefine nak_first;
+      elsif acknak_q_nak | nak_pending then
         nak_pending := true;
         nak_first := seq_add(acknak_q_seq, 1);
       end;
+      acked_seq := acknak_q_seq;
+    end;
+
+    -- a flit is sent once its trailer has left the east port
+    if trailer_left then
+      last_sent := trailer_seq;
     end;
   end;
 
@@ -453,8 +502,13 @@ begin
       end;
     elsif accept then
       next_value := (next_value + 1) % VALUE_COUNT;
+      if stored_word then
+        stored_left := stored_left - 1;
+      else
+        stored_left := STORED_WORDS - 1;
+      end;
     end;
-    if commit & !committed & !replay_busy & free_words >= RESERVATION then
+    if commit & !committed & !replay_busy & free_words >= RESERVATION + stored_left then
       committed := true;
       cut_left := CUT_WORDS;
       gaps_left := CUT_GAPS;

@@ -98,21 +98,24 @@ module flit_tx_tb;
   typedef struct packed {
     logic [127:0] data;
     logic         sot;
+    logic         eot;
     logic         mark;
   } tlp_word_t;
 
   tlp_word_t    send_queue [$];
-  logic [127:0] expect_queue [$];
+  tlp_word_t    expect_queue [$];
   int           gap_percent = 0;
   int           accepted = 0;
   int           ready_refused = 0;    // words offered to a cut-through check and refused
   logic         cut_check = 1'b0;     // every offered word must be taken, trailers aside
 
-  task automatic queue_words(int count);
+  // Each word alone ends a TLP unless the caller clears eot
+  task automatic queue_words(int count, logic eot = 1'b1);
     tlp_word_t word;
     for (int index = 0; index < count; index++) begin
       word.data = {$urandom, $urandom, $urandom, $urandom | 32'h0001_0000};
       word.sot  = 1'b0;
+      word.eot  = eot;
       word.mark = 1'b0;
       send_queue.push_back(word);
     end
@@ -123,8 +126,16 @@ module flit_tx_tb;
     word.data       = {$urandom, $urandom, $urandom, 32'h6000_0000};
     word.data[9:0]  = length[9:0];
     word.sot        = 1'b1;
+    word.eot        = 1'b0;
     word.mark       = 1'b0;
     send_queue.push_back(word);
+  endtask
+
+  // Header and payload words, tlp_eot on the last
+  task automatic queue_tlp(int payload_words);
+    queue_header(payload_words * 4);
+    queue_words(payload_words - 1, 1'b0);
+    queue_words(1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -144,6 +155,10 @@ module flit_tx_tb;
   int           down_cycles = 0;
   int           valid_while_down = 0;
   logic         reset_seen = 1'b1;
+  logic         rx_in_tlp = 1'b0;
+  int           nak_at_flit = -1;     // Nak this flit at its trailer instead of an Ack
+  int           early_ack_flit = -1;  // Ack this flit one cycle before its trailer
+  int           wire_seqs [$];        // flit numbers in the order seen
 
   always @(posedge clk) begin
     reset_seen <= !rst_n;
@@ -166,6 +181,7 @@ module flit_tx_tb;
   task automatic partner_restart();
     rx_expect   = 10'd1;
     rx_nak_sent = 1'b0;
+    rx_in_tlp   = 1'b0;
     word_count  = 0;
     responses.delete();
     for (int index = 0; index < 1024; index++) begin
@@ -176,9 +192,10 @@ module flit_tx_tb;
   task automatic partner_flit();
     logic [9:0]   seq;
     logic [9:0]   behind;
-    logic [127:0] expected;
+    tlp_word_t    expected;
     seq = current[15][9:0];
     last_seq = seq;
+    wire_seqs.push_back(int'(seq));
     if (current[15][63:10] != '0) begin
       fail("trailer bits [63:10] not zero");
     end
@@ -204,15 +221,19 @@ module flit_tx_tb;
     end
     else if (seq == rx_expect) begin
       for (int word = 0; word < 15; word++) begin
-        if (current[word] != '0) begin
-          if (expect_queue.size() == 0) begin
-            fail("word delivered that was never sent");
+        if (current[word] == '0) begin
+          if (rx_in_tlp) begin
+            fail($sformatf("flit %0d word %0d: idle word inside a TLP", seq, word));
           end
-          else begin
-            expected = expect_queue.pop_front();
-            if (expected != current[word]) begin
-              fail($sformatf("flit %0d word %0d data differ", seq, word));
-            end
+        end
+        else if (expect_queue.size() == 0) begin
+          fail("word delivered that was never sent");
+        end
+        else begin
+          expected = expect_queue.pop_front();
+          rx_in_tlp = !expected.eot;
+          if (expected.data != current[word]) begin
+            fail($sformatf("flit %0d word %0d data differ", seq, word));
           end
         end
       end
@@ -220,7 +241,10 @@ module flit_tx_tb;
       rx_expect++;
       rx_nak_sent = 1'b0;
       flits_good++;
-      if (auto_ack) begin
+      if (int'(seq) == nak_at_flit) begin
+        responses.push_back({1'b1, seq});
+      end
+      else if (auto_ack) begin
         responses.push_back({1'b0, seq});
       end
     end
@@ -278,6 +302,9 @@ module flit_tx_tb;
       end
       else begin
         word_count++;
+        if (word_count == 15 && int'(rx_expect) == early_ack_flit) begin
+          responses.push_front({1'b0, rx_expect});
+        end
       end
     end
     else begin
@@ -308,10 +335,11 @@ module flit_tx_tb;
       tlp_valid = 1'b1;
       tlp_data  = send_queue[0].data;
       tlp_sot   = send_queue[0].sot;
+      tlp_eot   = send_queue[0].eot;
       tlp_mark  = send_queue[0].mark;
     end
     if (tlp_valid && tlp_ready) begin
-      expect_queue.push_back(tlp_data);
+      expect_queue.push_back(send_queue[0]);
     end
   end
 
@@ -597,6 +625,98 @@ module flit_tx_tb;
     check_free_words();
   endtask
 
+  // A Nak of the flit just received while the next one is open only acknowledges
+  task automatic test_nak_last_sent();
+    start_link();
+    nak_at_flit = 3;
+    queue_words(8 * 15);
+    wait_idle(2000);
+    nak_at_flit = -1;
+    if (count_naks != 1 || count_replay != 0 || flits_duplicate != 0 || count_errors != 0) begin
+      fail($sformatf("Nak of the last sent flit: %0d Naks, %0d replayed, %0d errors", count_naks, count_replay, count_errors));
+    end
+    if (expect_queue.size() != 0 || rx_expect != 10'd9) begin
+      fail($sformatf("Nak of the last sent flit: %0d words left, next %0d", expect_queue.size(), rx_expect));
+    end
+    check_free_words();
+  endtask
+
+  // An Ack of a flit whose trailer has not left the east port is ignored
+  task automatic test_ack_before_sent();
+    start_link();
+    early_ack_flit = 3;
+    queue_words(6 * 15);
+    wait_idle(2000);
+    early_ack_flit = -1;
+    if (count_errors != 1 || count_replay != 0 || expect_queue.size() != 0 || rx_expect != 10'd7) begin
+      fail($sformatf("Ack before sent: %0d errors, %0d replayed, next %0d", count_errors, count_replay, rx_expect));
+    end
+    check_free_words();
+  endtask
+
+  // A waiting Nak is cancelled by a Nak of the last sent flit
+  task automatic test_nak_cancel();
+    start_link();
+    auto_ack = 1'b0;
+    queue_words(3 * 15);
+    wait_idle(1000);
+    replay_hold = 1'b1;
+    send_ack(1'b1, 10'd1);
+    wait_cycles(10);
+    if (!replay_busy) begin
+      fail("Nak cancel: no Nak waiting");
+    end
+    send_ack(1'b1, 10'd3);
+    wait_cycles(10);
+    replay_hold = 1'b0;
+    wait_cycles(100);
+    if (count_naks != 2 || count_replay != 0 || flits_duplicate != 0 || replay_busy) begin
+      fail($sformatf("Nak cancel: %0d Naks, %0d replayed", count_naks, count_replay));
+    end
+    auto_ack = 1'b1;
+    check_free_words();
+  endtask
+
+  // A Nak in mid-TLP: the TLP ends, idle words fill its flit, then the replay
+  task automatic test_nak_mid_tlp();
+    int at;
+    int base;
+    start_link();
+    auto_ack = 1'b0;
+    wire_seqs.delete();
+    base = accepted;
+    // header at slot 10 of flit 3, last payload word at slot 0 of flit 5
+    queue_words(2 * 15 + 10);
+    queue_tlp(20);
+    queue_words(10);
+    while (accepted < base + 43) begin
+      @(negedge clk);
+    end
+    send_ack(1'b1, 10'd1);
+    wait_idle(2000);
+    at = -1;
+    foreach (wire_seqs[index]) begin
+      if (at < 0 && wire_seqs[index] == 5) begin
+        at = index;
+      end
+    end
+    if (at < 0 || wire_seqs.size() != at + 6 || wire_seqs[at + 1] != 2 || wire_seqs[at + 4] != 5 || wire_seqs[at + 5] != 6) begin
+      fail($sformatf("Nak in mid-TLP: flit order %p", wire_seqs));
+    end
+    for (int word = 1; word < 15; word++) begin
+      if (first_sent[5][word] != '0) begin
+        fail($sformatf("Nak in mid-TLP: flit 5 word %0d not idle", word));
+      end
+    end
+    if (flits_duplicate != 4 || expect_queue.size() != 0) begin
+      fail($sformatf("Nak in mid-TLP: %0d duplicates, %0d words left", flits_duplicate, expect_queue.size()));
+    end
+    send_ack(1'b0, 10'd6);
+    wait_cycles(10);
+    auto_ack = 1'b1;
+    check_free_words();
+  endtask
+
   task automatic test_replay_timer();
     start_link();
     auto_ack = 1'b0;
@@ -702,6 +822,7 @@ module flit_tx_tb;
     queue_words(3);
     word.data = {$urandom, $urandom, $urandom, 32'h0000_FFFF};
     word.sot = 1'b0;
+    word.eot = 1'b1;
     word.mark = 1'b1;
     send_queue.push_back(word);
     queue_words(3);
@@ -757,6 +878,14 @@ module flit_tx_tb;
     test_idle_fill_window();
     reset_counts("replay_then_new");
     test_replay_then_new();
+    reset_counts("nak_last_sent");
+    test_nak_last_sent();
+    reset_counts("ack_before_sent");
+    test_ack_before_sent();
+    reset_counts("nak_cancel");
+    test_nak_cancel();
+    reset_counts("nak_mid_tlp");
+    test_nak_mid_tlp();
     reset_counts("replay_timer");
     test_replay_timer();
     reset_counts("link_drop");

@@ -161,15 +161,16 @@ CI_OUT       := build/signoff/ci
 CI_SOURCES   ?= lock,design,bench
 SIGNOFF_VARS ?=
 SIGNOFF_RUN   = signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_VARS)
+CI_STEP       = python3 scripts/ci_step.py
 
 .PHONY: ci
 ci:
 	$(SIGNOFF_RUN) --only $(CI_SOURCES) --out $(CI_OUT)/sources
-	$(MAKE) place picture
-	$(MAKE) equiv
+	$(CI_STEP) --key flow_place -- $(MAKE) place picture
+	$(CI_STEP) --key equivalence -- $(MAKE) equiv
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CI_OUT)/early
-	$(MAKE) check-floorplan
-	@echo "ci: 5 passed, 0 failed"
+	$(CI_STEP) --key floorplan_check -- $(MAKE) check-floorplan
+	@echo "ci: every step passed or failed as listed in signoff/pending"
 
 .PHONY: clean
 clean:

@@ -154,6 +154,23 @@ bench:
 -include model/model.mk
 
 # -----------------------------------------------------------------------------
+# Four-state reset check: no control output unknown after reset
+# -----------------------------------------------------------------------------
+
+XPROP_TOP    := gandak_epb_xprop_tb
+XPROP_BENCH  := tests/xprop/gandak_epb_xprop_tb.sv
+XPROP_RTL    ?= $(DESIGN_FILES)
+XPROP_MODELS := $(filter-out $(XPROP_RTL),$(wildcard sim/*.sv))
+XPROP_LOG    := $(LOGS)/xprop.log
+
+.PHONY: xprop
+xprop:
+	rm -f $(XPROP_LOG)
+	$(call run_four_state,$(XPROP_TOP),$(XPROP_RTL) $(XPROP_MODELS) $(XPROP_BENCH),$(XPROP_LOG))
+	grep -qx 'BENCH PASS' $(XPROP_LOG) && ! grep -q 'BENCH FAIL' $(XPROP_LOG) || (tail -30 $(XPROP_LOG); exit 1)
+	grep -E '^(checked|register|BENCH)' $(XPROP_LOG)
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 

@@ -38,6 +38,7 @@ module segmenter_tb;
   logic [127:0]             fr_data;
   frame_ctl_t               fr_ctl;
   la_desc_t                 la;
+  logic                     flush;
   logic                     rx_enable;
   logic [7:0][4:0]          prio_ring;
   logic [15:0]              requester_id;
@@ -71,6 +72,7 @@ module segmenter_tb;
     .fr_data           (fr_data),
     .fr_ctl            (fr_ctl),
     .la                (la),
+    .flush             (flush),
     .rx_enable         (rx_enable),
     .prio_ring         (prio_ring),
     .requester_id      (requester_id),
@@ -109,6 +111,7 @@ module segmenter_tb;
   int  f_expect   [MAX_FR];
   bit  f_lat_free [MAX_FR];
   bit  f_early    [MAX_FR];
+  bit  f_flushed  [MAX_FR];
 
   // Observed
   bit      f_admitted [MAX_FR];
@@ -149,6 +152,7 @@ module segmenter_tb;
     f_expect[n_frames]   = expect_kind;
     f_lat_free[n_frames] = 1'b0;
     f_early[n_frames]    = 1'b0;
+    f_flushed[n_frames]  = 1'b0;
     n_frames++;
   endtask
 
@@ -168,6 +172,7 @@ module segmenter_tb;
     bit [15:0] word;
     bit        sof;
     bit        eof;
+    bit        cut;
   } sched_t;
 
   sched_t sched [64];
@@ -179,11 +184,80 @@ module segmenter_tb;
   int  gen_word;
   int  gen_acc;
 
+  // Deskew flush in the middle of a frame's look-ahead, which it voids
+  int  flush_at;
+  bit  fr_open_q;
+  int  open_frame_q;
+  int  sof_frame_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fr_open_q       <= 1'b0;
+      open_frame_q <= 0;
+      sof_frame_q  <= -1;
+    end else if (fr_valid) begin
+      fr_open_q       <= ~fr_ctl.eof;
+      open_frame_q <= fr_frame;
+      if (fr_ctl.sof) begin
+        sof_frame_q <= fr_frame;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     la_desc_t next_la;
     sched_t   item;
     next_la = '0;
-    if (!rst_n) begin
+    item    = '0;
+    flush  <= 1'b0;
+    if (rst_n && (flush_at >= 0) && (gen_frame == flush_at) && (gen_phase == 1) && (gen_seen >= 48)) begin
+      bit open;
+      int open_frame;
+      int last_sof;
+      // Words up to three cycles on have left deskew; later ones never come
+      open       = fr_open_q;
+      open_frame = open_frame_q;
+      last_sof   = sof_frame_q;
+      if (fr_valid) begin
+        open       = ~fr_ctl.eof;
+        open_frame = fr_frame;
+        if (fr_ctl.sof) begin
+          last_sof = fr_frame;
+        end
+      end
+      for (int k = 1; k <= 3; k++) begin
+        sched_t s_item;
+        s_item = sched[(cyc + k) % 64];
+        if (s_item.valid) begin
+          open       = ~s_item.eof;
+          open_frame = int'(s_item.frame);
+          if (s_item.sof) begin
+            last_sof = int'(s_item.frame);
+          end
+        end
+      end
+      for (int k = 4; k < 64; k++) begin
+        sched[(cyc + k) % 64] <= '0;
+      end
+      if (open) begin
+        item.valid = 1'b1;
+        item.frame = 16'(open_frame);
+        item.eof   = 1'b1;
+        item.cut   = 1'b1;
+        sched[(cyc + 4) % 64] <= item;
+        f_dec_err[open_frame] = 1'b1;
+        f_flushed[open_frame] = 1'b1;
+      end
+      for (int f = last_sof + 1; f <= gen_frame; f++) begin
+        f_dec_err[f] = 1'b1;
+        f_flushed[f] = 1'b1;
+      end
+      flush     <= 1'b1;
+      la        <= '0;
+      gen_phase <= 0;
+      gen_wait  <= -300;
+      gen_frame <= gen_frame + ((gen_phase != 0) ? 1 : 0);
+    end else if (!rst_n) begin
       gen_frame    <= 0;
       gen_phase    <= 0;
       gen_wait     <= 0;
@@ -290,6 +364,10 @@ module segmenter_tb;
       ctl.sof     = item.sof;
       ctl.eof     = item.eof;
       ctl.bytes   = 5'(f_len[f] - base > 16 ? 16 : f_len[f] - base);
+      if (item.cut) begin
+        data      = '0;
+        ctl.bytes = 5'd8;
+      end
       ctl.ring    = prio_ring[f_pcp[f]];
       ctl.pcp     = 3'(f_pcp[f]);
       ctl.fcs_ok  = ~f_fcs_bad[f];
@@ -671,6 +749,7 @@ module segmenter_tb;
     line_rate     = 1;
     link_drop_at  = -1;
     nak_at        = -1;
+    flush_at      = -1;
     n_frames      = 0;
     for (int f = 0; f < MAX_FR; f++) begin
       f_admitted[f] = 1'b0;
@@ -714,6 +793,20 @@ module segmenter_tb;
         ct(64, 1'b0, 2);
         add_frame(300, 6, 1'b1, 1'b0, EXP_CT, 2);
         f_dec_err[n_frames - 1] = 1'b1;
+      end
+      "flush": begin
+        for (int k = 0; k < 3; k++) begin
+          sf(200, 1'b0, 3);
+          ct(200, 1'b0, 3);
+          sf(1000, 1'b0, 3);
+          add_frame(100, 5, 1'b1, 1'b0, EXP_EITHER, 1);
+          add_frame(80, 1, 1'b0, 1'b0, EXP_SF, 1);
+          if (k == 0) begin
+            flush_at = n_frames - 1;
+          end
+        end
+        sf(200, 1'b0, 3);
+        ct(300, 1'b0, 3);
       end
       "r1": begin
         for (int k = 0; k < 4; k++) begin

@@ -468,7 +468,7 @@ replay.
 Ack and Nak share one port, so at most one arrives per cycle.
 
 A replay timer covers a lost last flit or a lost Ack. Its counter runs while
-complete unacknowledged flits exist and no replay runs or waits, and every
+sent unacknowledged flits exist and no replay runs or waits, and every
 valid Ack or Nak restarts it. After 4,096 cycles it acts as a Nak of the last
 acknowledged number. That replay is deferred by a committed cut-through frame
 like any other, and it is not counted in NAKS. The partner should Ack each

@@ -276,7 +276,7 @@ replay and find no space are dropped at their start and counted. The 1,024
 sequence numbers are 16 times the window, so sequence comparisons are never
 ambiguous.
 
-A replay timer covers a lost last flit or a lost Ack. It runs while complete
+A replay timer covers a lost last flit or a lost Ack. It runs while sent
 unacknowledged flits exist and no replay runs or waits, restarts on every
 valid Ack or Nak, and after 4,096 cycles acts as a Nak of the last acknowledged
 number. This is four times the replay of a full window. A partner that Acks

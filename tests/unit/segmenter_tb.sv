@@ -8,7 +8,7 @@ module segmenter_tb;
 
   localparam int N_RINGS   = 16;
   localparam int LEAD      = 23;
-  localparam int MAX_FR    = 256;
+  localparam int MAX_FR    = 1024;
   localparam int MAX_CYC   = 200000;
   localparam int LAT_BOUND = 12;
   localparam int LAT_PLAN  = 10;
@@ -136,8 +136,9 @@ module segmenter_tb;
     if ((b % 256) == 0) begin
       return byte'(f);
     end
+    // Chunk number, and the frame number's high bits
     if ((b % 256) == 1) begin
-      return byte'(b / 256);
+      return byte'(b / 256 + (f / 256) * 16);
     end
     return byte'(f * 37 + b * 11 + 5);
   endfunction
@@ -290,7 +291,13 @@ module segmenter_tb;
           gen_wait  <= 0;
           gen_seen  <= f_len[gen_frame];
           gen_frame <= gen_frame + 1;
+        end else if (line_rate == 2 && gen_acc < 40) begin
+          // Byte pacing: 20 bytes of preamble and gap, in half bytes
+          gen_acc <= gen_acc + 25;
         end else if (gen_wait >= f_gap[gen_frame]) begin
+          if (line_rate == 2) begin
+            gen_acc <= gen_acc + 25 - 40;
+          end
           gen_phase      <= 1;
           gen_wait       <= 0;
           gen_seen       <= 0;
@@ -305,7 +312,13 @@ module segmenter_tb;
       end else begin
         bit allow;
         allow = 1'b1;
-        if (line_rate != 0) begin
+        if (line_rate == 2) begin
+          // 12.5 bytes a cycle, each word waits for its last byte
+          int need;
+          need  = 2 * min_int(f_len[gen_frame] - gen_seen, 16);
+          allow = gen_acc >= need;
+          gen_acc <= allow ? gen_acc + 25 - need : gen_acc + 25;
+        end else if (line_rate != 0) begin
           allow = (gen_acc + 25) >= 32;
           gen_acc <= ((gen_acc + 25) >= 32) ? gen_acc + 25 - 32 : gen_acc + 25;
         end
@@ -510,7 +523,7 @@ module segmenter_tb;
     dw1    = tlp_words[0][63:32];
     addr   = {tlp_words[0][95:64], tlp_words[0][127:98], 2'b00};
     len_dw = int'(dw0[9:0]);
-    f      = int'(tlp_words[1][7:0]);
+    f      = int'({tlp_words[1][15:12], tlp_words[1][7:0]});
     chunk  = int'(addr[10:8]);
     tlps_seen++;
 
@@ -656,8 +669,11 @@ module segmenter_tb;
         end
         if (tlp_mark) begin
           int f;
-          f = -1;
-          for (int g = int'(tlp_words[1][7:0]); g < n_frames; g += 256) begin
+          f = int'({tlp_words[1][15:12], tlp_words[1][7:0]});
+          if (f >= n_frames || f_lat[f] >= 0 || f_eof_cyc[f] <= 0) begin
+            f = -1;
+          end
+          for (int g = int'(tlp_words[1][7:0]); f < 0 && g < n_frames; g += 256) begin
             if (f_lat[g] < 0 && f_eof_cyc[g] > 0) begin
               f = g;
               break;
@@ -853,6 +869,23 @@ module segmenter_tb;
         for (int k = 0; k < 8; k++) begin
           ct(1500, k % 3 == 0);
           sf(1000, 1'b0);
+        end
+      end
+      "linerate": begin
+        // Random classes at line rate, paced by the byte with a 20-byte
+        // gap: the east port is 94-96% loaded and nothing may overflow; a
+        // cut-through frame may be stored
+        int lens [3] = '{64, 65, 79};
+        int count [3] = '{200, 300, 200};
+        line_rate = 2;
+        for (int g = 0; g < 3; g++) begin
+          for (int k = 0; k < count[g]; k++) begin
+            if ($urandom % 2 == 0) begin
+              add_frame(lens[g], 5, 1'b1, 1'b0, EXP_EITHER, 0);
+            end else begin
+              sf(lens[g], 1'b0, 0);
+            end
+          end
         end
       end
       "r9": begin

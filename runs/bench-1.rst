@@ -1,0 +1,91 @@
+.. =============================================================================
+.. bench-1.rst : first top-level bench runs on the integrated design
+.. =============================================================================
+
+==============================================
+Run Record: Top-Level Bench (bench-1, bench-2)
+==============================================
+
+1 Setup
+=======
+
+The top-level bench was written from the specification, without the RTL,
+and its expected results come from the Python reference model through the
+generated cases. Its nine runs were first made on the integrated design at
+commit 40d512b, then after each fix. The figures below come from the
+sign-off command's bench check (``signoff run ... --only lock,design,bench``)
+at commit 13a568a.
+
+2 Faults Found and Fixed
+========================
+
+The faults are listed in the order they were found, with the run that showed
+them and the fix.
+
+=========================================  ==============  =========================================
+Fault                                      Run             Fix (commit)
+=========================================  ==============  =========================================
+First frames lost before alignment; the    all             Lead-in of 60 rounds after the lock
+bench expected their ring offsets                          round in the cases (d6d8cda)
+Look-ahead lead varied from 26 to 29       all             Deskew output replays the look-ahead's
+cycles, so cut-through TLPs went out                       schedule 24 cycles later (9749877)
+with missing words
+MAC held frame ends until the next pair,   all             Frame-end flag beside each pair
+up to 15 cycles late                                       (b9c1606)
+Byte writes changed whole registers        registers       Per-byte write strobes (2ea2f54)
+2 KB cut-through behind 2 KB stored        workload, skew  Recheck before the first TLP, stored
+frame overflowed staging (42% line rate)                   instead if needed (f631026)
+Requester ID taken live, not at admission  resets          Copied into the frame context (f631026)
+Nak of the last sent flit replayed an      fcs             Sent means the trailer has left the
+unsent flit                                                port (13a568a)
+Nak in mid-TLP split the TLP with idles    replay          TLP finishes before the replay (13a568a)
+=========================================  ==============  =========================================
+
+3 Result
+========
+
+The sign-off command's bench check at commit 13a568a passed 15 of its 17
+items. These lines are from its report::
+
+    FAIL  bench        15 of 17 items passed, 78 s
+      fail run/test=workload: BENCH FAIL 27900000 ns: line rate 95%, frames lost with no stall,
+        after: counters: ring 0 nospace 0 overflow 10 link 0 tlps 973 flits 740 replay 0 naks 0 errors 0
+      fail run/test=resets: BENCH FAIL 31772000 ns: stored-class frame 43 carries a status DW,
+        after: 23826000 ns: event 2 at frame 38
+    figures: bench_nullify_latency_cycles=9
+
+The largest nullify latency measured was 9 cycles, against the bound of 12.
+The workload run stops at its first failure, so it prints no line-rate
+figure to the sign-off command; the bench's own message gives 95%.
+
+4 bench-2
+=========
+
+Two more faults were fixed after bench-1, both in the segmenter. After a
+lane reset its look-ahead descriptors no longer matched the frames, so a
+stored-class frame carried a status word (resets); it now takes the deskew
+flush and voids the frames whose words never arrive (52d3db7). Short stored
+frames piled up at line rate because the next descriptor was read only after
+the current frame's last TLP, and 10 frames of 65 and 79 bytes were dropped
+(workload, 95%); the next descriptor is now read while the current frame
+issues (66e64e6).
+
+The sign-off command's bench check at commit 66e64e6 passed every item.
+These lines are from its report::
+
+    PASS  bench        17 of 17 items passed, 87 s
+    ERROR mutants      0 of 1 items passed, 124 s
+      error run: with no mutant on, run test=fcs of gandak_epb_tb does not pass on the RTL
+        as Yosys reads it: BENCH FAIL 8412000 ns: bad frame 4 was delivered as good
+    figures: bench_line_rate_pct=100 bench_nullify_latency_cycles=10
+
+The lowest line rate over the sweep is 100%, and the largest nullify
+latency is 10 cycles against the bound of 12.
+
+5 Open
+======
+
+* The mutants check could not start: the fcs run fails on the RTL as Yosys
+  reads it, although it passes on the RTL in Verilator. Some construct is
+  read differently by the two; until it is found, no mutant verdict exists.
+* Coverage has not been run.

@@ -1,0 +1,50 @@
+.. =============================================================================
+.. runs.rst : table of layout and sign-off runs
+.. =============================================================================
+
+=================
+Gandak-EPB Runs
+=================
+
+1 Run Table
+===========
+
+Each run that reached a layout stage is listed in the following table. Slack
+figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) in func mode with
+ideal clocks, since no clock tree has been built yet. Hold is reported before
+the clock tree and is therefore not a sign-off figure. Overflow is the
+placer's final density overflow; no run has reached global routing, so no
+routing overflow or DRC count exists yet.
+
+=========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
+Run        Commit    Stage      WNS (ps)  TNS      Hold      Overflow  DRC    Cells       Cell area (um2)
+=========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
+place-0    note 1    placement  +62       0        -16 ps    n/a       n/a    88,382      21,182 (synthesis)
+rings-8    2ea2f54   synthesis  -61 (3)   n/a      n/a       n/a       n/a    78,425      19,749 (synthesis)
+rings-32   2ea2f54   synthesis  -213 (3)  n/a      n/a       n/a       n/a    90,088      21,346 (synthesis)
+place-1    2ea2f54   placement  +73       0        -16 ps    0.099     n/a    80,820 (2)  22,524 (placed, 4)
+place-2    10ff4aa   placement  +75       0        -16 ps    0.099     n/a    79,951 (5)  22,276 (placed, 4)
+place-3    66e64e6   placement  +60       0        -16 ps    0.099     n/a    80,551 (5)  21,846 (placed, 4)
+=========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
+
+Notes:
+
+1. The RTL as integrated before the first top-level commit (40d512b), with
+   the segmenter's first 64-entry frame table and a kit-cell clock mux
+   substituted by hand.
+2. N_RINGS = 16. Synthesis cells; placement adds buffers and scan flops
+   replace plain ones.
+3. Synthesis estimate with ideal clocks and fan-out wire loads, before any
+   repair.
+4. Cell and macro area over the core as reported by placement (53%).
+5. N_RINGS = 8. place-2 is the CI run of commit 10ff4aa in a fresh clone.
+
+2 Records
+=========
+
+The runs that decided something have a record each:
+
+* place-0 to place-3: placements of the full RTL (``place-1.rst``).
+* rings-8, place-1 and rings-32: the ring count (``rings.rst``).
+* bench-1 and bench-2: top-level bench runs on the integrated design, from
+  the first failures to all nine runs passing (``bench-1.rst``).

@@ -175,7 +175,7 @@ xprop:
 # -----------------------------------------------------------------------------
 
 CI_OUT       := build/signoff/ci
-CI_SOURCES   ?= lock,design,bench
+CI_SOURCES   ?= lock,design,bench,mutants
 SIGNOFF_VARS ?=
 SIGNOFF_RUN   = signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_VARS)
 CI_STEP       = python3 scripts/ci_step.py

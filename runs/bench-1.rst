@@ -3,7 +3,7 @@
 .. =============================================================================
 
 ==============================================
-Run Record: Top-Level Bench (bench-1, bench-2)
+Run Record: Top-Level Bench (bench-1 to bench-3)
 ==============================================
 
 1 Setup
@@ -82,10 +82,40 @@ These lines are from its report::
 The lowest line rate over the sweep is 100%, and the largest nullify
 latency is 10 cycles against the bound of 12.
 
-5 Open
+5 bench-3
+=========
+
+The mutants check runs the bench on the RTL as synthesis reads it, and
+there the fcs run failed ("bad frame 4 was delivered as good"). Swapping the
+synthesis reading of one unit at a time into the RTL narrowed it to the
+segmenter's TLP engine. It wrote the status DW through a variable
+part-select, which synthesis writes out as a select starting below bit 0;
+the simulator reads such a select as starting at 0, so every status DW
+outside DW0 was lost. One constant select per DW fixed it (de75c40). The
+sign-off command's run at that fix gave these lines::
+
+    OPEN  mutants
+      all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+      control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+    figures: bench_line_rate_pct=100 bench_nullify_latency_cycles=10
+             bench_max_nullify_latency_cycles=11
+
+The survivors over all modules are these:
+
+* 7, the cut-through deadline plan (``next_plast[2]`` inverted).
+* 11, the MAC's length saturation compare; both lengths are oversize, so no
+  port shows it.
+* 12, a block-lock header count after a slip, which shifts lock by one
+  block.
+* 27, the enable of replay bank 2, which adds reads at an unchanged address.
+* 28, the depth of the read-pointer synchronizer, which shows only when the
+  elastic buffer fills, and it never fills at the specified clock rates.
+
+Mutants 11, 27 and 28 look unobservable at the ports within the
+specification; 7 and 12 need directed tests. All five stay listed.
+
+6 Open
 ======
 
-* The mutants check could not start: the fcs run fails on the RTL as Yosys
-  reads it, although it passes on the RTL in Verilator. Some construct is
-  read differently by the two; until it is found, no mutant verdict exists.
+* Five survivors over all modules, one more catch needed.
 * Coverage has not been run.

@@ -2,9 +2,9 @@
 .. bench-1.rst : first top-level bench runs on the integrated design
 .. =============================================================================
 
-==============================================
+================================================
 Run Record: Top-Level Bench (bench-1 to bench-3)
-==============================================
+================================================
 
 1 Setup
 =======

@@ -95,8 +95,9 @@ output register.
 The ring count is the parameter N_RINGS, planned at 16 and allowed from 8 to
 32. Throughput does not depend on it. The plan estimated about 50,000 cells,
 and the first synthesis, at N_RINGS = 16, gave 80,820. N_RINGS is therefore set
-to 8, its minimum, which comes nearest to the estimate. The cell count at
-N_RINGS = 8 is to be measured.
+to 8, its minimum, which comes nearest to the estimate. Synthesis of the same
+RTL gave 78,425 cells at N_RINGS = 8 and 90,088 at 32 (run record rings), and
+the RTL with every bench fix gives 80,551 at 8 (run record place-3).
 
 A frame copies its ring's base address and current offset into a context of
 its own when it is admitted, and builds every TLP from that copy. Register
@@ -595,13 +596,13 @@ Clock gates take scan_en as their test enable, and scan_mode holds the reset
 synchronizer outputs inactive. Until the chains are stitched, the scan outputs
 are tied low in the RTL.
 
-The plan held each chain under 1,000 flops. The first synthesis has 22,585
-registers at N_RINGS = 16, so the 16 chains hold about 1,412 flops each, and
-one load takes about 5.6 us of shift. This is an open item. The chain count is
-fixed by the scan ports (scan_in[15:0] and scan_out[15:0]), so the chains come
-under 1,000 flops only with at most 16,000 registers, about 6,600 fewer. The
-register count at N_RINGS = 8 and the chain lengths after scan insertion are
-to be measured.
+The plan held each chain under 1,000 flops. The design has 22,120 registers
+at N_RINGS = 8 (run place-3). Chains are stitched per functional domain, so
+eleven core_clk chains hold about 1,711 flops each, the cfg_clk chain 924 and
+each rx_lclk chain 595; the longest load takes about 6.8 us of shift. This is
+an open item. The chain count is fixed by the scan ports (scan_in[15:0] and
+scan_out[15:0]), so the chains come under 1,000 flops only with at most
+16,000 registers.
 
 10 Verification
 ===============
@@ -727,7 +728,8 @@ Scan shift simulation               every chain shifts a pattern through
 Four-state simulation               no unknown control output after reset
 ==================================  ==============================================
 
-At the time of writing, the first synthesis and placement are recorded
-(section 7.1). Every other measured figure (routed area, slack after the clock
-tree, skew, power, IR drop, throughput and nullify latency) is to be measured,
-and figures that involve the SRAMs will be estimates.
+At the time of writing, synthesis and placement are recorded (section 7.1),
+and the top-level bench passes every run with 100% line rate and a largest
+nullify latency of 11 cycles (run record bench-3). Every other measured figure
+(routed area, slack after the clock tree, skew, power and IR drop) is to be
+measured, and figures that involve the SRAMs will be estimates.

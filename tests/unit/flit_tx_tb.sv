@@ -51,7 +51,7 @@ module flit_tx_tb;
   epb_flit_tx #(.REPLAY_TIMEOUT(TIMEOUT)) dut (.*);
 
   // ---------------------------------------------------------------------------
-  // Checking helpers
+  // Checking functions
   // ---------------------------------------------------------------------------
   int errors = 0;
   int cycle = 0;

@@ -396,6 +396,19 @@ def run_fcs():
     run.frame(512, cut=False, flags=deliver)
     run.frame(1024, cut=True, good=False, flags=FLAG_LATENCY, gap=40)
 
+    # stored TLP ready while a cut-through frame's last TLP is planned at 4 to
+    # 7 words for the bytes seen so far (C6); each frame ends in its second
+    # chunk with the status DW in an extra word
+    pick = random.Random(3)
+    run.frames[-1].gap_blocks = RESERVATION_GAP_BLOCKS
+    for _ in range(450):
+        for _ in range(pick.choice([2, 3, 4])):
+            run.frame(64, cut=False, flags=deliver)
+        run.frame(pick.choice([196, 200, 204, 208, 212, 216, 220, 224]), cut=False, flags=deliver,
+                  gap=pick.choice([19, 20, 21, 22, 23, 24, 25]))
+        run.frame(pick.choice([318, 320, 334, 336, 350, 352, 366, 368]), cut=True, good=False,
+                  flags=bad_ct, gap=40)
+
     # credit starvation (R10): class may fall back to store-and-forward
     hold = run.frame(200, cut=True, flags=deliver)
     for _ in range(16):

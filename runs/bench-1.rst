@@ -3,7 +3,7 @@
 .. =============================================================================
 
 ================================================
-Run Record: Top-Level Bench (bench-1 to bench-3)
+Run Record: Top-Level Bench (bench-1 to bench-4)
 ================================================
 
 1 Setup
@@ -114,8 +114,41 @@ The survivors over all modules are these:
 Mutants 11, 27 and 28 look unobservable at the ports within the
 specification; 7 and 12 need directed tests. All five stay listed.
 
-6 Open
+6 bench-4
+=========
+
+Mutant 7 survived because the bench never held the latency register to the
+bound of 12 cycles; it only compared the register with its own port-side
+estimate. The bench now fails above the bound in the workload, skew and fcs
+runs, and the fcs run gained 450 groups of short stored frames ahead of bad
+cut-through frames of 318 to 368 bytes (bce7c7c). With the mutant the fcs run
+fails at 13 cycles; the design stays at 11. The sign-off command's run at
+that commit gave these lines::
+
+    PASS  bench        17 of 17 items passed, 72 s
+      all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+      control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+    figures: bench_line_rate_pct=100 bench_nullify_latency_cycles=10
+             bench_max_nullify_latency_cycles=11
+
+Survivors 11, 12, 27 and 28 remain, as assessed under bench-3, and
+survivors 96, 98 and 111 of the control draw.
+
+The probe that built this sequence also found a weakness of the design. A
+stored frame of 128 to 200 bytes, 0 to 20 idle blocks, then a cut-through
+frame of 180 to 250 bytes with a bad FCS gave up to 19 cycles from FCS to
+nullify: 13 after a 128-byte stored frame, 15 after 160 bytes, 16 to 19
+after 200 bytes. The deadline rule lets the stored TLP start too late when
+the cut-through frame is short. The latency register also reads 17 in the
+replay run and 255 in the overflow run, where the link partner withholds
+Acks and credits; that has not been diagnosed. The bench does not hold
+those runs to the bound, and the probe's frames are not among the committed
+cases, so no run fails on them; the weakness stands in ``signoff/pending``
+as nullify_bound_probe. The specification's worst case of 10 cycles does
+not hold for these sequences.
+
+7 Open
 ======
 
-* Five survivors over all modules, one more catch needed.
+* The nullify bound weakness above.
 * Coverage has not been run.

@@ -279,7 +279,7 @@ module segmenter_tb;
           next_la.start  = 1'b1;
           next_la.cut    = f_cut[gen_frame];
           next_la.pcp    = 3'(f_pcp[gen_frame]);
-          next_la.seen   = 14'(f_len[gen_frame]);
+          next_la.seen   = '0;
           next_la.fin    = 1'b1;
           next_la.length = 14'(f_len[gen_frame]);
           item.valid = 1'b1;
@@ -344,6 +344,8 @@ module segmenter_tb;
           gen_seen <= seen_next;
           gen_word <= gen_word + 1;
           if (item.eof) begin
+            // As in the look-ahead, the seen count covers open frames only
+            next_la.seen   = '0;
             next_la.fin    = 1'b1;
             next_la.length = 14'(seen_next > 16383 ? 16383 : seen_next);
             next_la.error  = f_dec_err[gen_frame];
@@ -501,6 +503,9 @@ module segmenter_tb;
   bit           mark_pending;
   bit           after_link_up;
 
+  // Latency monitor starts waiting for their status words, as cycles
+  int           lat_starts [$];
+
   function automatic int min_int(int a, int b);
     return (a < b) ? a : b;
   endfunction
@@ -642,6 +647,13 @@ module segmenter_tb;
         ev_count[k] += int'(events[k]);
       end
 
+      if (!link_active) begin
+        lat_starts.delete();
+      end
+      if (lat_start) begin
+        lat_starts.push_back(cyc);
+      end
+
       // Presentation of the status word
       if (tlp_valid && tlp_mark && open_q && slot_q == 15) begin
         trailer_on_flag++;
@@ -669,6 +681,24 @@ module segmenter_tb;
         end
         if (tlp_mark) begin
           int f;
+          int owner;
+          // The monitor pairs starts and status words in order, so a start
+          // must come exactly for a status word sent after its frame's end
+          owner = int'({tlp_words[1][15:12], tlp_words[1][7:0]});
+          if (owner < n_frames && f_eof_cyc[owner] > 0 && f_eof_cyc[owner] < cyc) begin
+            if (lat_starts.size() == 0) begin
+              fail($sformatf("frame %0d status word with no latency start", owner));
+            end else if (lat_starts[0] != f_eof_cyc[owner]) begin
+              fail($sformatf("frame %0d status word meets the latency start of cycle %0d, end at %0d",
+                             owner, lat_starts[0], f_eof_cyc[owner]));
+              void'(lat_starts.pop_front());
+            end else begin
+              void'(lat_starts.pop_front());
+            end
+          end else if (lat_starts.size() != 0) begin
+            fail($sformatf("frame %0d status word ahead of its end would take the latency start of cycle %0d",
+                           owner, lat_starts[0]));
+          end
           f = int'({tlp_words[1][15:12], tlp_words[1][7:0]});
           if (f >= n_frames || f_lat[f] >= 0 || f_eof_cyc[f] <= 0) begin
             f = -1;
@@ -958,6 +988,20 @@ module segmenter_tb;
           ct(2048, 1'b0, 1);
         end
       end
+      "probe": begin
+        // Short cut-through frame with a bad FCS close behind a short stored
+        // frame, whose TLP must not start inside the cut-through deadline
+        int stored [6] = '{128, 144, 160, 176, 192, 200};
+        int cut [5] = '{180, 200, 220, 240, 250};
+        foreach (stored[i]) begin
+          for (int gap = 0; gap <= 13; gap++) begin
+            foreach (cut[j]) begin
+              sf(stored[i], 1'b0, 25);
+              ct(cut[j], 1'b1, gap);
+            end
+          end
+        end
+      end
       "r5": begin
         for (int k = 0; k < 12; k++) begin
           add_frame(1500, 5, 1'b1, k % 3 == 0, EXP_EITHER, 2);
@@ -1202,6 +1246,9 @@ module segmenter_tb;
     end
     if (test_name == "r10" && hold_cycles == 0) begin
       fail("no Nak was held back by a committed cut-through frame");
+    end
+    if (lat_starts.size() != 0) begin
+      fail($sformatf("%0d latency starts never met a status word", lat_starts.size()));
     end
     if (lat_max > LAT_BOUND) begin
       fail($sformatf("nullify latency %0d cycles over the bound", lat_max));

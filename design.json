@@ -128,7 +128,9 @@
       "+test=overflow",
       "+test=resets",
       "+test=registers",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=fcs +case=nullify_probe",
+      "+test=fcs +case=sizes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -665,6 +665,71 @@ def run_lanes():
     return run
 
 
+# A stored frame, then a short gap, then a cut-through frame with a bad FCS,
+# whose last TLP meets the stored frame's TLPs at the east port
+PROBE_STORED = [128, 146, 164, 182, 200]
+PROBE_GAPS = range(0, 21)
+PROBE_CUT = [180, 190, 200, 210, 220, 230, 240, 250]
+PROBE_SEPARATION_BLOCKS = 40
+
+
+def run_nullify_probe():
+    run = Run("nullify_probe", 81, am_interval=127)
+    bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
+    for stored in PROBE_STORED:
+        for gap in PROBE_GAPS:
+            for cut in PROBE_CUT:
+                run.frame(stored, cut=False, flags=FLAG_DELIVER, gap=gap)
+                run.frame(cut, cut=True, good=False, flags=bad_ct, gap=PROBE_SEPARATION_BLOCKS)
+    return run
+
+
+# Longer than any jumbo frame
+LONG_FRAME_LENGTH = 16400
+
+
+def run_sizes():
+    run = Run("sizes", 91, am_interval=127)
+
+    # every length from 64 to 330 bytes and last TLPs of 1 to 15 bytes, in random order
+    lengths = list(range(64, 331))
+    lengths += [256 * tlp + rest for tlp in [2, 3, 7] for rest in range(1, 16)]
+    run.random.shuffle(lengths)
+    for length in lengths:
+        cut = run.random.random() < 0.5
+        good = run.random.random() < 0.75
+        if good:
+            flags = FLAG_DELIVER
+        elif cut:
+            flags = FLAG_LATENCY
+        else:
+            flags = 0
+        run.frame(length, cut=cut, good=good, flags=flags, gap=run.random.choice([0, 0, 1, 2, 3]))
+
+    # last TLPs of 1 to 15 bytes with a bad FCS, each frame alone and surely cut-through
+    run.frames[-1].gap_blocks = RESERVATION_GAP_BLOCKS
+    for length in [257, 258, 259, 260, 271, 513, 524, 1793, 1807]:
+        run.frame(length, cut=True, good=False, flags=FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY,
+                  gap=RESERVATION_GAP_BLOCKS)
+
+    # a sync-header error in each of the last six blocks of a frame
+    for error_block in range(8, 14):
+        run.frame(104, cut=True, sync_error_block=error_block,
+                  flags=FLAG_DELIVER | FLAG_PREFIX | FLAG_MUST_CT, gap=RESERVATION_GAP_BLOCKS)
+        run.frame(104, cut=False, sync_error_block=error_block, flags=FLAG_NEVER,
+                  gap=RESERVATION_GAP_BLOCKS)
+
+    # frames past 16 KB, then a bad cut-through frame whose latency is measured alone
+    run.frame(LONG_FRAME_LENGTH, cut=False, gap=RESERVATION_GAP_BLOCKS)
+    run.frame(LONG_FRAME_LENGTH, cut=True, flags=FLAG_DELIVER | FLAG_MUST_CT,
+              gap=RESERVATION_GAP_BLOCKS)
+    run.frame(300, cut=True, good=False, flags=FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY,
+              gap=RESERVATION_GAP_BLOCKS)
+    for _ in range(10):
+        run.frame(run.random.choice([64, 300, 1518]), flags=FLAG_DELIVER)
+    return run
+
+
 def all_runs():
     return [
         run_workload(),
@@ -676,6 +741,8 @@ def all_runs():
         run_resets(),
         run_registers(),
         run_lanes(),
+        run_nullify_probe(),
+        run_sizes(),
     ]
 
 

@@ -5,7 +5,7 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-THREADS     := 4
+THREADS     ?= 8
 DESIGN_JSON ?= design.json
 SIGNOFF     ?= signoff/gandak_epb.toml
 
@@ -124,6 +124,97 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 .PHONY: place picture
 place: $(PLACED)
 picture: $(PICTURE)
+
+# -----------------------------------------------------------------------------
+# Clock trees and post-tree repair
+# -----------------------------------------------------------------------------
+
+CTS_DB  := $(STAGE_DIR)/3_cts.odb
+CTS_IN  := $(PLACED) $(FUNC_SDC) $(FLOW_COMMON) flow/cts.tcl
+
+$(STAMPS)/cts.sha: $(PLACED) FORCE
+	@$(call content_stamp,$(CTS_IN),$(THREADS) $(TOOL_VERSIONS))
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	$(call run_layout,flow/cts.tcl,$(LOGS)/3_cts.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(PLACED))
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+ROUTED    := $(STAGE_DIR)/5_route.odb
+ROUTE_IN  := $(CTS_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/route.tcl
+
+$(STAMPS)/route.sha: $(CTS_DB) FORCE
+	@$(call content_stamp,$(ROUTE_IN),$(THREADS) $(TOOL_VERSIONS))
+
+$(ROUTED): $(STAMPS)/route.sha
+	$(call run_layout,flow/route.tcl,$(LOGS)/5_route.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(CTS_DB))
+
+.PHONY: route
+route: $(ROUTED)
+
+# -----------------------------------------------------------------------------
+# ECO on the routed design, final database, GDS and views
+# -----------------------------------------------------------------------------
+
+ECO_DB      := $(STAGE_DIR)/5_eco.odb
+ECO_IN      := $(ROUTED) $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl
+FINAL_DB    := $(STAGE_DIR)/6_final.odb
+FINAL_DEF   := $(STAGE_DIR)/6_final.def
+FINAL_V     := $(STAGE_DIR)/6_final.v
+FINAL_SPEF  := $(STAGE_DIR)/6_final.spef
+FINAL_GDS   := $(STAGE_DIR)/6_final.gds
+FINAL_IN    := $(ECO_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/final.tcl
+FINAL_PNG   := $(REPORTS)/final.png
+VIEW_DIR    := $(BUILD)/views
+VIEW_SDC    := $(VIEW_DIR)/$(DESIGN_TOP)_views.sdc
+VIEW_CORNERS := ss tt ff
+VIEWS       := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(STAMPS)/eco.sha: $(ROUTED) FORCE
+	@$(call content_stamp,$(ECO_IN),$(THREADS) $(TOOL_VERSIONS))
+
+$(ECO_DB): $(STAMPS)/eco.sha
+	$(call run_layout,flow/eco.tcl,$(LOGS)/5_eco.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(ROUTED))
+
+$(STAMPS)/final.sha: $(ECO_DB) FORCE
+	@$(call content_stamp,$(FINAL_IN),$(THREADS) $(TOOL_VERSIONS))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) &: $(STAMPS)/final.sha
+	$(call run_layout,flow/final.tcl,$(LOGS)/6_final.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(ECO_DB))
+
+# Cells keep the kit's layouts as instances; the SRAMs are black boxes
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	$(PYTHON_KLAYOUT) scripts/def_to_gds.py --def $(FINAL_DEF) --out $@ \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(SYNTH_LEFS)) \
+	  --cells $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  --cells $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --black-box '^(fakeram_256x128|fakeregfile_128x64)$$' > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+
+$(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(LOGS)/final_picture.log,$(LAYOUT_ENV) PICTURE=$(abspath $(FINAL_PNG)) DEF_FILE=$(abspath $(FINAL_DEF)))
+
+# Timing views from the functional constraints without their port drivers
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(VIEW_SDC) flow/views.tcl
+	$(call run_layout,flow/views.tcl,$(LOGS)/views_$*.log,$(LAYOUT_ENV) SDC_FILE=$(VIEW_SDC) \
+	  STAGE_INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR))
+
+.PHONY: eco final gds views layout
+eco: $(ECO_DB)
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+views: $(VIEWS) $(FINAL_GDS)
+	cp constraints/gandak_epb_func.sdc constraints/gandak_epb_shift.sdc $(FINAL_GDS) $(FINAL_SPEF) $(VIEW_DIR)/
+layout: $(FINAL_GDS) $(FINAL_PNG)
 
 # -----------------------------------------------------------------------------
 # Checks on the placed design

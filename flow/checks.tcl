@@ -63,6 +63,12 @@ proc check_constrained {} {
   set open {}
   foreach line [split $found \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+        && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)} {
+      puts "FLOW: input $name is read by nothing"
+      continue
+    }
     set pins [get_pins -quiet [string map {\[ ? \] ?} $name]]
     if {[llength $pins]} {
       with_output_to_variable path { report_checks -to $pins -format end }
@@ -82,5 +88,13 @@ proc check_constraint_names {} {
   if {[llength $missing]} {
     puts [join $missing \n]
     error "FLOW: the constraints name objects that do not exist"
+  }
+}
+
+# Stage checks; a failing stage leaves its database for diagnosis
+proc stage_checks {name checks} {
+  if {[catch {uplevel #0 $checks} message]} {
+    write_db $::env(STAGE_DIR)/${name}_failed.odb
+    error $message
   }
 }

@@ -41,3 +41,34 @@ set scan_chain_limit  1000
 
 # Placement
 set place_density     0.62
+
+# Clock trees, times in ps
+set clock_layer         M5
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew      40
+set clock_max_sink_slew 60
+set sram_clock_buffer   BUFx8_ASAP7_75t_L
+set cfg_delay_buffer    BUFx12_ASAP7_75t_L
+set cfg_delay_step      30
+set cfg_delay_limit     10
+
+# Repair margins, times in ps
+set setup_margin        10
+set hold_margin         5
+
+# Routing: clocks from M4 up, global route capacity held back for the router
+set clock_bottom             M4
+set route_adjustment         0.25
+set route_adjustment_bottom  0.5
+set filler_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# ECO on the routed design, times in ps
+set eco_rounds        3
+set eco_setup_margin  5
+set eco_hold_margin   3

@@ -103,7 +103,9 @@ foreach inst $replay_rams orient {MY R0 MY R0} step [list $replay_channel $macro
 # Staging group east of the centre
 # -----------------------------------------------------------------------------
 
-# Two columns facing the segmenter's channel, kept clear of the replay row
+# Two columns, both mirrored so that their pins face east: in R0 the
+# regfile's M4 pins leave no room for a wire end before its M4 obstruction,
+# and the router left 366 markers there
 set group_width  [expr {2 * $regfile_width + $staging_channel}]
 set group_height [expr {2 * $regfile_height + $macro_back_gap}]
 set group_x0     [expr {min($core_cx + $macro_edge_gap, $replay_x0 - $macro_pin_channel - $group_width)}]
@@ -112,5 +114,5 @@ set group_y0     [expr {($core_y0 + $core_y1 - $group_height) / 2}]
 foreach inst $staging_rams column {0 1 0 1} row {1 1 0 0} {
   set x [expr {$group_x0 + $column * ($regfile_width + $staging_channel)}]
   set y [expr {$group_y0 + $row * ($regfile_height + $macro_back_gap)}]
-  place_sram $inst $x $y [expr {$column ? "R0" : "MY"}]
+  place_sram $inst $x $y MY
 }

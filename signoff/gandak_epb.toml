@@ -65,6 +65,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "the register port ignores address bits [1:0] and the protection attributes (Gandak-EPB Interface Specification, section 9.1)"
+
+# -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 

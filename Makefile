@@ -262,11 +262,66 @@ xprop:
 	grep -E '^(checked|register|BENCH)' $(XPROP_LOG)
 
 # -----------------------------------------------------------------------------
+# Own checks on the final layout
+# -----------------------------------------------------------------------------
+
+SCAN_CHAINS := $(REPORTS)/scan_chains.txt
+SCAN_BUILD  := $(BUILD)/scan_flush
+SCAN_FLUSH   = python3 scripts/scan_flush.py $(FINAL_V) --chains $(SCAN_CHAINS) --build $(SCAN_BUILD) \
+	--simulator '$(SCAN_SIMULATOR)'
+
+.PHONY: check-layout scan-flush scan-flush-mutants own-checks
+
+# Clock skew and insertion per domain, Gray buses, utilization, SLVT share
+check-layout: $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF)
+	python3 scripts/check_layout.py --def $(FINAL_DEF) --netlist $(FINAL_V) --sdc $(FUNC_SDC) \
+	  --spef ss=$(FINAL_SPEF) --spef ff=$(FINAL_SPEF) --threads $(THREADS) \
+	  --out $(REPORTS)/layout_checks > $(LOGS)/check_layout.log 2>&1 || (cat $(LOGS)/check_layout.log; exit 1)
+	cat $(LOGS)/check_layout.log
+
+# A pattern through every scan chain of the routed netlist
+scan-flush: $(FINAL_V)
+	mkdir -p $(SCAN_BUILD)
+	$(SCAN_FLUSH) > $(LOGS)/scan_flush.log 2>&1 || (tail -40 $(LOGS)/scan_flush.log; exit 1)
+	tail -22 $(LOGS)/scan_flush.log
+
+# Each mutant must give a failing chain line, not merely fail to build
+scan-flush-mutants: $(FINAL_V)
+	mkdir -p $(SCAN_BUILD)
+	for mutant in swap break; do \
+	  $(SCAN_FLUSH) --mutate $$mutant > $(LOGS)/scan_flush_$$mutant.log 2>&1 || true; \
+	  grep -Eq '^ +[0-9]+ .*FAIL$$' $(LOGS)/scan_flush_$$mutant.log || exit 1; \
+	  echo "scan flush mutant $$mutant: caught"; \
+	done
+
+# Every own check runs; each fails the target unless signoff/pending lists it
+own-checks:
+	status=0; \
+	$(CI_STEP) --key layout_checks -- $(MAKE) check-layout || status=1; \
+	$(CI_STEP) --key scan_flush -- $(MAKE) scan-flush || status=1; \
+	$(CI_STEP) --key four_state -- $(MAKE) xprop || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Sign-off of the routed design in both modes, with the own checks
+# -----------------------------------------------------------------------------
+
+SIGNOFF_OUT   := build/signoff/$(DESIGN_TOP)
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+signoff: layout views
+	status=0; \
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 CI_OUT       := build/signoff/ci
-CI_SOURCES   ?= lock,design,bench,mutants
+CI_SOURCES   ?= lock,design,bench,coverage,mutants
 SIGNOFF_VARS ?=
 SIGNOFF_RUN   = signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_VARS)
 CI_STEP       = python3 scripts/ci_step.py
@@ -278,6 +333,7 @@ ci:
 	$(CI_STEP) --key equivalence -- $(MAKE) equiv
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CI_OUT)/early
 	$(CI_STEP) --key floorplan_check -- $(MAKE) check-floorplan
+	python3 scripts/check_layout.py --self-test
 	@echo "ci: every step passed or failed as listed in signoff/pending"
 
 .PHONY: clean

@@ -527,8 +527,10 @@ gaps), the deskew SRAMs stand in two columns of two.
 ---------------------------------
 
 Signals route on M1 to M7. The power grid uses the M1 and M2 rails of the
-standard-cell rows and a mesh on M8 and M9, joined by via stacks. The macros'
-M4 power pins are reached through short straps over the macros.
+standard-cell rows, thin M5 straps every 5.4 um that join the rails of each
+net, and a mesh of 1.6 um straps on M8 and M9, one pair of VDD and VSS straps
+every 10 um, joined by via stacks. The macros' M4 power pins are reached
+through M5 straps over the macros, stacked up to M8.
 
 Static IR drop is held to 3% of the supply on each rail, which is 21 mV at the
 nominal 0.70 V. It is measured from the block's feed points at the activity of
@@ -543,10 +545,15 @@ All macros             12                     24.0
 =====================  =====  ==============  ===========
 
 The cell power is to be measured by the workload run. The feed points model
-the chip's connections to the block on the M9 mesh. Their positions are stated
-by the flow's power settings and are provisional until the chip grid is
-known. The 3% is the block's share of the chip's IR budget, as described in
-the Gandak-EPB integration notes.
+the chip's flip-chip bumps over the block: four rows 40 um apart, the first
+23.4 um from the south die edge, with a bump every 20 um along a row, VDD and
+VSS alternating and each row shifted by one bump against the next, so that
+each net has a bump every 40 um in both directions. Each bump feeds the M9
+strap of its net nearest to its centre. The positions stand in the sign-off
+configuration's power settings and follow the outline fixed at RTL freeze;
+they are to be checked against the chip's bump map when it is known. The 3% is
+the block's share of the chip's IR budget, as described in the Gandak-EPB
+integration notes.
 
 8 Constraints
 =============
@@ -580,6 +587,10 @@ reading clock. The elastic buffer words and the raw reset inputs get the same
 bound. The spread of arrival times across the bits of each Gray bus is held to
 150 ps by the project's own report. Every exception carries a comment that
 gives its reason, and there are no blanket false paths.
+
+The block is built and timed flat, with no partitions, so no comparison of
+timing across a hierarchy with flat timing arises; the hand-off views give
+its timing to the chip at each corner.
 
 Cells of the SLVT threshold are limited to 28% of all cells, and LVT is
 unrestricted. The CRC-32 and CRC-64 accumulators each close a one-cycle
@@ -681,6 +692,10 @@ registers       register map, a read and a write on one register, a counter incr
                 read, a ring disabled and a base rewritten in mid-frame, ring index, ring size
                 and rx_enable drops
 lanes           sync-header errors, block lock and marker lock loss and recovery
+nullify_probe   a stored frame of 128 to 200 bytes, 0 to 20 idle blocks, then a cut-through frame
+                of 180 to 250 bytes with a bad FCS, over 840 pairs, held to the nullify bound
+sizes           every length from 64 to 330 bytes, last TLPs of 1 to 15 bytes, sync-header errors
+                in a frame's last six blocks, and 16,400-byte frames ahead of a measured bad frame
 ==============  =================================================================================
 
 line_rate_pct is the lowest share of offered frames delivered over the sizes of

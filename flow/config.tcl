@@ -27,10 +27,10 @@ set supply_top        M9
 # Power mesh in um
 set mesh_width        1.6
 set mesh_spacing      2.0
-set mesh_pitch        20.0
+set mesh_pitch        10.0
 set mesh_offset       4.0
 set sram_strap_pitch  2.0
-set rail_strap_pitch  10.8
+set rail_strap_pitch  5.4
 
 # Taps
 set tap_distance      25
@@ -39,8 +39,9 @@ set tap_distance      25
 set scan_chains       16
 set scan_chain_limit  1000
 
-# Placement
+# Placement and port buffers
 set place_density     0.62
+set port_buffer       BUFx4_ASAP7_75t_L
 
 # Clock trees, times in ps
 set clock_layer         M5

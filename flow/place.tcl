@@ -22,6 +22,14 @@ source $flow_dir/scan_stitch.tcl
 global_placement -skip_io -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# A buffer at every port that switches. The port buffering leaves out the
+# test inputs, which case analysis holds in both modes, so they get theirs
+# by hand.
+buffer_ports
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 repair_design
 repair_timing -setup
 detailed_placement

@@ -37,7 +37,7 @@ foreach net [$block getNets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr trunks
 }
-puts "FLOW: $trunks clock trunk nets at double width and spacing"
+puts "FLOW: $trunks clock trunk nets at double spacing"
 
 # -----------------------------------------------------------------------------
 # Global route and repair on its wires

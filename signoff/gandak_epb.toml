@@ -102,18 +102,24 @@ reason = "test mode select, fixed for the whole of a test or of functional opera
 # Static IR drop
 # -----------------------------------------------------------------------------
 
-# Feed points model the chip's bumps over the block: 40 um apart in x on
-# every second M9 strap of each net, in two rows at a quarter and three
-# quarters of the height. They follow the outline of the first synthesis of
-# the full RTL (271 x 171 um) and are stated again when it is fixed at RTL
-# freeze.
+# Feed points model the chip's flip-chip bumps over the block: a 40 um array
+# in four rows (23.4 um from the south and north die edges, 40 um apart) of
+# bumps every 20 um along a row, VDD and VSS alternating and each row shifted
+# by one bump against the next, so that each net has a bump every 40 um in
+# both directions. Each bump feeds the M9 strap of its net nearest to the
+# bump's centre. The points follow the outline fixed at RTL freeze (die
+# 264.38 x 166.86 um) and the M9 straps of the 10 um mesh.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 29.76, 43.0], ["M9", 69.76, 43.0], ["M9", 109.76, 43.0], ["M9", 149.76, 43.0], ["M9", 189.76, 43.0], ["M9", 229.76, 43.0],
-  ["M9", 29.76, 128.0], ["M9", 69.76, 128.0], ["M9", 109.76, 128.0], ["M9", 149.76, 128.0], ["M9", 189.76, 128.0], ["M9", 229.76, 128.0],
+  ["M9", 9.76, 23.43], ["M9", 49.76, 23.43], ["M9", 89.76, 23.43], ["M9", 129.76, 23.43], ["M9", 169.76, 23.43], ["M9", 209.76, 23.43], ["M9", 249.76, 23.43],
+  ["M9", 29.76, 63.43], ["M9", 69.76, 63.43], ["M9", 109.76, 63.43], ["M9", 149.76, 63.43], ["M9", 189.76, 63.43], ["M9", 229.76, 63.43],
+  ["M9", 9.76, 103.43], ["M9", 49.76, 103.43], ["M9", 89.76, 103.43], ["M9", 129.76, 103.43], ["M9", 169.76, 103.43], ["M9", 209.76, 103.43], ["M9", 249.76, 103.43],
+  ["M9", 29.76, 143.43], ["M9", 69.76, 143.43], ["M9", 109.76, 143.43], ["M9", 149.76, 143.43], ["M9", 189.76, 143.43], ["M9", 229.76, 143.43],
 ]
 sources.VSS = [
-  ["M9", 46.16, 43.0], ["M9", 86.16, 43.0], ["M9", 126.16, 43.0], ["M9", 166.16, 43.0], ["M9", 206.16, 43.0], ["M9", 246.16, 43.0],
-  ["M9", 46.16, 128.0], ["M9", 86.16, 128.0], ["M9", 126.16, 128.0], ["M9", 166.16, 128.0], ["M9", 206.16, 128.0], ["M9", 246.16, 128.0],
+  ["M9", 36.16, 23.43], ["M9", 76.16, 23.43], ["M9", 116.16, 23.43], ["M9", 156.16, 23.43], ["M9", 196.16, 23.43], ["M9", 236.16, 23.43],
+  ["M9", 16.16, 63.43], ["M9", 56.16, 63.43], ["M9", 96.16, 63.43], ["M9", 136.16, 63.43], ["M9", 176.16, 63.43], ["M9", 216.16, 63.43], ["M9", 256.16, 63.43],
+  ["M9", 36.16, 103.43], ["M9", 76.16, 103.43], ["M9", 116.16, 103.43], ["M9", 156.16, 103.43], ["M9", 196.16, 103.43], ["M9", 236.16, 103.43],
+  ["M9", 16.16, 143.43], ["M9", 56.16, 143.43], ["M9", 96.16, 143.43], ["M9", 136.16, 143.43], ["M9", 176.16, 143.43], ["M9", 216.16, 143.43], ["M9", 256.16, 143.43],
 ]

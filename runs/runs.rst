@@ -10,11 +10,11 @@ Gandak-EPB Runs
 ===========
 
 Each run that reached a layout stage is listed in the following table. Slack
-figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) in func mode with
-ideal clocks, since no clock tree has been built yet. Hold is reported before
-the clock tree and is therefore not a sign-off figure. Overflow is the
-placer's final density overflow; no run has reached global routing, so no
-routing overflow or DRC count exists yet.
+figures are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) in func mode; up to
+place-3 with ideal clocks and hold before any tree, from route-1 on with the
+built trees on extracted wires after the ECO, hold being the worst over all
+corners. Overflow is the placer's final density overflow up to place-3 and
+the global route's from route-1 on; DRC counts the router's markers.
 
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 Run        Commit    Stage      WNS (ps)  TNS      Hold      Overflow  DRC    Cells       Cell area (um2)
@@ -25,6 +25,8 @@ rings-32   2ea2f54   synthesis  -213 (3)  n/a      n/a       n/a       n/a    90
 place-1    2ea2f54   placement  +73       0        -16 ps    0.099     n/a    80,820 (2)  22,524 (placed, 4)
 place-2    10ff4aa   placement  +75       0        -16 ps    0.099     n/a    79,951 (5)  22,276 (placed, 4)
 place-3    66e64e6   placement  +60       0        -16 ps    0.099     n/a    80,551 (5)  21,846 (placed, 4)
+route-1    8350e16   ECO, GDS   +41.3     0        +8.0 ps   0         0      96,203 (6)  23,667 (routed, 4)
+route-2    760878f   ECO, GDS   +71.8     0        +5.2 ps   0         0      96,649 (6)  23,676 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -36,8 +38,12 @@ Notes:
    replace plain ones.
 3. Synthesis estimate with ideal clocks and fan-out wire loads, before any
    repair.
-4. Cell and macro area over the core as reported by placement (53%).
+4. Cell and macro area as the layout reports it: 53% of the core placed, 56% routed.
 5. N_RINGS = 8. place-2 is the CI run of commit 10ff4aa in a fresh clone.
+6. Placed standard cells without fill, decap and tap cells, after the tree,
+   repair and the ECO; synthesis gave 80,636 cells. route-2 is also the
+   layout of ``make signoff`` from a clean checkout of 760878f, whose final
+   DEF was byte for byte that of the working build.
 
 2 Records
 =========
@@ -48,3 +54,5 @@ The runs that decided something have a record each:
 * rings-8, place-1 and rings-32: the ring count (``rings.rst``).
 * bench-1 and bench-2: top-level bench runs on the integrated design, from
   the first failures to all nine runs passing (``bench-1.rst``).
+* route-1 and route-2: the first full pass through clock trees, routing,
+  ECO and GDS, and the whole sign-off runs on them (``route-1.rst``).

@@ -2,8 +2,11 @@
 # gandak_epb.toml : sign-off configuration of gandak_epb
 # =============================================================================
 
-include = "signoff/gandak_epb.limits.toml"
-design  = "$design_json"
+include  = "signoff/gandak_epb.limits.toml"
+design   = "$design_json"
+# The timing audit of each mode took close to its 60-minute time-out at
+# about 97,000 cells, and passed it under load (signoff-2)
+patience = 3
 
 [vars]
 design_json = "design.json"

@@ -1,0 +1,174 @@
+.. =============================================================================
+.. route-1.rst : first full pass to GDS and sign-off
+.. =============================================================================
+
+=================================================
+Run Record: First Full Pass to GDS (route-1/2)
+=================================================
+
+1 Setup
+=======
+
+The placed design of the frozen RTL (commit 9048262, the segmenter's
+nullify fix) is taken through the stages added for this pass: clock trees,
+routing, an ECO on the extracted routed design, the final database with its
+SPEF, the GDS merge and the timing views, one corner a session. The sign-off
+command then judges the routed design in func and shift mode. All figures
+below are at the slow corner (SS) unless named otherwise; the runs used 8
+threads.
+
+2 Clock Trees
+=============
+
+The first tree, built with the SRAM clock pins on their nets, hung each SRAM
+on a leaf of the register tree by the nearest register. That choice picked a
+lane clock's gated leaf for a deskew SRAM (-462 ps of setup at its write
+address) and loaded a replay SRAM's pin through 97 ps of wire (-52 ps of
+hold at the fast corner). The tree script now takes the SRAM clock pins off
+before the tree is built and gives each its own buffer, driven from the net
+above the nearest leaf of the same root. cfg_clk's registers were 108 ps
+ahead of core_clk's at SS; BUFx12 cells at its root are added until the gap
+is under half a buffer's delay, which took 5 buffers in route-1 (gap 6 ps)
+and 4 in route-2 (9 ps).
+
+The router's own timing aim, which adds an allowance for crosstalk that the
+sign-off timing does not make, asked for 18,561 hold buffers after the tree
+and still missed hold. Repair with plain table timing met hold with 7,286
+buffers in route-1 and 7,906 in route-2.
+
+3 Routing
+=========
+
+The first detailed route left 366 markers, all at x = 156.8 um on M4: the
+pins of the two staging SRAMs placed in R0, whose M4 obstruction starts 76 nm
+from the pin edge. With every staging SRAM mirrored like the others the route
+closed with no marker and no wiring fault, and stayed so through the ECO.
+
+4 route-1 and its Sign-off
+==========================
+
+=============================  ======================================
+Figure                         route-1 (commit 8350e16)
+=============================  ======================================
+Placed cells (no fill, taps)   96,203, SLVT 841 (0.9%)
+Registers                      22,129
+Utilization, final             56%
+Router markers, wiring faults  0, 0
+Setup WNS after the ECO        +41.3 ps
+Hold WNS after the ECO         +8.0 ps
+core_clk insertion, skew       337.3 ps, 41.7 ps (own check)
+Gray buses, delay and spread   95 to 110 ps, 2 to 22 ps (own check)
+Power at the workload          120 mW (sign-off power check)
+=============================  ======================================
+
+The whole sign-off run was stopped after 1 h 45 min, once the layout that
+its findings called for was built; the checks that had finished gave the
+following lines.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    6 of 6 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 945 ports meet logic with no buffer or pad between
+   PASS  slack        36 of 36 items passed
+   PASS  bench        19 of 19 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 7.7751 % (at most 3), 54.4 mV at sram_clock_buffer_18
+           fail drop/VSS: 15.41 % (at most 3), 108 mV at u_deskew.g_lane[1]...u_macro
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  clocks       25 of 25 items passed
+   PASS  routing      6 of 6 items passed
+
+Diagnosis and fixes, all in route-2:
+
+* Port buffers: the flow placed no cell between a port and the logic.
+  Placement now buffers every switching port, and the two test inputs, which
+  case analysis holds and the port buffering leaves out, by hand.
+* IR drop: the drop was even across the core (VSS median 54 mV, VDD 27 mV),
+  so the grid rather than one spot was at fault. The feed points were two
+  rows of six per net, 85 um apart, and the VSS points lay 16 um east of the
+  VDD points, which made the west worse for VSS. The M5 straps that join the
+  rails now come every 5.4 um instead of 10.8, the M8 and M9 mesh every 10 um
+  instead of 20, and the feed points model a 40 um bump array with VDD and
+  VSS alternating (Gandak-EPB specification, section 7.4).
+
+.. image:: route-1.png
+
+5 route-2
+=========
+
+=============================  ======================================
+Figure                         route-2 (commit 760878f)
+=============================  ======================================
+Placed cells (no fill, taps)   96,649, SLVT 2,396 (2.5%)
+Port buffers                   953 input, 765 output, 2 test inputs
+Utilization, final             56%
+Router markers, wiring faults  0, 0
+Setup WNS at global route      +59.7 ps
+Setup WNS, hold WNS, final     +71.8 ps, +5.2 ps, TNS 0
+Scan flush                     16 of 16 chains pass
+=============================  ======================================
+
+.. image:: route-2.png
+
+The sign-off of route-2, made by ``make signoff`` from a clean checkout of
+commit 760878f, is recorded in section 6.
+
+6 signoff-2: make signoff from a Clean Checkout
+===============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+760878f with an empty build folder: the flow rebuilt route-2 (its final DEF
+equal byte for byte to the working build's), wrote the views, and the
+sign-off command judged the routed design in func and shift mode. Its verdict
+and the failing items:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gandak_epb (not signed off): 20 passed; failed: gatesim, ir,
+     drc, clocks, sdc, constrained, exceptions; not applicable: lock, frozen,
+     antenna, rebuilt, levels, faults, record
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 3.3051 % (at most 3), 23.1 mV at _100607_ (144.045, 94.77)
+   FAIL  gatesim      0 of 22 items passed
+           fail synth/test=workload: fails from seed1, seed2, seed3, ones:
+             BENCH FAIL 60000000 ns: watchdog: the run did not finish
+   FAIL  drc          3 of 6 items passed
+           fail rule/M6.W.2: 352 of 'Max. vertical width of M6 : 640nm'
+           fail rule/V1.S.2: 418 of 'Min. corner-to-corner spacing between two V1 instances'
+           fail rule/V7.M7.EN.1: 74 of 'Min. enclosure of V7 by M7 on at least two opposite sides'
+   ERROR sdc, exceptions, clocks, constrained
+           error run: openroad had not finished after 60 minutes
+
+The lock check reads N/A in the clone, which has no locked copy beside it to
+compare; in the working repository it passes. The checks that passed include
+lvs, equiv, rtl, crossings, structure, electrical (13 of 13, with the port
+buffers), slack (36 of 36: setup +80.0 ps in func at SS and +2.6 ns in
+shift, hold +5.4 ps at FF), bench (11 runs, line rate 100%, largest nullify
+latency 12 cycles), coverage (99.2% of lines, 97.8% of branches), mutants
+(26 of 30 and 17 of 20), power (121 mW at the workload), routing (0 router
+violations) and goals. The own checks that followed in ``make signoff``:
+check-layout passed (the figures of route-2 in the README's table); the scan
+flush and the four-state check ran after it.
+
+Diagnosis:
+
+* gatesim: the RTL bench built with random initialization of every register
+  stalls the same way, before deskew aligns, and passes from all zeros. A
+  register without a reset therefore decides behaviour in the lane front end
+  or the deskew; the four-state reset check does not see it, since its X
+  values are resolved optimistically in branches.
+* drc: the M6 and V7 markers lie at the crossings of the grid's M5 straps
+  with the M8 straps, where the M5 to M8 via stack leaves an M6 pad as tall
+  as the 1.6 um M8 strap. A trial grid with M6 and M7 straps, each via
+  joining two straps, is being judged. The V1 markers cluster in the core
+  around (220, 40), (100 to 140, 60) and (120 to 160, 100 to 120) um and are
+  not yet diagnosed.
+* ir: the worst cell stands in the 14 um channel between the staging SRAM
+  columns, where logic and the SRAM inputs' hold buffers are dense.
+* The timing audit ran into its 60-minute time-out while the CI run and a
+  layout trial shared the machine; on route-1 it passed. The configuration
+  now sets patience = 3.

@@ -150,9 +150,11 @@ buffers), slack (36 of 36: setup +80.0 ps in func at SS and +2.6 ns in
 shift, hold +5.4 ps at FF), bench (11 runs, line rate 100%, largest nullify
 latency 12 cycles), coverage (99.2% of lines, 97.8% of branches), mutants
 (26 of 30 and 17 of 20), power (121 mW at the workload), routing (0 router
-violations) and goals. The own checks that followed in ``make signoff``:
-check-layout passed (the figures of route-2 in the README's table); the scan
-flush and the four-state check ran after it.
+violations) and goals. The own checks that followed in ``make signoff`` all
+passed: check-layout (the figures of route-2 in the README's table), the scan
+flush (16 of 16 chains) and the four-state check (408 cycles, no unknown
+control output). make signoff took 95 minutes and exited 1 on the sign-off
+verdict.
 
 Diagnosis:
 

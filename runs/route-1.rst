@@ -158,11 +158,13 @@ verdict.
 
 Diagnosis:
 
-* gatesim: the RTL bench built with random initialization of every register
-  stalls the same way, before deskew aligns, and passes from all zeros. A
-  register without a reset therefore decides behaviour in the lane front end
-  or the deskew; the four-state reset check does not see it, since its X
-  values are resolved optimistically in branches.
+* gatesim: the RTL bench built with random initialization of every variable
+  stalls the same way, before deskew aligns, and passes from all zeros. The
+  cause is the bench's case_loaded flag, which had no initial value: started
+  at 1, it let the lane clock generators read their periods before the case
+  was loaded, so the lane clocks ran at random periods and no block arrived.
+  Four-state simulation hides it, since a wait on X does not pass. The bench
+  holds the flag low since commit ef0d7f8; no RTL register was at fault.
 * drc: the M6 and V7 markers lie at the crossings of the grid's M5 straps
   with the M8 straps, where the M5 to M8 via stack leaves an M6 pad as tall
   as the 1.6 um M8 strap. A trial grid with M6 and M7 straps, each via

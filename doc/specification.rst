@@ -528,9 +528,10 @@ gaps), the deskew SRAMs stand in two columns of two.
 
 Signals route on M1 to M7. The power grid uses the M1 and M2 rails of the
 standard-cell rows, thin M5 straps every 5.4 um that join the rails of each
-net, and a mesh of 1.6 um straps on M8 and M9, one pair of VDD and VSS straps
-every 10 um, joined by via stacks. The macros' M4 power pins are reached
-through M5 straps over the macros, stacked up to M8.
+net, 0.288 um M6 straps every 5.4 um, 0.544 um M7 straps every 10 um, and a
+mesh of 1.6 um straps on M8 and M9, one pair of VDD and VSS straps every
+10 um. Each via joins two straps of adjacent layers. The macros' M4 power
+pins are reached through M5 straps over the macros, joined to the M6 straps.
 
 Static IR drop is held to 3% of the supply on each rail, which is 21 mV at the
 nominal 0.70 V. It is measured from the block's feed points at the activity of

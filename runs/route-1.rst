@@ -176,3 +176,37 @@ Diagnosis:
 * The timing audit ran into its 60-minute time-out while the CI run and a
   layout trial shared the machine; on route-1 it passed. The configuration
   now sets patience = 3.
+
+7 route-3 and gatesim-3
+=======================
+
+route-3 is the layout of commit 24e8b83, whose grid adds 0.288 um M6 straps
+every 5.4 um and 0.544 um M7 straps every 10 um, so that each via joins two
+straps of adjacent layers. It routed with no marker and no wiring fault.
+The sign-off command judged it with ``--only drc,grid,power,ir``:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  power        8 of 8 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 3.241 % (at most 3), 22.7 mV at sram_clock_buffer_18 (144.234, 81.27)
+   FAIL  drc          3 of 4 items passed
+           fail rule/V1.S.2: 430 of 'Min. corner-to-corner spacing between two V1 instances'
+           note: the deck ran on 92 of the die's 459 windows
+
+The M6 width and V7 enclosure rules no longer fail. The straps take tracks
+on M6 and M7, and flow setup slack fell from +71.8 ps to +28.4 ps; hold is
++6.0 ps. The own layout checks pass: core_clk skew 42.9 ps and insertion
+345.9 ps, cfg_clk 17.1 ps and 320.9 ps, lanes 6.0 to 16.2 ps and 163.8 to
+203.1 ps, Gray buses 96 to 115 ps and 0.8 to 19.1 ps, utilization 55.9%,
+SLVT 1.6% (1,513 of 96,566 cells). The rest of the sign-off checks have not
+been run on route-3.
+
+.. image:: route-3.png
+
+gatesim-3 ran the gate-level check alone (``--only gatesim``) on the
+route-2 netlists with the bench of commit ef0d7f8: 22 of 22 items passed,
+from three random starts and from all ones on both the synthesized and the
+final netlist. The one failing item was the pending row, which that commit
+had not yet removed.

@@ -27,6 +27,7 @@ place-2    10ff4aa   placement  +75       0        -16 ps    0.099     n/a    79
 place-3    66e64e6   placement  +60       0        -16 ps    0.099     n/a    80,551 (5)  21,846 (placed, 4)
 route-1    8350e16   ECO, GDS   +41.3     0        +8.0 ps   0         0      96,203 (6)  23,667 (routed, 4)
 route-2    760878f   ECO, GDS   +71.8     0        +5.2 ps   0         0      96,649 (6)  23,676 (routed, 4)
+route-3    24e8b83   ECO, GDS   +28.4     0        +6.0 ps   0         0      96,566 (6)  23,632 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -54,5 +55,6 @@ The runs that decided something have a record each:
 * rings-8, place-1 and rings-32: the ring count (``rings.rst``).
 * bench-1 and bench-2: top-level bench runs on the integrated design, from
   the first failures to all nine runs passing (``bench-1.rst``).
-* route-1 and route-2: the first full pass through clock trees, routing,
-  ECO and GDS, and the whole sign-off runs on them (``route-1.rst``).
+* route-1 to route-3: the first full pass through clock trees, routing,
+  ECO and GDS, the whole sign-off runs on route-1 and route-2, and the grid
+  trial route-3 (``route-1.rst``).

@@ -48,7 +48,7 @@ closed with no marker and no wiring fault, and stayed so through the ECO.
 ==========================
 
 =============================  ======================================
-Figure                         route-1 (commit 8350e16)
+Figure                         route-1 (commit 4429508)
 =============================  ======================================
 Placed cells (no fill, taps)   96,203, SLVT 841 (0.9%)
 Registers                      22,129

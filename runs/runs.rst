@@ -25,7 +25,7 @@ rings-32   2ea2f54   synthesis  -213 (3)  n/a      n/a       n/a       n/a    90
 place-1    2ea2f54   placement  +73       0        -16 ps    0.099     n/a    80,820 (2)  22,524 (placed, 4)
 place-2    10ff4aa   placement  +75       0        -16 ps    0.099     n/a    79,951 (5)  22,276 (placed, 4)
 place-3    66e64e6   placement  +60       0        -16 ps    0.099     n/a    80,551 (5)  21,846 (placed, 4)
-route-1    8350e16   ECO, GDS   +41.3     0        +8.0 ps   0         0      96,203 (6)  23,667 (routed, 4)
+route-1    4429508   ECO, GDS   +41.3     0        +8.0 ps   0         0      96,203 (6)  23,667 (routed, 4)
 route-2    760878f   ECO, GDS   +71.8     0        +5.2 ps   0         0      96,649 (6)  23,676 (routed, 4)
 route-3    24e8b83   ECO, GDS   +28.4     0        +6.0 ps   0         0      96,566 (6)  23,632 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================

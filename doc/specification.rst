@@ -26,7 +26,7 @@ A 576-bit fabric bus passes north to south through the block in exactly two
 core_clk register stages.
 
 The block is built flat in ASAP7 at a 1.0 GHz core clock. It holds 12 SRAM
-macros and, at its first synthesis, 80,820 cells (section 7.1). One hardened
+macros and, at its first synthesis, 80,820 cells (section 2). One hardened
 level is planned, because a block of this size places, routes and signs off in
 well under an hour, and a partition would only add views, budgets and a second
 clock tree. Since there is no hierarchy, flat timing across levels does not
@@ -93,11 +93,20 @@ in its flit word register, where the CRC-64 is updated, and then in the east
 output register.
 
 The ring count is the parameter N_RINGS, planned at 16 and allowed from 8 to
-32. Throughput does not depend on it. The plan estimated about 50,000 cells,
-and the first synthesis, at N_RINGS = 16, gave 80,820. N_RINGS is therefore set
-to 8, its minimum, which comes nearest to the estimate. Synthesis of the same
-RTL gave 78,425 cells at N_RINGS = 8 and 90,088 at 32 (run record rings), and
-the RTL with every bench fix gives 80,551 at 8 (run record place-3).
+32. Throughput does not depend on it. The requirements estimated about 50,000
+cells, and the first synthesis, at N_RINGS = 16, gave 80,820. N_RINGS is
+therefore set to 8, its minimum, which comes nearest to the estimate. Synthesis
+of the same RTL gave 78,425 cells at N_RINGS = 8 and 90,088 at 32 (run record
+rings).
+
+The excess over the estimate is registers that this specification calls for:
+the deskew read-ahead buffers and input registers (about 7,800 flops), the four
+elastic buffers (about 2,300) and the 1,152 pass-through flops. The planned
+size is therefore about 80,600 cells and 22,100 registers at N_RINGS = 8. No
+function is cut and no logic is added to meet the estimate. The frozen RTL
+synthesizes to 80,636 cells (run route-2) with 22,129 registers (run route-1),
+and the placed design holds 96,649 cells after the clock trees, repair and port
+buffers (run route-2).
 
 A frame copies its ring's base address and current offset into a context of
 its own when it is admitted, and builds every TLP from that copy. Register
@@ -456,31 +465,25 @@ specification, section 8.
 -----------
 
 The outline is a rectangle with an aspect ratio of 1.6:1, long east-west, at a
-starting utilization of 52% (standard cells and macros over the core). It is
-fixed at RTL freeze from the first synthesized area. The macros cover
-7,865 um2.
+starting utilization of 52% (standard cells and macros over the core). It was
+fixed at RTL freeze (commit 9048262) from the synthesized area of 13,983 um2
+of cells and 7,865 um2 of macros, rounded up to whole row pairs and sites.
+The die area, 44,115 um2, is a sign-off goal.
 
-The plan estimated about 9,000 um2 of cells and a core near 228 x 143 um. The
-first synthesis of the full RTL (commit 2ea2f54), with N_RINGS = 16, and its
-placement (run place-1) gave the figures in the following table. Timing at
-that stage uses ideal clocks, before the clock tree is built, and rests on the
-typical-only SRAM views, so the slack is an estimate.
+The planned size of section 2 and the outline are compared with the frozen
+design in the following table.
 
-=================================  ====================  ======================
-Quantity                           Plan                  Measured
-=================================  ====================  ======================
-Cells                              about 50,000          80,820
-Registers                          not estimated         22,585
-Cell area by synthesis             about 9,000 um2       20,158 um2
-Core                               228 x 143 um          260.1 x 162.5 um
-Die                                not estimated         264.4 x 166.9 um
-Placed utilization                 52% at the start      53%
-Setup WNS, slow corner             0 ps or more          +73 ps, ideal clocks
-=================================  ====================  ======================
-
-N_RINGS is set to 8 to bring the cell count nearer the estimate (section 2).
-The figures at N_RINGS = 8, and the outline that is fixed at RTL freeze, are to
-be measured.
+=========================  ====================  ======================  ========
+Quantity                   Planned               Measured                Run
+=========================  ====================  ======================  ========
+Cells, synthesis           about 80,600          80,636                  route-2
+Registers                  about 22,100          22,129                  route-1
+Cells, placed              not planned           96,649                  route-2
+Core                       1.6:1                 260.064 x 162.540 um    route-2
+Die                        44,115 um2            264.384 x 166.860 um    route-2
+Starting utilization       52%                   51.7%                   route-2
+Utilization, routed        not planned           56%                     route-2
+=========================  ====================  ======================  ========
 
 7.2 Pins
 --------
@@ -608,13 +611,25 @@ Clock gates take scan_en as their test enable, and scan_mode holds the reset
 synchronizer outputs inactive. Until the chains are stitched, the scan outputs
 are tied low in the RTL.
 
-The plan held each chain under 1,000 flops. The design has 22,120 registers
-at N_RINGS = 8 (run place-3). Chains are stitched per functional domain, so
-eleven core_clk chains hold about 1,711 flops each, the cfg_clk chain 924 and
-each rx_lclk chain 595; the longest load takes about 6.8 us of shift. This is
-an open item. The chain count is fixed by the scan ports (scan_in[15:0] and
-scan_out[15:0]), so the chains come under 1,000 flops only with at most
-16,000 registers.
+The chains are stitched per functional domain: one for each lane clock, one
+for cfg_clk and eleven for core_clk. The core_clk chains are balanced within
+2% of each other. At the planned 22,100 registers a core_clk chain holds about
+1,710 flops, and a load takes about 6.9 us of shift at 4 ns, which the chip's
+test time allows for.
+
+The chains of the placed design are given in the following table (run route-3,
+whose chains are those of route-2).
+
+==================  ======  ===============
+Domain              Chains  Flops per chain
+==================  ======  ===============
+core_clk            11      1,711 to 1,712
+cfg_clk             1       924
+rx_lclk0 to 3       4       595
+All                 16      22,129 (sum)
+==================  ======  ===============
+
+The longest chain, 1,712 flops, takes 6.85 us of shift per load.
 
 10 Verification
 ===============

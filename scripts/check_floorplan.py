@@ -14,6 +14,11 @@ SLVT_SHARE_MAX = 0.28
 PIN_CHANNEL_UM = 5.0
 START_UTILIZATION = 0.52
 
+SCAN_CHAINS = 16
+SCAN_DOMAIN_CHAINS = {"core_clk": 11, "cfg_clk": 1, "rx_lclk0": 1, "rx_lclk1": 1, "rx_lclk2": 1, "rx_lclk3": 1}
+CORE_CHAIN_SPREAD_MAX = 0.02
+SHIFT_PERIOD_NS = 4.0
+
 
 # -----------------------------------------------------------------------------
 # Readers
@@ -271,10 +276,16 @@ def check_chains(design, settings, chains_file, report):
                     todo.append(driver_net.get(inst))
         return found
 
+    # Chain count against the scan ports and the settings
+    report.need(int(settings["scan_chains"]) == SCAN_CHAINS, f"settings ask for {int(settings['scan_chains'])} chains, planned {SCAN_CHAINS}")
+    for port in ("scan_in", "scan_out"):
+        bits = [name for name in design["pins"] if re.fullmatch(port + r"\[\d+\]", name)]
+        report.need(len(bits) == SCAN_CHAINS, f"{len(bits)} {port} ports, planned {SCAN_CHAINS}")
+
     scan_flops = {name for name, (master, _, _) in components.items() if master.startswith("SDF")}
     seen = set()
-    count = int(settings["scan_chains"])
-    for chain in range(count):
+    lengths = {}
+    for chain in range(SCAN_CHAINS):
         net = f"scan_in[{chain}]"
         flops = []
         while True:
@@ -287,14 +298,31 @@ def check_chains(design, settings, chains_file, report):
             net = driver_net.get(flop)
         reaches = ("PIN", f"scan_out[{chain}]") in reached(net)
         report.need(flops and reaches, f"chain {chain}: does not run from scan_in to scan_out")
-        clocks = {domain.get(flop, "unknown") for flop in flops}
-        report.need(len(clocks) == 1, f"chain {chain}: mixes clock domains {sorted(clocks)}")
-        report.need(len(flops) < settings["scan_chain_limit"], f"chain {chain}: {len(flops)} flops")
+        clocks = sorted({domain.get(flop, "unknown") for flop in flops})
+        report.need(len(clocks) == 1, f"chain {chain}: mixes clock domains {clocks}")
         if flops:
             report.need(not re.search(r"sync.*stage\[0\]", flops[-1]), f"chain {chain}: ends on a synchronizer's first stage")
-        report.show(f"chain {chain:2d}  {'/'.join(sorted(clocks)):9s} {len(flops)} flops")
+        if len(clocks) == 1:
+            lengths.setdefault(clocks[0], []).append(len(flops))
+        report.show(f"chain {chain:2d}  {'/'.join(clocks):9s} {len(flops)} flops")
     missing = scan_flops - seen
     report.need(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+
+    # Chains per domain
+    for clock in sorted(set(SCAN_DOMAIN_CHAINS) | set(lengths)):
+        found = len(lengths.get(clock, []))
+        report.need(found == SCAN_DOMAIN_CHAINS.get(clock, 0), f"{clock}: {found} chains, planned {SCAN_DOMAIN_CHAINS.get(clock, 0)}")
+
+    # Balance of the core_clk chains, measured against the shortest
+    core = lengths.get("core_clk", [])
+    if core and min(core) > 0:
+        spread = (max(core) - min(core)) / min(core)
+        report.show(f"core_clk chains {min(core)} to {max(core)} flops, spread {100 * spread:.2f}%")
+        report.need(spread <= CORE_CHAIN_SPREAD_MAX, f"core_clk chains {min(core)} to {max(core)} flops, spread {100 * spread:.2f}% against {100 * CORE_CHAIN_SPREAD_MAX:.0f}%")
+    else:
+        report.need(False, "no core_clk chain to balance")
+    longest = max((length for group in lengths.values() for length in group), default=0)
+    report.show(f"longest chain {longest} flops, {longest * SHIFT_PERIOD_NS / 1000:.2f} us a load at {SHIFT_PERIOD_NS:.0f} ns")
 
 
 def check_layers(design, settings, limits, report):

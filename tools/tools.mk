@@ -38,7 +38,7 @@ endef
 
 # Picture of a DEF; the viewer renders off screen without its window
 define run_picture
-	QT_QPA_PLATFORM=offscreen $(3) $(VIEW_TOOL) -no_splash -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+	QT_QPA_PLATFORM=offscreen $(3) $(VIEW_TOOL) -gui -no_settings -no_splash -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
 # -----------------------------------------------------------------------------

@@ -170,6 +170,7 @@ FINAL_SPEF  := $(STAGE_DIR)/6_final.spef
 FINAL_GDS   := $(STAGE_DIR)/6_final.gds
 FINAL_IN    := $(ECO_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/final.tcl
 FINAL_PNG   := $(REPORTS)/final.png
+FINAL_CLOCK_PNG := $(REPORTS)/final_clock.png
 VIEW_DIR    := $(BUILD)/views
 VIEW_SDC    := $(VIEW_DIR)/$(DESIGN_TOP)_views.sdc
 VIEW_CORNERS := ss tt ff
@@ -196,8 +197,9 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
 	  --cells $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --black-box '^(fakeram_256x128|fakeregfile_128x64)$$' > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 
-$(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
-	$(call run_picture,flow/picture.tcl,$(LOGS)/final_picture.log,$(LAYOUT_ENV) PICTURE=$(abspath $(FINAL_PNG)) DEF_FILE=$(abspath $(FINAL_DEF)))
+$(FINAL_PNG) $(FINAL_CLOCK_PNG) &: $(FINAL_DEF) flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(LOGS)/final_picture.log,$(LAYOUT_ENV) PICTURE=$(abspath $(FINAL_PNG)) \
+	  CLOCK_PICTURE=$(abspath $(FINAL_CLOCK_PNG)) CLOCK_PORTS='$(CLOCK_PORTS)' DEF_FILE=$(abspath $(FINAL_DEF)))
 
 # Timing views from the functional constraints without their port drivers
 $(VIEW_SDC): $(FUNC_SDC)
@@ -214,7 +216,7 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 views: $(VIEWS) $(FINAL_GDS)
 	cp constraints/gandak_epb_func.sdc constraints/gandak_epb_shift.sdc $(FINAL_GDS) $(FINAL_SPEF) $(VIEW_DIR)/
-layout: $(FINAL_GDS) $(FINAL_PNG)
+layout: $(FINAL_GDS) $(FINAL_PNG) $(FINAL_CLOCK_PNG)
 
 # -----------------------------------------------------------------------------
 # Checks on the placed design

@@ -130,7 +130,8 @@
       "+test=registers",
       "+test=lanes",
       "+test=fcs +case=nullify_probe",
-      "+test=fcs +case=sizes"
+      "+test=fcs +case=sizes",
+      "+test=fcs +case=neighbours"
     ]
   },
   "spec": "doc/specification.rst",

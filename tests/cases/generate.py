@@ -48,6 +48,11 @@ EVENT_POLL_COUNTERS = 12
 EVENT_CORRUPT_FLIT = 13
 EVENT_DURING = 0x80
 
+# Arguments of EVENT_CHECK_LOCK
+CHECK_LOCKED = 0
+CHECK_UNALIGNED = 1
+CHECK_UNLOCKED = 2
+
 ACK_NORMAL = 0
 ACK_HOLD = 1
 ACK_KEEP = 2
@@ -77,18 +82,31 @@ STORED_DRAIN_BLOCKS = 1000
 ALIGN_MARKER_ROUNDS = 3
 LOCK_MARGIN_ROUNDS = 60
 
+# Block lock section: zero bits give an invalid sync header at every
+# alignment and alternating bits a valid one at every alignment, so a run of
+# 63 blocks less one bit of alternating bits never holds 64 valid headers in
+# a row. The zero runs between them differ, so that each stream meets the
+# runs at several phases of its slip search.
+LOCK_LEAD_BLOCKS = 48
+LOCK_TRIALS = 8
+LOCK_TAIL_BLOCKS = 40
+LOCK_ALTERNATING_BITS = 63 * 66 - 1
+LOCK_CHECK_FROM_BLOCK = 40
+BLOCK_NS = 12.8
+
 
 def ring_register(ring, field):
     return 0x800 + 16 * ring + 4 * field
 
 
 class Event:
-    def __init__(self, frame, code, arg=0, data=0, lead_blocks=0):
+    def __init__(self, frame, code, arg=0, data=0, lead_blocks=0, section_block=None):
         self.frame = frame
         self.code = code
         self.arg = arg
         self.data = data
         self.lead_blocks = lead_blocks
+        self.section_block = section_block
 
 
 class Run:
@@ -115,6 +133,7 @@ class Run:
         self.relock_blocks = 20 * ((ALIGN_MARKER_ROUNDS + 1) * (am_interval + 1) + 320)
         self.bad_lane = None
         self.missing_marker = None
+        self.lock_section = None
 
     def frame(self, length, cut=None, good=True, gap=0, flags=0, group=0xFF, tagged=True,
               pcp=None, sync_error_block=-1):
@@ -132,8 +151,15 @@ class Run:
         self.frames.append(frame)
         return frame.ident
 
-    def event(self, frame, code, arg=0, data=0, lead_blocks=40):
-        self.events.append(Event(frame, code, arg, data, lead_blocks))
+    def runt(self, length, gap=0):
+        """A frame of 1 to 7 bytes in its terminate block, untagged and so stored."""
+        frame = epb_ref.Frame(ident=len(self.frames), length=length, tagged=False, gap_blocks=gap)
+        frame.data = bytes(self.random.getrandbits(8) for _ in range(length))
+        self.frames.append(frame)
+        return frame.ident
+
+    def event(self, frame, code, arg=0, data=0, lead_blocks=40, section_block=None):
+        self.events.append(Event(frame, code, arg, data, lead_blocks, section_block))
 
 
 # -----------------------------------------------------------------------------
@@ -229,6 +255,17 @@ def hex_lines(values, digits):
     return "".join(format(value, "0{}x".format(digits)) + "\n" for value in values)
 
 
+def lock_section_blocks():
+    """66-bit values of the block lock section, the same on every lane."""
+    bits = [0] * (66 * LOCK_LEAD_BLOCKS)
+    for trial in range(LOCK_TRIALS):
+        bits += [index % 2 for index in range(LOCK_ALTERNATING_BITS)]
+        bits += [0] * (600 + 37 * trial)
+    bits += [0] * (-len(bits) % 66 + 66 * LOCK_TAIL_BLOCKS)
+    return [sum(bit << place for place, bit in enumerate(bits[start:start + 66]))
+            for start in range(0, len(bits), 66)]
+
+
 def write_run(run, root):
     lead = run.lead_rounds * 20
     blocks, spans = epb_ref.encode_frames(run.frames, lead_blocks=lead)
@@ -249,6 +286,14 @@ def write_run(run, root):
             if missing < 5 and epb_ref.find_marker(aggregate[index]) == lane:
                 aggregate[index] = epb_ref.make_block(epb_ref.SYNC_CONTROL, [0] * 8)
                 missing += 1
+    section_start = None
+    if run.lock_section is not None:
+        frame, offset = run.lock_section
+        section_start = position[spans[frame].end_block] + offset
+        section_start += -section_start % 20
+        for index, value in enumerate(lock_section_blocks()):
+            for lane in range(20):
+                aggregate[section_start + 20 * index + lane] = value
     streams = epb_ref.lane_bit_strings(aggregate, run.skew_bits)
     words = epb_ref.interleave(streams, run.lane_map)
     if len(words[0]) > LANE_WORDS_MAX:
@@ -287,6 +332,9 @@ def write_run(run, root):
     for event in sorted(run.events, key=lambda item: item.frame):
         start = spans[event.frame].start_block
         word = word_of(start - event.lead_blocks)[1]
+        if event.section_block is not None:
+            word = epb_ref.block_position(section_start + 20 * event.section_block, run.skew_bits,
+                                          run.lane_map)[1]
         config += [word, event.code | (event.frame << 8), event.arg, event.data]
     config += [0xFFFFFFFF] * 4
 
@@ -662,6 +710,18 @@ def run_lanes():
     checked = run.frame(64, flags=deliver)
     run.event(checked, EVENT_CHECK_LOCK, 0, lead_blocks=100)
     traffic(10)
+
+    # every stream loses block lock in runs of invalid sync headers, and
+    # gains none in runs of at most 63 valid ones
+    section_blocks = len(lock_section_blocks())
+    run.frames[-1].gap_blocks = 100 + 20 * section_blocks + relock_blocks
+    run.lock_section = (run.frames[-1].ident, 100)
+    checked = run.frame(64, flags=deliver)
+    poll_ns = int((section_blocks - LOCK_CHECK_FROM_BLOCK + 20) * BLOCK_NS)
+    run.event(checked, EVENT_CHECK_LOCK, CHECK_UNLOCKED, poll_ns,
+              section_block=LOCK_CHECK_FROM_BLOCK)
+    run.event(checked, EVENT_CHECK_LOCK, CHECK_LOCKED, lead_blocks=100)
+    traffic(5)
     return run
 
 
@@ -681,6 +741,69 @@ def run_nullify_probe():
             for cut in PROBE_CUT:
                 run.frame(stored, cut=False, flags=FLAG_DELIVER, gap=gap)
                 run.frame(cut, cut=True, good=False, flags=bad_ct, gap=PROBE_SEPARATION_BLOCKS)
+    return run
+
+
+# Gaps after a stored frame of 64 bytes that make it ready within the first
+# chunk of the cut-through frame behind it; without a gap it is ready only
+# near the chunk's end and may be refused for 64 cycles
+NEIGHBOUR_GAPS = [20, 26, 32]
+
+# Cut-through frames of two TLPs whose status word needs a word of its own,
+# so that it leaves late, each with a runt that ends within two blocks
+RUNT_PAIRS = [(285, 7), (320, 7), (285, 1), (320, 1), (319, 4), (333, 4), (381, 7)]
+
+
+def run_neighbours():
+    run = Run("neighbours", 101, am_interval=127)
+    deliver = FLAG_DELIVER
+    bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
+
+    # a short stored frame ready early in a 2,048-byte cut-through frame; the
+    # deadline test admits its TLP within the first chunk, so no stored TLP
+    # waits 64 cycles and the frame right behind is cut-through. The last
+    # frame of each group moves the long frame to the next cut-through entry,
+    # and each entry meets two of the gaps.
+    for group in range(16):
+        run.frame(64, cut=False, flags=deliver, gap=NEIGHBOUR_GAPS[group % len(NEIGHBOUR_GAPS)])
+        run.frame(2048, cut=True, flags=deliver)
+        run.frame(300, cut=True, good=False, flags=bad_ct, gap=RESERVATION_GAP_BLOCKS)
+        run.frame(64, cut=True, flags=deliver, gap=RESERVATION_GAP_BLOCKS)
+
+    # a runt right behind a cut-through frame, ended and given back before
+    # that frame's status word has left, then a longer frame; 64 groups of
+    # three frames put the runt in every frame table entry four times, each
+    # time behind another leader and at another place in the marker rounds
+    for group in range(64):
+        leader, runt = RUNT_PAIRS[group % len(RUNT_PAIRS)]
+        good = group % 2 == 0
+        run.frame(leader, cut=True, good=good, flags=deliver if good else bad_ct)
+        run.runt(runt)
+        run.frame(300, cut=group % 3 == 0, flags=deliver, gap=RESERVATION_GAP_BLOCKS + group % 5)
+    return run
+
+
+# Back-to-back frames of both classes at line rate. A cut-through frame whose
+# last chunks leave deskew without a gap chains its TLPs in the TLP engine,
+# and frame 721 (557 bytes) then has its status word at the east port 14
+# cycles after its FCS, above the nullify bound, so this case is not a
+# sign-off run
+CHAIN_FRAMES = 760
+CHAIN_RESTS = [13, 14, 15, 16, 29, 30, 31, 32, 45, 46, 47, 48, 61, 62, 63, 64, 77, 78, 79, 80,
+               125, 126, 127, 128, 189, 190, 191, 192, 253, 254, 255, 256]
+
+
+def run_nullify_chain():
+    run = Run("nullify_chain", 200, am_interval=127)
+    pick = run.random
+    for _ in range(CHAIN_FRAMES):
+        if pick.random() < 0.45:
+            length = min(256 * pick.choice([1, 1, 1, 2, 2, 3, 7]) + pick.choice(CHAIN_RESTS), 2048)
+            run.frame(length, cut=True, good=False, flags=FLAG_LATENCY,
+                      gap=pick.choice([0, 0, 1, 2, 3]))
+        else:
+            run.frame(pick.randrange(64, 700), cut=pick.random() < 0.5,
+                      flags=FLAG_DELIVER | FLAG_LOSSY, gap=pick.choice([0, 0, 1, 2, 3, 8]))
     return run
 
 
@@ -743,6 +866,8 @@ def all_runs():
         run_lanes(),
         run_nullify_probe(),
         run_sizes(),
+        run_neighbours(),
+        run_nullify_chain(),
     ]
 
 

@@ -22,9 +22,13 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [
 set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
-# Recovered lane clocks, 402.83 MHz plus 100 ppm
+# Recovered lane clocks, 402.83 MHz plus 100 ppm (2.4822 ns). The period is
+# rounded down to 2.480 ns, a multiple of 40 ps like core_clk and cfg_clk, so
+# that the timer finds a common period of 31 ns (62 ns with cfg_clk); with
+# 2.482 ns the common period of 1,241 ns is beyond its search, and it warns
+# on every crossing instead.
 foreach lane {0 1 2 3} {
-  create_clock -name rx_lclk$lane -period 2482 [get_ports rx_lclk$lane]
+  create_clock -name rx_lclk$lane -period 2480 [get_ports rx_lclk$lane]
   set_clock_uncertainty -setup 75 [get_clocks rx_lclk$lane]
   set_clock_uncertainty -hold 10 [get_clocks rx_lclk$lane]
 }
@@ -136,20 +140,31 @@ set_false_path -hold -from $raw_resets
 # Lane crossings
 # -----------------------------------------------------------------------------
 
-# Data inputs of the first synchronizer stages whose cells match the pattern
+# Data inputs of the first stages of the synchronizers whose cells match the
+# pattern. A netlist reader may keep the brackets of a flattened name escaped,
+# so the stage index is matched with or without the backslashes, and an empty
+# match stops the constraints rather than dropping the bound.
 proc first_stage_inputs {pattern} {
   set found {}
-  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "D"} {
-      lappend found $pin
+  foreach cell [get_cells $pattern] {
+    if {![regexp {stage\\?\[0\\?\]} [get_full_name $cell]]} {
+      continue
     }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend found $pin
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no first synchronizer stage matches $pattern"
   }
   return $found
 }
 
 # Elastic buffers' Gray pointer synchronizers
-set write_pointer_inputs [first_stage_inputs {*wr_gray_sync.stage?0?*}]
-set read_pointer_inputs  [first_stage_inputs {*rd_gray_sync.stage?0?*}]
+set write_pointer_inputs [first_stage_inputs {*wr_gray_sync.stage*}]
+set read_pointer_inputs  [first_stage_inputs {*rd_gray_sync.stage*}]
 set lane_clocks          [get_clocks {rx_lclk0 rx_lclk1 rx_lclk2 rx_lclk3}]
 set core_clock           [get_clocks core_clk]
 

@@ -53,6 +53,16 @@ endef
 # functional mode is compared, and every reset is held for four cycles, long
 # enough to pass its two-flop synchronizer.
 
+# The first step takes an x of the RTL as don't care, as synthesis does. The
+# reference writes x for case arms without a value and for reads past the end
+# of the five-entry lane arrays (ref.findings lists them), and synthesis fills
+# them at its stage 'filled'. Under golden_x: free the checker would have to
+# show that no filled value is ever seen, a search over the whole state that
+# does not end within the budget. The second step has no x in its golden and
+# keeps golden_x: free.
+
+EQUIV_STEP = python3 tools/equiv_step.py --tool $(EQUIV_TOOL)
+
 # $(1) golden, $(2) candidate, $(3) job file, $(4) further job lines
 define equivalence_job
 	printf '%s\n' \
@@ -63,14 +73,12 @@ define equivalence_job
 	  "verilog_design2_top: '$(DESIGN_TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(CLOCK_PORTS),'$(clock)'))]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, scan_mode: 0}" \
 	  "reset: {$(subst =,: ,$(subst $(space),$(comma) ,$(RESET_LEVELS)))}" \
 	  "reset_cycles: 4" \
-	  "budget_wall_s: 1200" \
+	  "budget_wall_s: 600" \
 	  "threads: $(THREADS)" $(4) > $(3)
 endef
 
@@ -78,15 +86,17 @@ endef
 # $(4) placed netlist
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	cd $(1) && $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  --remove-port scan_out -o in/ref.v $(abspath $(DESIGN_FILES)) > ref.log 2>&1 || (tail -20 ref.log; exit 1)
+	cd $(1) && $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings ref.findings -o in/ref.v $(abspath $(DESIGN_FILES)) > ref.log 2>&1 || (tail -20 ref.log; exit 1)
+	sed -n 's/^x /x of the reference: /p' $(1)/ref.findings
 	python3 tools/strip_port.py $(2) scan_out $(1)/in/synth.v
 	python3 tools/strip_port.py $(4) scan_out $(1)/in/placed.v
 	cp -r $(3) $(1)/in/stages
-	$(call equivalence_job,in/ref.v,in/synth.v,$(1)/synth.yaml,"hints: ['in/stages']" "report_json: synth.json")
-	$(call equivalence_job,in/synth.v,in/placed.v,$(1)/placed.yaml,"report_json: placed.json")
-	cd $(1) && $(EQUIV_TOOL) --config synth.yaml > synth.log 2>&1 || (tail -30 synth.log; exit 1)
-	cd $(1) && $(EQUIV_TOOL) --config placed.yaml > placed.log 2>&1 || (tail -30 placed.log; exit 1)
+	$(call equivalence_job,in/ref.v,in/synth.v,$(1)/synth.yaml,"coarse_cells: true" "golden_x: dont_care" \
+	  "hints: ['in/stages']" "report_json: synth.json")
+	$(call equivalence_job,in/synth.v,in/placed.v,$(1)/placed.yaml,"golden_x: free" "report_json: placed.json")
+	$(EQUIV_STEP) --dir $(1) --job synth.yaml --report synth.json --log synth.log --step 'RTL to synthesized'
+	$(EQUIV_STEP) --dir $(1) --job placed.yaml --report placed.json --log placed.log --step 'synthesized to placed'
 endef
 
 # -----------------------------------------------------------------------------

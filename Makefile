@@ -218,6 +218,22 @@ views: $(VIEWS) $(FINAL_GDS)
 	cp constraints/gandak_epb_func.sdc constraints/gandak_epb_shift.sdc $(FINAL_GDS) $(FINAL_SPEF) $(VIEW_DIR)/
 layout: $(FINAL_GDS) $(FINAL_PNG) $(FINAL_CLOCK_PNG)
 
+# Pin order and scan chain order for the chip team, and the views read back
+PIN_ORDER  := $(VIEW_DIR)/$(DESIGN_TOP)_pins.csv
+SCAN_ORDER := $(VIEW_DIR)/$(DESIGN_TOP)_scan_order.csv
+
+$(PIN_ORDER): $(FINAL_DEF) $(FINAL_V) scripts/pin_order.py scripts/scan_order.py
+	python3 scripts/pin_order.py --def $(FINAL_DEF) --netlist $(FINAL_V) --out $@
+
+$(SCAN_ORDER): $(FINAL_V) scripts/scan_order.py
+	python3 scripts/scan_order.py $(FINAL_V) --chains $(REPORTS)/scan_chains.txt --out $(VIEW_DIR)
+
+.PHONY: pin-order scan-order views-readback
+pin-order: $(PIN_ORDER)
+scan-order: $(SCAN_ORDER)
+views-readback: views $(PIN_ORDER) $(SCAN_ORDER)
+	python3 scripts/views_readback.py --views $(VIEW_DIR) --def $(FINAL_DEF) --work $(REPORTS)/views_readback
+
 # -----------------------------------------------------------------------------
 # Checks on the placed design
 # -----------------------------------------------------------------------------

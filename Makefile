@@ -351,14 +351,21 @@ CI_STEP       = python3 scripts/ci_step.py
 
 .PHONY: ci
 ci:
+	$(MAKE) -j 2 ci-sources ci-layout
+	python3 scripts/check_layout.py --self-test
+	@echo "ci: every step passed or failed as listed in signoff/pending"
+
+# The sign-off command's source checks run beside the layout steps
+.PHONY: ci-sources ci-layout
+ci-sources:
 	$(SIGNOFF_RUN) --only $(CI_SOURCES) --out $(CI_OUT)/sources
+
+ci-layout:
 	$(CI_STEP) --key flow_place -- $(MAKE) place picture
 	$(CI_STEP) --key equivalence -- $(MAKE) equiv
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CI_OUT)/early
 	$(CI_STEP) --key floorplan_check -- $(MAKE) check-floorplan
 	$(CI_STEP) --key nullify_chain -- $(MAKE) nullify-chain
-	python3 scripts/check_layout.py --self-test
-	@echo "ci: every step passed or failed as listed in signoff/pending"
 
 .PHONY: clean
 clean:

@@ -11,6 +11,7 @@ listed with its reason; anything else fails CI.
 import argparse
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 
@@ -40,7 +41,9 @@ def main():
 
     keys = pending_keys(args.pending)
     listed = args.key in keys
+    start = time.monotonic()
     result = subprocess.run(command)
+    print(f"ci_step {args.key}: {time.monotonic() - start:.0f} s")
 
     # Judgement
     if result.returncode == 0 and not listed:

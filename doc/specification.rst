@@ -424,10 +424,15 @@ Clock           Period     Source                   Relation
 ==============  =========  =======================  =================================================
 core_clk        1.000 ns   port, PCIe reference     main
 cfg_clk         2.000 ns   port, chip clock unit    core_clk divided by 2, rising edges aligned
-rx_lclk0 to 3   2.482 ns   ports, SerDes recovered  asynchronous to each other and to core_clk
+rx_lclk0 to 3   2.480 ns   ports, SerDes recovered  asynchronous to each other and to core_clk
 ==============  =========  =======================  =================================================
 
-The rx_lclk period is 1/(402.83 MHz x 1.0001) = 2.4822 ns, rounded down. Cfg_clk
+The fastest rx_lclk period is 1/(402.83 MHz x 1.0001) = 2.4822 ns. The
+constraints use 2.480 ns, 2 ps tighter, because that period is a multiple of
+40 ps like the core_clk and cfg_clk periods. Static timing then finds a common
+period of 31 ns (62 ns with cfg_clk) for the crossings, where 2.482 ns gives
+1,241 ns, which the timer does not search. The crossings are bounded by
+set_max_delay in any case, so the period does not change what is timed. Cfg_clk
 is defined as a generated clock of core_clk on its own port. Paths between the
 two are timed as synchronous transfers of one core_clk period, so they need no
 synchronizer, and the two trees are balanced against each other.
@@ -553,7 +558,12 @@ and M7, and the west-east datapath crosses them on M4 and M6. The core clock
 tree must cross the same bands.
 
 The staging SRAMs form a two-by-two group east of the centre, with their pins
-facing a common channel that holds the segmenter. The four replay SRAMs stand
+facing a common channel 24 um wide that holds the segmenter's write and read
+logic. The SRAM pins are 24 nm wide, with the M4 obstruction 76 nm behind
+them, so a column facing west is placed where no M5 track crosses a pin's
+inner edge. With a 14 um channel the write data of the east column reached
+its pins around the macros, at +17 ps of setup slack (route-4b), and the
+24 um channel gave +73 ps (route-5). The four replay SRAMs stand
 in a row along the north edge of the east third as two mirrored pairs. Each
 pair faces a common channel, with the flit layer and the east output registers
 below them.
@@ -566,11 +576,21 @@ gaps), the deskew SRAMs stand in two columns of two.
 ---------------------------------
 
 Signals route on M1 to M7. The power grid uses the M1 and M2 rails of the
-standard-cell rows, thin M5 straps every 5.4 um that join the rails of each
+standard-cell rows, thin M5 straps every 3.6 um that join the rails of each
 net, 0.288 um M6 straps every 5.4 um, 0.544 um M7 straps every 10 um, and a
-mesh of 1.6 um straps on M8 and M9, one pair of VDD and VSS straps every
-10 um. Each via joins two straps of adjacent layers. The macros' M4 power
+mesh of 1.9 um straps on M8 and M9, one pair of VDD and VSS straps every
+5.9 um. Each via joins two straps of adjacent layers. The macros' M4 power
 pins are reached through M5 straps over the macros, joined to the M6 straps.
+
+The mesh straps are as wide as the M8 and M9 width limit of 2 um allows, and
+the mesh is free of signal wires, so its density costs no routing. Its
+resistance and the distance from a cell to the nearest M5 strap set most of
+the drop: with straps of 1.6 um every 10 um and M5 straps every 5.4 um, the
+drop reached 3.3% at the clock buffers and hold buffers at the row ends in
+the staging SRAM channel (route-3). The M5 pitch is the one grid setting that
+costs signal tracks. With M5 straps every 3.6 um and the wider mesh, the drop
+was 1.46% on VDD and 1.62% on VSS (route-4b), and the 24 um staging channel
+gave 1.46% and 1.58% (route-5).
 
 Static IR drop is held to 3% of the supply on each rail, which is 21 mV at the
 nominal 0.70 V. It is measured from the block's feed points at the activity of
@@ -586,10 +606,11 @@ All macros             12                     24.0
 
 The cell power is to be measured by the workload run. The feed points model
 the chip's flip-chip bumps over the block: four rows 40 um apart, the first
-23.4 um from the south die edge, with a bump every 20 um along a row, VDD and
-VSS alternating and each row shifted by one bump against the next, so that
-each net has a bump every 40 um in both directions. Each bump feeds the M9
-strap of its net nearest to its centre. The positions stand in the sign-off
+23.4 um from the south die edge, with a bump every 20 um along a row, centred
+on the die and at least 10 um from its edges (13 bumps a row, the first at
+12.19 um), VDD and VSS alternating and each row shifted by one bump against
+the next, so that each net has a bump every 40 um in both directions. Each
+bump feeds the M9 strap of its net nearest to its centre. The positions stand in the sign-off
 configuration's power settings and follow the outline fixed at RTL freeze;
 they are to be checked against the chip's bump map when it is known. The 3% is
 the block's share of the chip's IR budget, as described in the Gandak-EPB

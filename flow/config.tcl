@@ -13,7 +13,7 @@ set macro_pin_channel 7.0
 set macro_back_gap    1.08
 set macro_edge_gap    2.16
 set replay_channel    9.0
-set staging_channel   14.0
+set staging_channel   24.0
 
 # Lane front ends west of the deskew column
 set lane_front_width  18.0
@@ -24,13 +24,17 @@ set signal_top        M7
 set supply_bottom     M8
 set supply_top        M9
 
-# Power mesh in um
-set mesh_width        1.6
-set mesh_spacing      2.0
-set mesh_pitch        10.0
+# Power grid in um. The mesh straps stay under the 2 um width limit of M8
+# and M9, 1.05 um apart; the M5 straps take the rails every 3.6 um, because
+# the rail and its via stack, not the mesh, set the drop at high-power cells
+set mesh_width        1.9
+set mesh_spacing      1.05
+set mesh_pitch        5.9
 set mesh_offset       4.0
 set sram_strap_pitch  2.0
-set rail_strap_pitch  5.4
+set rail_strap_pitch  3.6
+set riser_pitch       5.4
+set riser_m7_pitch    10.0
 
 # Taps
 set tap_distance      25
@@ -45,17 +49,18 @@ set port_buffer       BUFx4_ASAP7_75t_L
 
 # Clock trees, times in ps
 set clock_layer         M5
-set clock_root_buffer   BUFx12_ASAP7_75t_L
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers, about 13% faster, keep every tree within 320 ps at SS
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew      40
 set clock_max_sink_slew 60
-set sram_clock_buffer   BUFx8_ASAP7_75t_L
-set cfg_delay_buffer    BUFx12_ASAP7_75t_L
+set sram_clock_buffer   BUFx8_ASAP7_75t_SL
+set cfg_delay_buffer    BUFx12_ASAP7_75t_SL
 set cfg_delay_step      30
 set cfg_delay_limit     10
 
 # Repair margins, times in ps
-set setup_margin        10
+set setup_margin        40
 set hold_margin         5
 
 # Routing: clocks from M4 up, global route capacity held back for the router

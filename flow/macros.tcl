@@ -25,6 +25,19 @@ proc place_sram {inst x y orient} {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# As place_sram, with x kept as given
+proc place_sram_exact {inst x y orient} {
+  set y [expr {round(($y - $::core_y0) / $::row_pitch) * $::row_pitch + $::core_y0}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+
+  set box [$inst getBBox]
+  set halo [expr {round($::macro_halo * $::dbu)}]
+  odb::dbBlockage_create $::block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 # Width and height of a macro master in um
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
@@ -103,16 +116,31 @@ foreach inst $replay_rams orient {MY R0 MY R0} step [list $replay_channel $macro
 # Staging group east of the centre
 # -----------------------------------------------------------------------------
 
-# Two columns, both mirrored so that their pins face east: in R0 the
-# regfile's M4 pins leave no room for a wire end before its M4 obstruction,
-# and the router left 366 markers there
+# Two columns facing the shared channel: the west one mirrored, the east one
+# in R0. The regfile's M4 pins are 24 nm wide with its M4 obstruction 76 nm
+# behind them, so an M5 track at a pin's inner edge leaves no room for the
+# via's M4 end (366 router markers in route-1). The east column's x is set in
+# nm so that an M5 track falls 6 nm outside each pin and the next 18 nm behind
+# it, near the mirror image of the west column's pins.
 set group_width  [expr {2 * $regfile_width + $staging_channel}]
 set group_height [expr {2 * $regfile_height + $macro_back_gap}]
 set group_x0     [expr {min($core_cx + $macro_edge_gap, $replay_x0 - $macro_pin_channel - $group_width)}]
 set group_y0     [expr {($core_y0 + $core_y1 - $group_height) / 2}]
 
+set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+
 foreach inst $staging_rams column {0 1 0 1} row {1 1 0 0} {
   set x [expr {$group_x0 + $column * ($regfile_width + $staging_channel)}]
   set y [expr {$group_y0 + $row * ($regfile_height + $macro_back_gap)}]
-  place_sram $inst $x $y MY
+  if {$column == 0} {
+    place_sram $inst $x $y MY
+  } else {
+    set site_nm [expr {round($site_width * $dbu)}]
+    set x_nm [expr {round($x / $site_width) * $site_nm}]
+    while {(($x_nm - $m5_origin) % $m5_pitch + $m5_pitch) % $m5_pitch != 6} {
+      incr x_nm $site_nm
+    }
+    place_sram $inst [expr {$x_nm / double($dbu)}] $y R0
+  }
 }

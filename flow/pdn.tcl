@@ -20,8 +20,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # that each via joins two straps: an M5 to M8 stack left M6 pads as tall as
 # the M8 strap, over the M6 width limit, and broke the V7 enclosure rule
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $rail_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $riser_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $riser_m7_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 

@@ -4,8 +4,10 @@
 
 include  = "signoff/gandak_epb.limits.toml"
 design   = "$design_json"
-# The timing audit of each mode took close to its 60-minute time-out at
-# about 97,000 cells, and passed it under load (signoff-2)
+# The timing audit searches once from each of the 1,736 ports, before and
+# after the path exceptions. Its timer took 1.2 to 1.6 s a search at about
+# 95,000 cells (under 10 ms in the layout tool's timer), and the sdc check
+# alone ran 4,717 s (route-4a); the lane clock period made no difference
 patience = 3
 
 [vars]
@@ -111,18 +113,19 @@ reason = "test mode select, fixed for the whole of a test or of functional opera
 # by one bump against the next, so that each net has a bump every 40 um in
 # both directions. Each bump feeds the M9 strap of its net nearest to the
 # bump's centre. The points follow the outline fixed at RTL freeze (die
-# 264.38 x 166.86 um) and the M9 straps of the 10 um mesh.
+# 264.38 x 166.86 um) and the M9 straps of the 5.9 um mesh; the lists are
+# written by scripts/bump_sources.py from the routed DEF.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 9.76, 23.43], ["M9", 49.76, 23.43], ["M9", 89.76, 23.43], ["M9", 129.76, 23.43], ["M9", 169.76, 23.43], ["M9", 209.76, 23.43], ["M9", 249.76, 23.43],
-  ["M9", 29.76, 63.43], ["M9", 69.76, 63.43], ["M9", 109.76, 63.43], ["M9", 149.76, 63.43], ["M9", 189.76, 63.43], ["M9", 229.76, 63.43],
-  ["M9", 9.76, 103.43], ["M9", 49.76, 103.43], ["M9", 89.76, 103.43], ["M9", 129.76, 103.43], ["M9", 169.76, 103.43], ["M9", 209.76, 103.43], ["M9", 249.76, 103.43],
-  ["M9", 29.76, 143.43], ["M9", 69.76, 143.43], ["M9", 109.76, 143.43], ["M9", 149.76, 143.43], ["M9", 189.76, 143.43], ["M9", 229.76, 143.43],
+  ["M9", 15.01, 23.43], ["M9", 50.41, 23.43], ["M9", 91.71, 23.43], ["M9", 133.01, 23.43], ["M9", 174.31, 23.43], ["M9", 209.71, 23.43], ["M9", 251.01, 23.43],
+  ["M9", 32.71, 63.43], ["M9", 74.01, 63.43], ["M9", 109.41, 63.43], ["M9", 150.71, 63.43], ["M9", 192.01, 63.43], ["M9", 233.31, 63.43],
+  ["M9", 15.01, 103.43], ["M9", 50.41, 103.43], ["M9", 91.71, 103.43], ["M9", 133.01, 103.43], ["M9", 174.31, 103.43], ["M9", 209.71, 103.43], ["M9", 251.01, 103.43],
+  ["M9", 32.71, 143.43], ["M9", 74.01, 143.43], ["M9", 109.41, 143.43], ["M9", 150.71, 143.43], ["M9", 192.01, 143.43], ["M9", 233.31, 143.43],
 ]
 sources.VSS = [
-  ["M9", 36.16, 23.43], ["M9", 76.16, 23.43], ["M9", 116.16, 23.43], ["M9", 156.16, 23.43], ["M9", 196.16, 23.43], ["M9", 236.16, 23.43],
-  ["M9", 16.16, 63.43], ["M9", 56.16, 63.43], ["M9", 96.16, 63.43], ["M9", 136.16, 63.43], ["M9", 176.16, 63.43], ["M9", 216.16, 63.43], ["M9", 256.16, 63.43],
-  ["M9", 36.16, 103.43], ["M9", 76.16, 103.43], ["M9", 116.16, 103.43], ["M9", 156.16, 103.43], ["M9", 196.16, 103.43], ["M9", 236.16, 103.43],
-  ["M9", 16.16, 143.43], ["M9", 56.16, 143.43], ["M9", 96.16, 143.43], ["M9", 136.16, 143.43], ["M9", 176.16, 143.43], ["M9", 216.16, 143.43], ["M9", 256.16, 143.43],
+  ["M9", 29.76, 23.43], ["M9", 71.06, 23.43], ["M9", 112.36, 23.43], ["M9", 153.66, 23.43], ["M9", 194.96, 23.43], ["M9", 230.36, 23.43],
+  ["M9", 12.06, 63.43], ["M9", 53.36, 63.43], ["M9", 94.66, 63.43], ["M9", 130.06, 63.43], ["M9", 171.36, 63.43], ["M9", 212.66, 63.43], ["M9", 253.96, 63.43],
+  ["M9", 29.76, 103.43], ["M9", 71.06, 103.43], ["M9", 112.36, 103.43], ["M9", 153.66, 103.43], ["M9", 194.96, 103.43], ["M9", 230.36, 103.43],
+  ["M9", 12.06, 143.43], ["M9", 53.36, 143.43], ["M9", 94.66, 143.43], ["M9", 130.06, 143.43], ["M9", 171.36, 143.43], ["M9", 212.66, 143.43], ["M9", 253.96, 143.43],
 ]

@@ -28,6 +28,9 @@ place-3    66e64e6   placement  +60       0        -16 ps    0.099     n/a    80
 route-1    4429508   ECO, GDS   +41.3     0        +8.0 ps   0         0      96,203 (6)  23,667 (routed, 4)
 route-2    760878f   ECO, GDS   +71.8     0        +5.2 ps   0         0      96,649 (6)  23,676 (routed, 4)
 route-3    24e8b83   ECO, GDS   +28.4     0        +6.0 ps   0         0      96,566 (6)  23,632 (routed, 4)
+route-4a   note 7    ECO        +86.6     0        +5.8 ps   0         0      95,691 (6)  23,576 (routed, 4)
+route-4b   note 7    ECO        +17.0     0        +5.0 ps   0         0      94,950 (6)  23,468 (routed, 4)
+route-5    370229c   ECO        +72.9     0        +6.7 ps   0         0      95,468 (6)  23,520 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -45,6 +48,10 @@ Notes:
    repair and the ECO; synthesis gave 80,636 cells. route-2 is also the
    layout of ``make signoff`` from a clean checkout of 760878f, whose final
    DEF was byte for byte that of the working build.
+7. Trials on the tree of 3fdc4bb with the grid of M5 straps every 3.6 um and
+   the 5.9 um mesh, SLVT clock buffers and a repair margin of 40 ps: route-4a
+   with every staging SRAM mirrored, route-4b with the east column in R0
+   facing a 14 um channel. route-5 widens the channel to 24 um.
 
 2 Records
 =========
@@ -58,3 +65,8 @@ The runs that decided something have a record each:
 * route-1 to route-3: the first full pass through clock trees, routing,
   ECO and GDS, the whole sign-off runs on route-1 and route-2, and the grid
   trial route-3 (``route-1.rst``).
+* bench-5: directed tests for the mutant survivors and the nullify bound in
+  every run (``bench-5.rst``).
+* route-4a to route-6: closure of the IR drop, clock tree margins, the
+  staging SRAM orientation, the V1 corner spacing and the timing audit's
+  run time, and the whole sign-off run signoff-3 (``closure.rst``).

@@ -90,13 +90,19 @@ PLACED_DEF  := $(STAGE_DIR)/2_place.def
 PICTURE     := $(REPORTS)/placed.png
 FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/checks.tcl
 
+TECH_LEF    := $(BUILD)/tech/asap7_tech_router.lef
+
 LAYOUT_ENV  = FLOW_HOME=$(FLOW_HOME) DESIGN_TOP=$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) \
-	STAGE_DIR=$(STAGE_DIR) REPORT_DIR=$(REPORTS)
+	STAGE_DIR=$(STAGE_DIR) REPORT_DIR=$(REPORTS) TECH_LEF=$(abspath $(TECH_LEF))
+
+# The router's technology LEF, the kit's with the V1 corner spacing added
+$(TECH_LEF): scripts/router_tech_lef.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+	python3 scripts/router_tech_lef.py --kit $(PLATFORM)/lef/asap7_tech_1x_201209.lef --out $@
 
 FLOORPLAN_IN := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
-	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(TECH_LEF)
 
-$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+$(STAMPS)/floorplan.sha: $(NETLIST) $(TECH_LEF) FORCE
 	@$(call content_stamp,$(FLOORPLAN_IN),$(THREADS) $(TOOL_VERSIONS))
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha

@@ -17,7 +17,9 @@ set site_width 0.054
 # Physical views
 # -----------------------------------------------------------------------------
 
-read_lef $lef_dir/asap7_tech_1x_201209.lef
+# Run-time copy of the kit's technology LEF with the V1 corner spacing rule,
+# written by scripts/router_tech_lef.py
+read_lef $::env(TECH_LEF)
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro $macros {

@@ -142,10 +142,11 @@ GDS                      final layout, standard cells and macros merged
 LEF                      abstract with pins, obstructions and the supply pins on M9
 Liberty                  one timing model per corner (slow, typical and fast)
 Netlist                  final Verilog netlist with the scan chains stitched
-SPEF                     extracted parasitics per corner
+SPEF                     extracted parasitics, one set (one set of kit rules)
 SDC, func                functional constraints with the port budgets
 SDC, shift               scan shift constraints at 4 ns
-Pin order                pin names, sides and positions written by the flow
+Pin order                pin names, sides and positions (``make pin-order``)
+Scan order               scan chains in shift order (``make scan-order``)
 =======================  ============================================================
 
 Every timing figure that involves the SRAMs rests on their typical-only views,

@@ -541,7 +541,7 @@ North    pt_in, bit order west to east, in a window between the deskew column an
          the replay row
 South    pt_out under the matching pt_in bit, core_clk and cfg_clk at the middle,    725
          s_axil\_ and cfg_rst_n east of pt_out, and the scan ports west of it
-East     flit\_ outputs, lnk\_ inputs and core_rst_n, south of the replay row          168
+East     flit\_ outputs, lnk\_ inputs and core_rst_n, south of the replay row          167
 =======  ==========================================================================  =====
 
 7.3 Macro Placement and Channels

@@ -2,9 +2,9 @@
 .. bench-5.rst : mutant survivors and the nullify bound
 .. =============================================================================
 
-=================================================
+==================================================
 Run Record: Mutant Survivors and the Nullify Bound
-=================================================
+==================================================
 
 1 Summary
 =========

@@ -674,19 +674,18 @@ for cfg_clk and eleven for core_clk. The core_clk chains are balanced within
 1,710 flops, and a load takes about 6.9 us of shift at 4 ns, which the chip's
 test time allows for.
 
-The chains of the placed design are given in the following table (run route-3,
-whose chains are those of route-2).
+The chains of the placed design are given in the following table (run route-6).
 
 ==================  ======  ===============
 Domain              Chains  Flops per chain
 ==================  ======  ===============
-core_clk            11      1,711 to 1,712
+core_clk            11      1,710 to 1,713
 cfg_clk             1       924
 rx_lclk0 to 3       4       595
 All                 16      22,129 (sum)
 ==================  ======  ===============
 
-The longest chain, 1,712 flops, takes 6.85 us of shift per load.
+The longest chain, 1,713 flops, takes 6.85 us of shift per load.
 
 10 Verification
 ===============
@@ -735,7 +734,7 @@ lnk_up low for one cycle            flit_valid low from the second cycle, and   
 --------------
 
 The self-checking top-level testbench is written from this specification by a
-different author from the RTL. It keeps to at most 12 runs and 40 s in total,
+different author from the RTL. It keeps to 12 runs and 40 s in total,
 with the alignment-marker interval shortened by a register so that lock is
 fast in simulation. The expected frames, TLPs and counters of each run come
 from the reference model. The runs are given in the following table.
@@ -764,12 +763,18 @@ resets          each reset alone in mid-traffic and an access in the first cycle
 registers       register map, a read and a write on one register, a counter increment meeting a
                 read, a ring disabled and a base rewritten in mid-frame, ring index, ring size
                 and rx_enable drops
-lanes           sync-header errors, block lock and marker lock loss and recovery
+lanes           sync-header errors, block lock and marker lock loss and recovery, and windows
+                of invalid and short runs of valid sync headers on all 20 PCS lanes
 nullify_probe   a stored frame of 128 to 200 bytes, 0 to 20 idle blocks, then a cut-through frame
                 of 180 to 250 bytes with a bad FCS, over 840 pairs, held to the nullify bound
 sizes           every length from 64 to 330 bytes, last TLPs of 1 to 15 bytes, sync-header errors
                 in a frame's last six blocks, and 16,400-byte frames ahead of a measured bad frame
+neighbours      a stored TLP admitted during a long cut-through frame ahead of a must-be-cut-through
+                frame, and runts between cut-through frames in every frame-table entry
 ==============  =================================================================================
+
+A thirteenth case, nullify_chain, reaches 14 cycles (section 4.7). It is run
+apart from the sign-off runs by make nullify-chain and listed as open.
 
 line_rate_pct is the lowest share of offered frames delivered over the sizes of
 the sweep at full line rate, and its target is 100. nullify_latency_cycles is

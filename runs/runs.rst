@@ -31,6 +31,7 @@ route-3    24e8b83   ECO, GDS   +28.4     0        +6.0 ps   0         0      96
 route-4a   note 7    ECO        +86.6     0        +5.8 ps   0         0      95,691 (6)  23,576 (routed, 4)
 route-4b   note 7    ECO        +17.0     0        +5.0 ps   0         0      94,950 (6)  23,468 (routed, 4)
 route-5    370229c   ECO        +72.9     0        +6.7 ps   0         0      95,468 (6)  23,520 (routed, 4)
+route-6    dbe4f5f   ECO, GDS   +72.3     0        +3.4 ps   0         0      94,473 (6)  23,445 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -51,7 +52,10 @@ Notes:
 7. Trials on the tree of 3fdc4bb with the grid of M5 straps every 3.6 um and
    the 5.9 um mesh, SLVT clock buffers and a repair margin of 40 ps: route-4a
    with every staging SRAM mirrored, route-4b with the east column in R0
-   facing a 14 um channel. route-5 widens the channel to 24 um.
+   facing a 14 um channel. route-5 widens the channel to 24 um. route-6
+   adds the router's V1 corner spacing and is the layout of ``make signoff``
+   from a clean checkout of dbe4f5f (signoff-3), whose final DEF was byte for
+   byte that of the working build.
 
 2 Records
 =========

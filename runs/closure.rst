@@ -264,5 +264,19 @@ records.
 
 The deck judged 92 of the die's 459 windows; the V1 scan of the whole die was
 made on route-3's trial route, not on route-6. The replay SRAMs' hold margin
-rests on their typical views. Pins, scan order and views readback ran on
-route-5 and route-2 builds, not on route-6.
+rests on their typical views.
+
+The hand-off scripts ran on signoff-3's build. ``make pin-order`` and
+``make scan-order`` passed (1,736 ports on their planned sides; 22,129 flops
+on 16 chains, equal to the stitch's list). ``make views-readback`` passed the
+LEF, the three Liberty views, the SPEF and the GDS, and failed with 15 misses
+in the SDCs: the func, shift and views SDCs source the sign-off command's
+helper file, which is not among the views, and the as-read SDC names the
+flow's per-corner copies of the macro libraries::
+
+    MISS SDC gandak_epb_func.sdc: sources /opt/signoff/sdc.tcl, which is not among the views
+    MISS SDC gandak_epb_func_as_read.sdc: Warning 353: gandak_epb_func_as_read.sdc line 3415, library 'fakeram_256x128_ff' not found.
+    views readback: FAIL, 15 misses
+
+The misses of the Gray synchronizer patterns, which route-2's views had shown,
+are gone.

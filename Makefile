@@ -178,7 +178,7 @@ FINAL_IN    := $(ECO_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/final.tcl
 FINAL_PNG   := $(REPORTS)/final.png
 FINAL_CLOCK_PNG := $(REPORTS)/final_clock.png
 VIEW_DIR    := $(BUILD)/views
-VIEW_SDC    := $(VIEW_DIR)/$(DESIGN_TOP)_views.sdc
+VIEW_SDC    := $(STAGE_DIR)/$(DESIGN_TOP)_views.sdc
 VIEW_CORNERS := ss tt ff
 VIEWS       := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
@@ -209,8 +209,16 @@ $(FINAL_PNG) $(FINAL_CLOCK_PNG) &: $(FINAL_DEF) flow/picture.tcl
 
 # Timing views from the functional constraints without their port drivers
 $(VIEW_SDC): $(FUNC_SDC)
-	mkdir -p $(VIEW_DIR)
+	mkdir -p $(STAGE_DIR)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+# Constraints of each mode for the chip team, resolved on the final design
+HANDOFF_SDCS := $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(FINAL_DB) $(FINAL_SPEF) flow/handoff_sdc.tcl
+	mkdir -p $(VIEW_DIR)
+	$(call run_layout,flow/handoff_sdc.tcl,$(LOGS)/handoff_sdc_$*.log,$(LAYOUT_ENV) SDC_FILE=$< \
+	  STAGE_INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) HANDOFF_SDC=$(abspath $@))
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(VIEW_SDC) flow/views.tcl
 	$(call run_layout,flow/views.tcl,$(LOGS)/views_$*.log,$(LAYOUT_ENV) SDC_FILE=$(VIEW_SDC) \
@@ -220,8 +228,8 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(VIEW_SDC) flow/view
 eco: $(ECO_DB)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
-views: $(VIEWS) $(FINAL_GDS)
-	cp constraints/gandak_epb_func.sdc constraints/gandak_epb_shift.sdc $(FINAL_GDS) $(FINAL_SPEF) $(VIEW_DIR)/
+views: $(VIEWS) $(FINAL_GDS) $(HANDOFF_SDCS)
+	cp $(FINAL_GDS) $(FINAL_SPEF) $(VIEW_DIR)/
 layout: $(FINAL_GDS) $(FINAL_PNG) $(FINAL_CLOCK_PNG)
 
 # Pin order and scan chain order for the chip team, and the views read back
@@ -329,6 +337,7 @@ own-checks:
 	$(CI_STEP) --key layout_checks -- $(MAKE) check-layout || status=1; \
 	$(CI_STEP) --key scan_flush -- $(MAKE) scan-flush || status=1; \
 	$(CI_STEP) --key four_state -- $(MAKE) xprop || status=1; \
+	$(CI_STEP) --key views_readback -- $(MAKE) views-readback || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -143,8 +143,8 @@ LEF                      abstract with pins, obstructions and the supply pins on
 Liberty                  one timing model per corner (slow, typical and fast)
 Netlist                  final Verilog netlist with the scan chains stitched
 SPEF                     extracted parasitics, one set (one set of kit rules)
-SDC, func                functional constraints with the port budgets
-SDC, shift               scan shift constraints at 4 ns
+SDC, func                functional constraints, resolved on the final design
+SDC, shift               scan shift constraints at 4 ns, resolved likewise
 Pin order                pin names, sides and positions (``make pin-order``)
 Scan order               scan chains in shift order (``make scan-order``)
 =======================  ============================================================

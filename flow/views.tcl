@@ -21,5 +21,4 @@ write_timing_model -corner $corner -library_name $::env(DESIGN_TOP)_$corner \
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_TOP).lef
   write_verilog $folder/$::env(DESIGN_TOP).v
-  write_sdc -no_timestamp $folder/$::env(DESIGN_TOP)_func_as_read.sdc
 }

@@ -279,4 +279,11 @@ flow's per-corner copies of the macro libraries::
     views readback: FAIL, 15 misses
 
 The misses of the Gray synchronizer patterns, which route-2's views had shown,
-are gone.
+are gone. The views step now writes the SDC of each mode resolved on the
+final design (flow/handoff_sdc.tcl): the port budgets with their reference
+pins and the macro derates under the macros' own library names. Rebuilt on
+signoff-3's build, the views read back with no miss::
+
+    SDC gandak_epb_shift.sdc: read on the netlist, 1 clocks, 0 messages
+    SPEF: 96851 D_NETs, 96851 nets of the netlist with a wire or a port, 1736 ports
+    views readback: PASS, 0 misses

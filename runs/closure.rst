@@ -2,9 +2,9 @@
 .. closure.rst : closure of the sign-off misses after signoff-2
 .. =============================================================================
 
-==================================
+===================================
 Run Record: Closure (route-4 to 6)
-==================================
+===================================
 
 1 Summary
 =========
@@ -12,8 +12,8 @@ Run Record: Closure (route-4 to 6)
 signoff-2 left the static IR drop, the V1 corner spacing markers and the
 timing audit's time-out open, with core_clk insertion 4 ps under its limit
 and the own equivalence step inconclusive. The layouts route-4a to route-6
-fixed each at its cause, and signoff-3 judged route-6 from a clean
-checkout. The figures are set against route-3 in the following table.
+fixed each at its cause; signoff-3 judged route-6 from a clean checkout,
+and signoff-4, the same build with the record renewed, gave SIGNOFF PASS. The figures are set against route-3 in the following table.
 
 ==================================  ======================  ======================  ==================
 Item                                route-3 (24e8b83)       route-6 (dbe4f5f)       Run
@@ -257,7 +257,25 @@ flush shifted a pattern through all 16 chains of the routed netlist. The whole `
 
 The record check failed only because the record file, written by signoff-2,
 lacked the four figures of the timing audit that this version of the command
-records.
+records. signoff-4 is the sign-off command run with ``--record`` on
+signoff-3's build, which writes ``runs/signoff.csv``. It took 68 minutes, and
+every check gave the same result as in signoff-3::
+
+    PASS  gatesim      24 of 24 items passed, 3586 s
+    PASS  drc          3 of 3 items passed, 3831 s
+    PASS  sdc          27 of 27 items passed, 3873 s
+    PASS  mutants      2 of 2 items passed, 4042 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_line_rate_pct=100 bench_nullify_latency_cycles=10 synth_cells=80624 die_area_um2=44115
+             core_area_um2=42271 cell_area_um2=15393 wire_length_um=7.2289e+05 power_mw=121.36 period_ns=1
+             setup_slack_ns=0.082893 hold_slack_ns=0.000963 timed_endpoints=92625 exceptions=16
+             excepted_endpoints=692 max_delays_ns=0.8
+    SIGNOFF PASS gandak_epb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The goal bench_max_nullify_latency_cycles passes at 12 over the sign-off runs;
+the nullify_chain case, which reaches 14, is not among them (run record
+bench-5), so the pass does not cover the requirements' nullify bound.
 
 9 Not Checked
 =============

@@ -1,12 +1,16 @@
 name,figure,value
 gandak_epb,bench_line_rate_pct,100
 gandak_epb,bench_nullify_latency_cycles,10
-gandak_epb,cell_area_um2,15620
+gandak_epb,cell_area_um2,15392.7
 gandak_epb,core_area_um2,42270.8
 gandak_epb,die_area_um2,44115.1
-gandak_epb,hold_slack_ns,0.005375
+gandak_epb,excepted_endpoints,692
+gandak_epb,exceptions,16
+gandak_epb,hold_slack_ns,0.000963
+gandak_epb,max_delays_ns,0.8
 gandak_epb,period_ns,1
-gandak_epb,power_mw,120.619
-gandak_epb,setup_slack_ns,0.080004
+gandak_epb,power_mw,121.365
+gandak_epb,setup_slack_ns,0.082893
 gandak_epb,synth_cells,80624
-gandak_epb,wire_length_um,723416
+gandak_epb,timed_endpoints,92625
+gandak_epb,wire_length_um,722886

@@ -166,7 +166,8 @@ threads, against INCONCLUSIVE after 1,189 s.
 CI now runs the sign-off command's source checks beside the layout steps. A
 clean clone of 370229c with an empty HOME passed in 13 minutes 17 seconds
 (51 minutes at 760878f), with the step times in the following table. A clean
-clone of 6591236 passed in 15 minutes 21 seconds, beside a sign-off run.
+clone of 6591236 passed in 15 minutes 21 seconds, beside a sign-off run,
+and one of f717156 in 11 minutes 57 seconds.
 
 ======================================  ==========
 Step                                    Time

@@ -274,11 +274,6 @@ equiv: $(PLACED)
 bench:
 	bash tests/run_bench.sh
 
-# The case that passes the nullify bound, run apart from the sign-off runs
-.PHONY: nullify-chain
-nullify-chain:
-	bash tests/run_bench.sh +test=fcs +case=nullify_chain
-
 -include model/model.mk
 
 # -----------------------------------------------------------------------------
@@ -380,7 +375,6 @@ ci-layout:
 	$(CI_STEP) --key equivalence -- $(MAKE) equiv
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CI_OUT)/early
 	$(CI_STEP) --key floorplan_check -- $(MAKE) check-floorplan
-	$(CI_STEP) --key nullify_chain -- $(MAKE) nullify-chain
 
 .PHONY: clean
 clean:

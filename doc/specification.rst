@@ -213,6 +213,19 @@ that starts at byte 8 of a word may arrive one cycle early. A frame-end flag
 travels beside each deskew pair, so that a frame whose data end exactly at a
 pair boundary is closed with that pair and not with the next one.
 
+The look-ahead reader takes at most 6 pairs in any 7 cycles. After 6 pairs in
+a row it is held for one cycle, and because the output replays its schedule,
+the deskew output is paced in the same way. Blocks arrive at 4 x 64/66 blocks
+per lane clock period of 2.480 ns, which is shorter than the period at
++100 ppm (2.482 ns). This is 1.564 blocks, or 0.782 pairs, a core cycle, so the
+paced reader has 0.075 pairs a cycle (9%) to spare for catching up after a
+stall. Marker removal only
+lowers the need. The pacing serves the nullify budget (section 4.7) and keeps
+bursts of frame words below the rate at which the east port drains them
+(section 4.5). Since the look-ahead runs 24 cycles ahead of the output, it is
+at most 21 pairs (2.1 blocks of each PCS lane) ahead, which the look-ahead row
+of the depth table covers within its spare.
+
 A deskew flush (loss of alignment or a lane reset) ends the frame in progress
 as a decode error. The MAC may add one end-of-frame word of 8 zero bytes to
 it. Look-ahead descriptors of frames that had not completely left deskew are
@@ -263,6 +276,10 @@ FCS check and wait only for the east port counts as free, because such frames
 drain faster than a new frame arrives. With 256-byte TLPs the east port moves
 16 x 15/16 x 256/272 = 14.1 bytes of payload a cycle, against 12.5 bytes a
 cycle of arrival.
+Over short spans the paced deskew output (section 4.3) delivers at most
+6 words in 7 cycles, or 13.7 bytes a cycle, which is still below the drain
+rate. In the line_rate_mix run, 2,000 random back-to-back frames of both
+classes at line rate are all admitted and delivered.
 
 A frame that does not find space is dropped at its start and counted. If a
 stall later fills the buffer, a store-and-forward frame (none of it sent yet)
@@ -361,43 +378,52 @@ frame's verdict, so no wait behind a previous status word occurs with the
 header case.
 
 The stages above assume that all of the frame except the held tail has left
-the segmenter by the verdict. This does not hold when the frame's last chunks
-leave deskew at the full rate of one pair of blocks a cycle. A TLP is fetched
-only once the look-ahead has seen the first byte of the next chunk, and the
-TLP engine fetches one slot a cycle. From that fetch on, the frame's remaining
-TLPs form one chain in the engine: 17 slots for each TLP of 256 bytes, then the
-last TLP's header, its payload words and the extra status word. Each TLP of
-256 bytes in the chain needs one slot more than its 16 data words take to leave
-deskew, and the east port adds a trailer slot after every 15 words. The status
-word then reaches the east port in cycle 9 + m + e + t - g, where m is the
-number of TLPs of 256 bytes in the chain, e is 1 when the status DW needs a
-word of its own, t is the number of trailer slots that fall in the chain at the
-east port, and g is the number of cycles by which the frame's bytes from the
-start of the chain to its end take longer to leave deskew than one pair a
-cycle.
+the segmenter by the verdict. Two effects can leave more, and both are bounded
+by design.
 
-The sequences of back-to-back frames at line rate that reach the bound or pass
-it are given in the following table, with NULLIFY_LAT_MAX as measured.
+A TLP of 256 bytes is fetched only once the look-ahead has seen the first byte
+of the next chunk, so it follows its data with no slack. The TLP engine fetches
+one slot a cycle, 17 slots for 16 data words, and the east port adds a trailer
+slot after every 15 words. If a frame's last chunks left deskew at one pair a
+cycle, its remaining TLPs would form a chain in the engine that gains a slot on
+the data for every TLP of 256 bytes and every trailer slot, and the status word
+would reach the east port in cycle 9 + m + e + t - g. Here m is the number of
+TLPs of 256 bytes in the chain, e is 1 when the status DW needs a word of its
+own, t is the number of trailer slots in the chain and g is the number of cycles
+by which the frame's bytes take longer than one pair a cycle to leave deskew.
+Without pacing, a 557-byte frame (m = 2, e = 1, t = 2) gave 14 cycles. With the
+output paced to 6 pairs in 7 cycles (section 4.3), 16 data words take at least
+18.7 cycles to leave deskew, while the engine needs 17 slots and on average
+1.1 trailer slots for them. The engine therefore keeps within about one slot of
+the data, and the chain no longer grows with the frame's length.
 
-===================================  ===  ===  ===  ===  ======  ==================
-Cut-through frame                    m    e    t    g    Cycles  Run
-===================================  ===  ===  ===  ===  ======  ==================
-319 bytes                            1    1    1    0    12      sizes
-317 or 318 bytes                     1    1    2    0    13      random sequence
-557 bytes                            2    1    2    0    14      nullify_chain
-===================================  ===  ===  ===  ===  ======  ==================
+A frame taken as cut-through while stored frames hold most of the staging
+buffer needs its space to be checked again when the look-ahead passes its first
+chunk, and it is stored and forwarded if the space is still short. Its first TLP
+cannot start before the check ends, and every later TLP of the frame waits with
+it. The check ends in the first cycle in which the space is found, when the
+frame's end reaches the look-ahead, or after 2 cycles. Free space only grows
+during the check, so ending it early never changes the class. A check of
+4 cycles made frames of 334 and 336 bytes wait for their own length and gave
+13 cycles.
 
-The bound of 12 cycles is passed whenever m + e + t - g is 4 or more, for
-example by one TLP of 256 bytes in the chain, two trailer slots and the extra
-status word. The worst case is therefore at least 14 cycles, and the bound is
-not met. Each further TLP of 256 bytes that leaves deskew without a gap adds a
-cycle, and a trailer slot every 15 words, so the worst case is set by the
-longest run in which deskew delivers a pair every cycle. Random sequences of back-to-back frames of mixed
-classes, about 15,000 measured frames, gave no more than 14 cycles. Any stage
-added to this path is recorded against this budget. Every bench run prints the
-largest latency measured and fails above the bound. The nullify_chain case,
-which gives 14 cycles, is run apart from the sign-off runs until the bound is
-met.
+The largest latencies measured are given in the following table.
+
+=====================================  ======  ===============
+Run                                    Frames  NULLIFY_LAT_MAX
+=====================================  ======  ===============
+nullify_chain                          760     10
+nullify_pair                           3       10
+line_rate_mix                          2,000   10
+sizes                                  346     9
+fcs                                    2,370   9
+=====================================  ======  ===============
+
+Twenty-two further random sequences of 2,000 back-to-back frames, about
+23,800 measured frames, gave no more than 10 cycles. The argument above bounds
+the chain but is not a proof for every sequence, so every bench run prints the
+largest latency measured and fails above the bound. Any stage added to this
+path is recorded against this budget.
 
 A frame is taken as cut-through only when, at its look-ahead start, its class
 is cut-through, the link is active, no replay is running or waiting, posted credits
@@ -734,7 +760,7 @@ lnk_up low for one cycle            flit_valid low from the second cycle, and   
 --------------
 
 The self-checking top-level testbench is written from this specification by a
-different author from the RTL. It keeps to 12 runs and 40 s in total,
+different author from the RTL. It keeps to 15 runs and 40 s in total,
 with the alignment-marker interval shortened by a register so that lock is
 fast in simulation. The expected frames, TLPs and counters of each run come
 from the reference model. The runs are given in the following table.
@@ -771,10 +797,12 @@ sizes           every length from 64 to 330 bytes, last TLPs of 1 to 15 bytes, s
                 in a frame's last six blocks, and 16,400-byte frames ahead of a measured bad frame
 neighbours      a stored TLP admitted during a long cut-through frame ahead of a must-be-cut-through
                 frame, and runts between cut-through frames in every frame-table entry
+nullify_chain   760 back-to-back frames of both classes, with bad cut-through frames of 1 to 7 TLPs
+                whose last TLP needs the extra status word or a trailer slot
+nullify_pair    a bad 847-byte and a bad 336-byte cut-through frame back to back after a long idle
+line_rate_mix   2,000 random back-to-back frames of both classes at line rate, none of which may be
+                dropped
 ==============  =================================================================================
-
-A thirteenth case, nullify_chain, reaches 14 cycles (section 4.7). It is run
-apart from the sign-off runs by make nullify-chain and listed as open.
 
 line_rate_pct is the lowest share of offered frames delivered over the sizes of
 the sweep at full line rate, and its target is 100. nullify_latency_cycles is

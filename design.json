@@ -131,10 +131,7 @@
       "+test=lanes",
       "+test=fcs +case=nullify_probe",
       "+test=fcs +case=sizes",
-      "+test=fcs +case=neighbours",
-      "+test=fcs +case=nullify_chain",
-      "+test=fcs +case=nullify_pair",
-      "+test=fcs +case=line_rate_mix"
+      "+test=fcs +case=neighbours"
     ]
   },
   "spec": "doc/specification.rst",

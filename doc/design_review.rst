@@ -61,9 +61,9 @@ R8    medium    A 65-byte cut-through frame has a two-word      The descrambler 
                 cycles, and 13 with the tail read back from     extra status word of C2.
                 SRAM.
 R9    high      A good 2,048-byte stored frame, a 64-byte       Space of checked frames that wait only for the  workload run (long stored frames followed by
-                frame and any third frame. The third found      east port counts as free. A later overflow in   short ones, line_rate_pct) and segmenter
-                2,000 bytes free and was dropped with no        a stall drops a stored frame or nullifies a     bench case r9
-                stall.                                          cut-through one.
+                frame and any third frame. The third found      east port counts as free. A later overflow in   short ones, line_rate_pct), nullify_probe
+                2,000 bytes free and was dropped with no        a stall drops a stored frame or nullifies a     run (2,000 frames, no drop allowed) and
+                stall.                                          cut-through one.                                segmenter bench case r9
 R10   medium    A 300-byte cut-through frame whose second TLP   Cut-through only with no replay and with        fcs run (credit starvation and a Nak during
                 waited 20 cycles for credits, or a Nak that     credits for a whole frame reserved. A Nak       a committed frame), segmenter bench case
                 started a replay mid-frame, delayed the status  during a committed frame replays after its      r10, flit layer bench tests replay_hold and
@@ -112,6 +112,55 @@ the feed points, which the flow states.
 
 Two of these figures did not hold at the first synthesis of the full RTL. It
 gave 80,820 cells and a placed core of 260.1 x 162.5 um, against about 50,000
-cells and 228 x 143 um, and its 22,585 registers put about 1,412 flops on each
-of the 16 scan chains, against the plan's 1,000. Both are open items in the
-Gandak-EPB specification, sections 7.1 and 9.
+cells and 228 x 143 um, and its registers put about 1,412 flops on each of the
+16 scan chains, against the plan's 1,000. The excess is registers that the
+plan asks for, so the planned size became about 80,600 cells and 22,100
+registers, with 16 chains of about 1,710 flops (Gandak-EPB specification,
+sections 2, 7.1 and 9).
+
+3 Findings After the Review
+===========================
+
+The bench found one further case, given in the following table.
+
+====  ========  ==============================================  ==============================================  ============================================
+ID    Severity  Failing case                                    Fix                                             Covered by
+====  ========  ==============================================  ==============================================  ============================================
+N1    high      Back-to-back cut-through frames whose last      The deskew look-ahead reader, and with it the   nullify_probe run (four sequences of
+                chunks left deskew at one pair a cycle. The     output, takes at most 6 pairs in 7 cycles. A    back-to-back frames, run record bench-6)
+                east port drains about 0.88 data words a        frame short of staging space ends its space
+                cycle, so the chain of TLPs fell behind and     check once the space is found, after 2 cycles
+                the status word came 13 to 15 cycles after      at most.
+                the FCS (run record bench-5).
+====  ========  ==============================================  ==============================================  ============================================
+
+4 Results
+=========
+
+Every covering run passes on the RTL of commit 3cfe585, as given in the
+following table. The top-level runs are the 12 runs of the sign-off bench
+(run bench-6), the unit benches were run with the scripts of the unit bench
+folder on the same commit, and the Murphi models pass under make model.
+
+==========================  ============================================  ===========================
+Findings                    Runs                                          Result
+==========================  ============================================  ===========================
+R1, R2, R8, R10, C2, C6     fcs run, segmenter cases r1, r2, r8, r10,     pass, largest nullify
+                            c2, c6, flit layer tests replay_hold and      latency 9 cycles
+                            nak_at_commit, Murphi pipeline model
+R3                          skew_identity and skew_reordered runs,        pass
+                            deskew bench
+R4, R5, R6, C3              resets and registers runs, segmenter cases    pass
+                            r5 and c3, flit layer tests core_reset and
+                            link_drop, register bench
+R7                          overflow run, segmenter case oversize         pass
+R9                          workload and nullify_probe runs, segmenter    pass, line rate 100%, no
+                            case r9                                       overflow drop
+C1                          replay run, segmenter case c1, flit layer     pass
+                            test idle_fill_window, Murphi pipeline model
+C4                          every run (TLP address check), registers run  pass
+C5                          workload run, segmenter case c5               pass
+R11                         clock-tree stage of the layout flow           see run record release-1
+N1                          nullify_probe run                             pass, 10 cycles at most
+==========================  ============================================  ===========================
+

@@ -278,7 +278,7 @@ drain faster than a new frame arrives. With 256-byte TLPs the east port moves
 cycle of arrival.
 Over short spans the paced deskew output (section 4.3) delivers at most
 6 words in 7 cycles, or 13.7 bytes a cycle, which is still below the drain
-rate. In the line_rate_mix run, 2,000 random back-to-back frames of both
+rate. In the nullify_probe run, 2,000 random back-to-back frames of both
 classes at line rate are all admitted and delivered.
 
 A frame that does not find space is dropped at its start and counted. If a
@@ -412,12 +412,18 @@ The largest latencies measured are given in the following table.
 =====================================  ======  ===============
 Run                                    Frames  NULLIFY_LAT_MAX
 =====================================  ======  ===============
-nullify_chain                          760     10
-nullify_pair                           3       10
-line_rate_mix                          2,000   10
+nullify_probe (four sequences)         4,443   10
+neighbours                             256     10
 sizes                                  346     9
 fcs                                    2,370   9
 =====================================  ======  ===============
+
+The nullify_probe run holds the sequences that passed the bound before the
+output was paced: a bad 847-byte and a bad 336-byte frame back to back
+(13 cycles as a run of their own), 760 back-to-back frames of both classes
+(14 cycles at a 557-byte frame, as a run of their own) and 2,000 random
+back-to-back frames. On the RTL before pacing the whole run gave 15 cycles
+and 4 overflow drops.
 
 Twenty-two further random sequences of 2,000 back-to-back frames, about
 23,800 measured frames, gave no more than 10 cycles. The argument above bounds
@@ -760,7 +766,7 @@ lnk_up low for one cycle            flit_valid low from the second cycle, and   
 --------------
 
 The self-checking top-level testbench is written from this specification by a
-different author from the RTL. It keeps to 15 runs and 40 s in total,
+different author from the RTL. It keeps to 12 runs and 40 s in total,
 with the alignment-marker interval shortened by a register so that lock is
 fast in simulation. The expected frames, TLPs and counters of each run come
 from the reference model. The runs are given in the following table.
@@ -791,17 +797,15 @@ registers       register map, a read and a write on one register, a counter incr
                 and rx_enable drops
 lanes           sync-header errors, block lock and marker lock loss and recovery, and windows
                 of invalid and short runs of valid sync headers on all 20 PCS lanes
-nullify_probe   a stored frame of 128 to 200 bytes, 0 to 20 idle blocks, then a cut-through frame
-                of 180 to 250 bytes with a bad FCS, over 840 pairs, held to the nullify bound
+nullify_probe   a bad 847-byte and a bad 336-byte cut-through frame back to back after a long idle;
+                840 pairs of a stored frame of 128 to 200 bytes, 0 to 20 idle blocks and a bad
+                cut-through frame of 180 to 250 bytes; 760 back-to-back frames with bad
+                cut-through frames of 1 to 7 TLPs; 2,000 random back-to-back frames at line
+                rate, none of which may be dropped
 sizes           every length from 64 to 330 bytes, last TLPs of 1 to 15 bytes, sync-header errors
                 in a frame's last six blocks, and 16,400-byte frames ahead of a measured bad frame
 neighbours      a stored TLP admitted during a long cut-through frame ahead of a must-be-cut-through
                 frame, and runts between cut-through frames in every frame-table entry
-nullify_chain   760 back-to-back frames of both classes, with bad cut-through frames of 1 to 7 TLPs
-                whose last TLP needs the extra status word or a trailer slot
-nullify_pair    a bad 847-byte and a bad 336-byte cut-through frame back to back after a long idle
-line_rate_mix   2,000 random back-to-back frames of both classes at line rate, none of which may be
-                dropped
 ==============  =================================================================================
 
 line_rate_pct is the lowest share of offered frames delivered over the sizes of

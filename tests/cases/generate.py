@@ -64,8 +64,9 @@ RING_STRIDE = 0x0100_0000
 RING_PAGES = 4
 CT_MASK = 0xF0
 REQUESTER_ID = 0x0A5C
-LANE_WORDS_MAX = 65536
+LANE_WORDS_MAX = 131072
 EXPECT_WORDS_MAX = 1 << 20
+FRAMES_MAX = 8192
 FIRST_MARKER_ROUND = 320
 
 # 4,096 core cycles of the flit layer's replay timer and some margin, in
@@ -298,6 +299,8 @@ def write_run(run, root):
     words = epb_ref.interleave(streams, run.lane_map)
     if len(words[0]) > LANE_WORDS_MAX:
         raise ValueError("{}: {} lane words".format(run.name, len(words[0])))
+    if len(run.frames) > FRAMES_MAX:
+        raise ValueError("{}: {} frames".format(run.name, len(run.frames)))
 
     def word_of(block_index):
         block_index = min(max(block_index, 0), len(position) - 1)
@@ -733,15 +736,14 @@ PROBE_CUT = [180, 190, 200, 210, 220, 230, 240, 250]
 PROBE_SEPARATION_BLOCKS = 40
 
 
-def run_nullify_probe():
-    run = Run("nullify_probe", 81, am_interval=127)
+def add_probe_pairs(run):
+    run.random = random.Random(81)
     bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
     for stored in PROBE_STORED:
         for gap in PROBE_GAPS:
             for cut in PROBE_CUT:
                 run.frame(stored, cut=False, flags=FLAG_DELIVER, gap=gap)
                 run.frame(cut, cut=True, good=False, flags=bad_ct, gap=PROBE_SEPARATION_BLOCKS)
-    return run
 
 
 # Gaps after a stored frame of 64 bytes that make it ready within the first
@@ -791,8 +793,8 @@ CHAIN_RESTS = [13, 14, 15, 16, 29, 30, 31, 32, 45, 46, 47, 48, 61, 62, 63, 64, 7
                125, 126, 127, 128, 189, 190, 191, 192, 253, 254, 255, 256]
 
 
-def run_nullify_chain():
-    run = Run("nullify_chain", 200, am_interval=127)
+def add_nullify_chain(run):
+    run.random = random.Random(200)
     pick = run.random
     for _ in range(CHAIN_FRAMES):
         if pick.random() < 0.45:
@@ -802,7 +804,6 @@ def run_nullify_chain():
         else:
             run.frame(pick.randrange(64, 700), cut=pick.random() < 0.5,
                       flags=FLAG_DELIVER | FLAG_LOSSY, gap=pick.choice([0, 0, 1, 2, 3, 8]))
-    return run
 
 
 # Two bad cut-through frames back to back, 336 bytes behind 847 bytes. The
@@ -812,13 +813,12 @@ def run_nullify_chain():
 PAIR_IDLE_BLOCKS = 58998
 
 
-def run_nullify_pair():
-    run = Run("nullify_pair", 201, am_interval=127)
+def add_nullify_pair(run):
+    run.random = random.Random(201)
     bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
     run.frame(64, cut=False, flags=FLAG_DELIVER, gap=PAIR_IDLE_BLOCKS)
     run.frame(847, cut=True, good=False, flags=bad_ct)
     run.frame(336, cut=True, good=False, flags=bad_ct)
-    return run
 
 
 # Random back-to-back frames of both classes at line rate with the link
@@ -828,8 +828,8 @@ MIX_FRAMES = 2000
 MIX_TLP_COUNTS = [1, 1, 1, 2, 2, 3, 7]
 
 
-def run_line_rate_mix():
-    run = Run("line_rate_mix", 200, am_interval=127)
+def add_line_rate_mix(run):
+    run.random = random.Random(200)
     pick = run.random
     for _ in range(MIX_FRAMES):
         if pick.random() < 0.45:
@@ -840,6 +840,17 @@ def run_line_rate_mix():
             length = pick.randrange(64, 700)
             cut = pick.random() < 0.5
             run.frame(length, cut=cut, flags=FLAG_DELIVER, gap=pick.choice([0, 0, 1, 2, 3, 8]))
+
+
+# The nullify probes in one run: the pair first, so that it keeps its place
+# against the marker rounds, then the probe pairs, the chains and the mix,
+# each part with the random sequence of its own seed
+def run_nullify_probe():
+    run = Run("nullify_probe", 81, am_interval=127)
+    add_nullify_pair(run)
+    add_probe_pairs(run)
+    add_nullify_chain(run)
+    add_line_rate_mix(run)
     return run
 
 
@@ -903,9 +914,6 @@ def all_runs():
         run_nullify_probe(),
         run_sizes(),
         run_neighbours(),
-        run_nullify_chain(),
-        run_nullify_pair(),
-        run_line_rate_mix(),
     ]
 
 

@@ -121,7 +121,8 @@ sections 2, 7.1 and 9).
 3 Findings After the Review
 ===========================
 
-The bench found one further case, given in the following table.
+The bench and its random probes found two further cases, given in the
+following table.
 
 ====  ========  ==============================================  ==============================================  ============================================
 ID    Severity  Failing case                                    Fix                                             Covered by
@@ -132,6 +133,14 @@ N1    high      Back-to-back cut-through frames whose last      The deskew look-
                 cycle, so the chain of TLPs fell behind and     check once the space is found, after 2 cycles
                 the status word came 13 to 15 cycles after      at most.
                 the FCS (run record bench-5).
+N2    high      A cut-through frame whose tail word was         The bypass is filled in arrival order and       segmenter bench case bypass_tail and the
+                formed from the segmenter's word bypass up to   searched in full, so a word stays in it for     nullify_probe run's 2,000 random frames
+                three cycles after it arrived, and a frame      four writes.                                    (run record bench-6)
+                right behind it. The bypass was indexed by
+                word number, the next frame's first word
+                replaced the tail, and the last TLP went out
+                nullified with that frame's bytes, counted as
+                an overflow drop.
 ====  ========  ==============================================  ==============================================  ============================================
 
 4 Results
@@ -162,5 +171,7 @@ C4                          every run (TLP address check), registers run  pass
 C5                          workload run, segmenter case c5               pass
 R11                         clock-tree stage of the layout flow           see run record release-1
 N1                          nullify_probe run                             pass, 10 cycles at most
+N2                          segmenter case bypass_tail, nullify_probe     pass
+                            run
 ==========================  ============================================  ===========================
 

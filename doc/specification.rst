@@ -330,7 +330,10 @@ before the pair that completes them leaves deskew, and the end-of-frame word
 reaches the segmenter exactly 24 cycles after the end event (section 4.3). The
 TLPs of a cut-through frame are sent so that everything except the held tail
 has left before the verdict. The held tail words are kept in flops and are not
-read back from the staging SRAM.
+read back from the staging SRAM. A tail word that is fetched in the cycle it
+arrives is taken up to three cycles later from a bypass of the last four words
+written, which is filled in arrival order and searched in full, so that the
+next frame's first words cannot replace it.
 
 The east scheduler works to deadlines. For every cut-through frame in
 progress, D is the last cycle in which its last TLP may start so that the
@@ -422,8 +425,9 @@ The nullify_probe run holds the sequences that passed the bound before the
 output was paced: a bad 847-byte and a bad 336-byte frame back to back
 (13 cycles as a run of their own), 760 back-to-back frames of both classes
 (14 cycles at a 557-byte frame, as a run of their own) and 2,000 random
-back-to-back frames. On the RTL before pacing the whole run gave 15 cycles
-and 4 overflow drops.
+back-to-back frames. On the RTL before pacing the whole run gave 15 cycles,
+and 4 frames lost a tail word that the next frame's first words had replaced
+in the word bypass, which were nullified and counted as overflow drops.
 
 Twenty-two further random sequences of 2,000 back-to-back frames, about
 23,800 measured frames, gave no more than 10 cycles. The argument above bounds

@@ -26,10 +26,10 @@ Bench runs in the sign-off list      12, all pass                12, all pass
 Largest latency, sign-off runs       12 (sizes)                  10
 nullify_chain (760 frames)           14, fails                   10
 nullify_pair (3 frames)              13, fails                   10
-line_rate_mix (2,000 frames)         14, 3 overflow drops, fails 10, no drop
-nullify_probe with the three above   15, 4 overflow drops, fails 10, no drop
+line_rate_mix (2,000 frames)         14, 3 tails lost, fails     10, no loss
+nullify_probe with the three above   15, 4 tails lost, fails     10, no loss
 Random sequences, 22 of 2,000        15 at most, 60 overflow     10 at most, no drop
-frames                               drops
+frames                               counts
 Line rate, workload run              100%                        100%
 ===================================  ==========================  ==========================
 
@@ -71,15 +71,15 @@ during the check, so ending it early never changes the frame's class. With a
 Other pacing rules were tried on the bench, each with the early end of the
 check. Their results are given in the following table.
 
-=============================  ===============  =====================  ===============
-Rule                           Sign-off runs    Random sequences       Overflow drops
-=============================  ===============  =====================  ===============
-No pacing, check of 2 cycles   pass             13 at most             36
-15 pairs in 16 cycles          pass             13 at most             13
-7 pairs in 8 cycles            replay fails     13 at most             1
-6 pairs in 7, check of 4       neighbours fails 13 at most             0
-6 pairs in 7, check of 2       pass             10 at most             0
-=============================  ===============  =====================  ===============
+=============================  =================  =====================  ===============
+Rule                           Sign-off runs      Random sequences       Overflow counts
+=============================  =================  =====================  ===============
+No pacing, check of 2 cycles   pass               13 at most             36
+15 pairs in 16 cycles          pass               13 at most             13
+7 pairs in 8 cycles            replay fails       13 at most             1
+6 pairs in 7, check of 4       neighbours fails   13 at most             0
+6 pairs in 7, check of 2       pass               10 at most             0
+=============================  =================  =====================  ===============
 
 With 7 pairs in 8 cycles, stored TLPs were refused by the deadline test in 16%
 of the cycles before the replay run's second replay, staging held 107 words
@@ -97,8 +97,8 @@ and each was seen to fail there alone:
 * nullify_pair: a bad 847-byte and a bad 336-byte cut-through frame back to
   back after 58,998 idle blocks (13 cycles);
 * line_rate_mix: 2,000 random back-to-back frames of both classes at line
-  rate, none lossy, so that an overflow drop with no stall fails the run, as
-  the design review's finding R9 asks (3 drops and 14 cycles).
+  rate, none lossy, so that a frame lost with no stall fails the run, as the
+  design review's finding R9 asks (14 cycles, and 3 frames lost).
 
 The sign-off command's design check allows 12 bench runs, so the three
 sequences joined the nullify_probe run, behind the pair and ahead of the
@@ -109,7 +109,7 @@ case limits rose to 8,192 frames and 131,072 lane words, and the testbench
 now fails a case that holds more than its limits (seen to fail with the old
 limit of 4,096 frames: "case holds 92640 lane words and 4443 frames, above
 131072 and 4096"). On the frozen RTL the merged run fails with 15 cycles and
-4 overflow drops; on the paced RTL it passes in 10 s with 10 cycles::
+4 frames lost; on the paced RTL it passes in 10 s with 10 cycles::
 
     counters: rx 4443 ok 2401 ct 2304 nullified 1728 fcs 2042 length 0 decode 0
     counters: ring 0 nospace 0 overflow 0 link 0 tlps 7913 flits 8302 replay 0 naks 0 errors 0
@@ -125,7 +125,33 @@ count. The resets run had failed on it with "TLP sent beyond the posted
 credits granted (PH -1, PD -16)" once pacing moved a TLP's end onto the last
 flit before the reset; the DUT's credit counter was correct.
 
-5 Not Checked
+5 Word Bypass Fault
+===================
+
+On the frozen RTL every frame that the random sequences counted as an
+overflow drop came with a payload fault ("payload DW 0 0x00000002"). Traced
+in line_rate_mix and two of the sequences, none was a staging overflow. The
+segmenter's word bypass, indexed by word number, had lost a cut-through
+frame's tail word to the next frame's first words before the tail was
+formed, so the last TLP went out nullified with the next frame's bytes and
+the frame was counted as an overflow drop; a good frame was lost this way.
+The other 57 counts carry the same signature but were not traced. With
+pacing alone the closest tail still came within one cycle of the fault. The
+bypass is now filled in arrival order and searched in full (commit f7397a4).
+
+The segmenter unit bench holds a directed case, bypass_tail: 10 good
+cut-through frames whose last word is 4k or 4k+1, each followed by a stored
+frame whose first words arrive 1 to 3 cycles after the tail. It fails on the
+RTL before the fix and passes after it, and it also fails if no tail is
+formed from the bypass behind the next frame's words::
+
+    ERROR cycle 5910: good frame 26 nullified with wrong payload, TLP 1 byte 0 is 1b, expected 1a
+    ERROR cycle 5910: frame 26 overflow 0, lost 1
+
+The other 20 unit cases pass on both RTLs. Only the slot-0 form of the fault
+was hit; a tail word in slot 1 was never reached at this timing.
+
+6 Not Checked
 =============
 
 * That no sequence exceeds 12 cycles is shown by measurement only. The
@@ -135,6 +161,3 @@ flit before the reset; the DUT's credit counter was correct.
 * Pacing stores a few more frames than before: the replay run takes 583 of
   2,064 frames cut-through, against 602, because the starvation guard of the
   store rule trips more often. The specification allows it.
-* On the frozen RTL every overflow drop in the random sequences came with a
-  payload fault in the bench ("payload DW 0 0x00000002"). With pacing there
-  are no such drops, so the fault is no longer reached at line rate.

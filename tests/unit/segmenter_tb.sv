@@ -124,6 +124,7 @@ module segmenter_tb;
   int      f_lat      [MAX_FR];
   int      f_present  [MAX_FR];
   bit      f_corrupt  [MAX_FR];
+  string   f_wrong    [MAX_FR];
   bit      f_ovf      [MAX_FR];
   int      f_rid      [MAX_FR];
 
@@ -408,6 +409,43 @@ module segmenter_tb;
     end
   end
 
+  // Cut-through tail words formed from the bypass after the next frame's word
+  // with the same two low index bits has arrived. A bypass indexed by word
+  // number loses such a tail, so the bypass_tail case must reach this timing.
+  int        tail_tag;
+  int        tail_word;
+  int        tail_frame;
+  bit        tail_open;
+  bit        tail_reached;
+  int        bypass_tails;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tail_open    = 1'b0;
+      tail_reached = 1'b0;
+      bypass_tails = 0;
+    end else begin
+      if (tail_open && tail_reached && dut.u_tlp.s2.valid && !dut.u_tlp.s2.in_sram &&
+          (dut.u_tlp.s2.kind == dut.u_tlp.KIND_PAYLOAD) && !dut.u_frames.form_live &&
+          (int'(dut.u_tlp.s2.frame) == tail_tag) && (int'(dut.u_tlp.s2.word) == tail_word)) begin
+        bypass_tails++;
+        tail_open = 1'b0;
+      end
+      if (fr_valid && dut.u_frames.cur_admit) begin
+        if (tail_open && fr_frame == tail_frame + 1 && int'(dut.u_frames.cur_word) == tail_word % 4) begin
+          tail_reached = 1'b1;
+        end
+        if (fr_ctl.eof && f_cut[fr_frame]) begin
+          tail_open    = 1'b1;
+          tail_reached = 1'b0;
+          tail_frame   = fr_frame;
+          tail_tag     = int'(dut.u_frames.cur_frame);
+          tail_word    = int'(dut.u_frames.cur_word);
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Flit layer stand-in: 16-slot flits, trailer in slot 15, 2-cycle pipeline
   // ---------------------------------------------------------------------------
@@ -510,6 +548,27 @@ module segmenter_tb;
     return (a < b) ? a : b;
   endfunction
 
+  // Frame id in the payload, else the oldest frame of this slot still
+  // expecting this TLP. A corrupted payload can carry another frame's id.
+  function automatic int tlp_owner();
+    longint addr;
+    int     f;
+    int     chunk;
+    addr  = {tlp_words[0][95:64], tlp_words[0][127:98], 2'b00};
+    f     = int'({tlp_words[1][15:12], tlp_words[1][7:0]});
+    chunk = int'(addr[10:8]);
+    if (f < n_frames && f_admitted[f] && (addr & ~64'h7FF) == f_slot[f] && f_tlps[f] == chunk) begin
+      return f;
+    end
+    for (int g = 0; g < n_frames; g++) begin
+      if (f_admitted[g] && (addr & ~64'h7FF) == f_slot[g] && f_tlps[g] == chunk &&
+          256 * chunk < min_int(f_len[g], 2048)) begin
+        return g;
+      end
+    end
+    return f;
+  endfunction
+
   task automatic check_tlp(int n_words);
     logic [31:0] dw0;
     logic [31:0] dw1;
@@ -528,7 +587,7 @@ module segmenter_tb;
     dw1    = tlp_words[0][63:32];
     addr   = {tlp_words[0][95:64], tlp_words[0][127:98], 2'b00};
     len_dw = int'(dw0[9:0]);
-    f      = int'({tlp_words[1][15:12], tlp_words[1][7:0]});
+    f      = tlp_owner();
     chunk  = int'(addr[10:8]);
     tlps_seen++;
 
@@ -537,15 +596,6 @@ module segmenter_tb;
     end
     if (dw1[15:8] != 8'd0) begin
       fail($sformatf("bad DW1 %h", dw1));
-    end
-    // Frame id in the payload, else the oldest frame of this slot expecting this TLP
-    if (!(f < n_frames && f_admitted[f] && (addr & ~64'h7FF) == f_slot[f] && f_tlps[f] == chunk)) begin
-      for (int g = 0; g < n_frames; g++) begin
-        if (f_admitted[g] && (addr & ~64'h7FF) == f_slot[g] && f_tlps[g] == chunk) begin
-          f = g;
-          break;
-        end
-      end
     end
     if (f >= n_frames || !f_admitted[f]) begin
       fail($sformatf("TLP for unknown frame %0d addr %h", f, addr));
@@ -588,6 +638,10 @@ module segmenter_tb;
       if (j < bytes) begin
         if (got != 8'(frame_byte(f, 256 * chunk + j))) begin
           // Allowed only in a frame that ends nullified, checked at the end
+          if (!f_corrupt[f]) begin
+            f_wrong[f] = $sformatf("TLP %0d byte %0d is %h, expected %h", chunk, j, got,
+                                   8'(frame_byte(f, 256 * chunk + j)));
+          end
           f_corrupt[f] = 1'b1;
         end
       end else if (got != 8'd0) begin
@@ -684,7 +738,7 @@ module segmenter_tb;
           int owner;
           // The monitor pairs starts and status words in order, so a start
           // must come exactly for a status word sent after its frame's end
-          owner = int'({tlp_words[1][15:12], tlp_words[1][7:0]});
+          owner = tlp_owner();
           if (owner < n_frames && f_eof_cyc[owner] > 0 && f_eof_cyc[owner] < cyc) begin
             if (lat_starts.size() == 0) begin
               fail($sformatf("frame %0d status word with no latency start", owner));
@@ -699,7 +753,7 @@ module segmenter_tb;
             fail($sformatf("frame %0d status word ahead of its end would take the latency start of cycle %0d",
                            owner, lat_starts[0]));
           end
-          f = int'({tlp_words[1][15:12], tlp_words[1][7:0]});
+          f = owner;
           if (f >= n_frames || f_lat[f] >= 0 || f_eof_cyc[f] <= 0) begin
             f = -1;
           end
@@ -899,6 +953,21 @@ module segmenter_tb;
         for (int k = 0; k < 8; k++) begin
           ct(1500, k % 3 == 0);
           sf(1000, 1'b0);
+        end
+      end
+      "bypass_tail": begin
+        // Cut-through frames ending on word 4k or 4k + 1, each followed back
+        // to back by a stored frame whose first words arrive 1 to 3 cycles
+        // after the tail word
+        int lens [10] = '{65, 96, 129, 257, 264, 272, 321, 385, 513, 520};
+        foreach (lens[i]) begin
+          for (int gap = 0; gap <= 1; gap++) begin
+            for (int early = 0; early <= 1; early++) begin
+              ct(lens[i], 1'b0, 40);
+              sf(64 + 16 * early, 1'b0, gap);
+              f_early[n_frames - 1] = early;
+            end
+          end
         end
       end
       "linerate": begin
@@ -1137,7 +1206,9 @@ module segmenter_tb;
         continue;
       end
       if (f_corrupt[f] && !(f_is_ct[f] && f_status[f])) begin
-        fail($sformatf("frame %0d delivered with wrong payload", f));
+        fail($sformatf("frame %0d delivered with wrong payload, %s", f, f_wrong[f]));
+      end else if (f_corrupt[f] && !bad && !f_ovf[f] && test_name != "c3") begin
+        fail($sformatf("good frame %0d nullified with wrong payload, %s", f, f_wrong[f]));
       end
       if (f_is_ct[f]) begin
         n_ct++;
@@ -1241,6 +1312,9 @@ module segmenter_tb;
     if (test_name == "r5" && ev_count[CNT_DROP_RING] == 0) begin
       fail("disabled ring dropped no frame");
     end
+    if (test_name == "bypass_tail" && bypass_tails == 0) begin
+      fail("no cut-through tail word was formed from the bypass behind the next frame's words");
+    end
     if (test_name == "c5" && n_ct >= 60) begin
       fail("no cut-through frame was stored behind the refused stored frame");
     end
@@ -1310,6 +1384,9 @@ module segmenter_tb;
              ev_count[CNT_FCS_ERRORS], ev_count[CNT_LENGTH_ERRORS], ev_count[CNT_DECODE_ERRORS],
              ev_count[CNT_DROP_RING], ev_count[CNT_DROP_NOSPACE], ev_count[CNT_DROP_OVERFLOW],
              ev_count[CNT_DROP_LINK], ev_count[CNT_TLPS]);
+    if (test_name == "bypass_tail") begin
+      $display("tail words formed from the bypass behind the next frame's words: %0d", bypass_tails);
+    end
     $display("FIGURE nullify_latency_cycles %0d", lat_max);
     $display("status word presented at cycle %0d at the latest, trailer on flag word %0d times",
              present_max, trailer_on_flag);

@@ -242,11 +242,18 @@ $(PIN_ORDER): $(FINAL_DEF) $(FINAL_V) scripts/pin_order.py scripts/scan_order.py
 $(SCAN_ORDER): $(FINAL_V) scripts/scan_order.py
 	python3 scripts/scan_order.py $(FINAL_V) --chains $(REPORTS)/scan_chains.txt --out $(VIEW_DIR)
 
-.PHONY: pin-order scan-order views-readback
+.PHONY: pin-order scan-order views-readback views-readback-self-test
 pin-order: $(PIN_ORDER)
 scan-order: $(SCAN_ORDER)
-views-readback: views $(PIN_ORDER) $(SCAN_ORDER)
-	python3 scripts/views_readback.py --views $(VIEW_DIR) --def $(FINAL_DEF) --work $(REPORTS)/views_readback
+READBACK := python3 scripts/views_readback.py --views $(VIEW_DIR) --def $(FINAL_DEF) --rtl rtl/$(DESIGN_TOP).sv
+READBACK_IN := views $(PIN_ORDER) $(SCAN_ORDER) rtl/$(DESIGN_TOP).sv scripts/views_readback.py scripts/views_readback.tcl
+
+views-readback: $(READBACK_IN)
+	$(READBACK) --work $(REPORTS)/views_readback
+
+# The three doctored views, each of which must fail the readback
+views-readback-self-test: $(READBACK_IN)
+	$(READBACK) --work $(REPORTS)/views_readback_self_test --self-test
 
 # -----------------------------------------------------------------------------
 # Checks on the placed design

@@ -2,7 +2,7 @@
 # =============================================================================
 # views_readback.py : hand-off views read back and cross-checked
 # =============================================================================
-"""Reads the hand-off views back and holds them to each other and the netlist."""
+"""Reads the hand-off views back and holds them to each other, the netlist and the RTL top."""
 
 import argparse
 import glob
@@ -41,6 +41,12 @@ OUTPUT_ARCS = ("rising_edge", "falling_edge")
 DELAY_ARCS = OUTPUT_ARCS + ("min_clock_tree_path", "max_clock_tree_path")
 DELAY_TABLES = ("cell_rise", "cell_fall")
 
+# Largest difference between a model's arc and the block's own timing of the
+# same port, in ps or as a share of the arc, whichever is larger
+ARC_TOLERANCE = 2.0
+ARC_SHARE = 0.01
+CORNER_TAGS = {"ss": "SS", "tt": "TT", "ff": "FF"}
+
 TOOL_MESSAGE = re.compile(r"^(\[(WARNING|ERROR)\b|(Warning|Error)\b)")
 
 
@@ -48,6 +54,7 @@ class Report:
     def __init__(self):
         self.misses = []
         self.lines = []
+        self.items = []
 
     def need(self, condition, text):
         if not condition:
@@ -60,6 +67,7 @@ class Report:
     def none_of(self, items, text):
         """One miss for a list of faults of one kind, with the first few."""
         items = sorted(items)
+        self.items.extend(f"{text}: {item}" for item in items)
         if items:
             shown = ", ".join(items[:3]) + (f" and {len(items) - 3} more" if len(items) > 3 else "")
             self.misses.append(f"{text}: {shown}")
@@ -221,12 +229,101 @@ def delay_arcs(pins):
 
 
 # -----------------------------------------------------------------------------
+# RTL top and wrapper
+# -----------------------------------------------------------------------------
+
+RTL_PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*(?://.*)?$")
+
+
+def read_rtl_ports(path, top):
+    """Ports of the RTL top in order, each with its direction and range."""
+    with open(path) as source:
+        text = source.read()
+    match = re.search(rf"^module\s+{top}\b(.*?)^\);", text, re.M | re.S)
+    if not match:
+        raise ReadError(f"{path}: no module {top}")
+    opening = re.match(r"\s*(?:#\s*\(.*?\)\s*)?\(", match.group(1), re.S)
+    if not opening:
+        raise ReadError(f"{path}: no port list of {top}")
+    ports = []
+    for line in match.group(1)[opening.end():].splitlines():
+        if not line.strip() or line.strip().startswith("//"):
+            continue
+        found = RTL_PORT.match(line)
+        if not found:
+            raise ReadError(f"{path}: unparsed port line {line.strip()!r}")
+        direction, high, low, name = found.groups()
+        ports.append((name, direction, None if high is None else (int(high), int(low))))
+    if not ports:
+        raise ReadError(f"{path}: module {top} has no ports")
+    return ports
+
+
+def port_bits(rtl_ports):
+    bits = {}
+    for name, direction, span in rtl_ports:
+        if span is None:
+            bits[name] = direction
+            continue
+        high, low = span
+        for index in range(min(high, low), max(high, low) + 1):
+            bits[f"{name}[{index}]"] = direction
+    return bits
+
+
+def write_wrapper(rtl_ports, top, path):
+    declarations = []
+    for name, direction, span in rtl_ports:
+        width = f" [{span[0]}:{span[1]}]" if span else ""
+        declarations.append(f"  {direction}{width} {name};")
+    connections = ",\n".join(f"    .{name}({name})" for name, _, _ in rtl_ports)
+    with open(path, "w") as target:
+        target.write(f"module {top}_wrapper ({', '.join(name for name, _, _ in rtl_ports)});\n")
+        target.write("\n".join(declarations) + "\n\n")
+        target.write(f"  {top} u_block (\n{connections}\n  );\nendmodule\n")
+
+
+def write_block_constraints(source, path):
+    """The functional constraints without their port drivers, as the models were written."""
+    with open(source) as original, open(path, "w") as target:
+        for line in original:
+            if not line.startswith("set_driving_cell"):
+                target.write(line)
+
+
+def write_wrapper_constraints(source, path):
+    """Clocks, loads, case values and global derates of the functional
+    constraints, the lines that name ports and clocks only."""
+    kept = ("create_clock", "create_generated_clock", "set_propagated_clock", "set_load", "set_case_analysis",
+            "set_timing_derate")
+    with open(source) as original:
+        text = original.read().replace("\\\n", " ")
+    with open(path, "w") as target:
+        for line in text.splitlines():
+            if line.startswith(kept) and not re.search(r"get_(pins|cells|lib_cells|nets)\b", line):
+                target.write(line + "\n")
+
+
+def write_port_clocks(bits, path):
+    """Each synchronous port bit with its clock, for the timer sessions."""
+    pairs = []
+    for name in sorted(bits):
+        kind, clock = port_timing(name)
+        if kind == "synchronous":
+            pairs.append((name, clock))
+    with open(path, "w") as target:
+        for name, clock in pairs:
+            target.write(f"{{{name}}} {clock}\n")
+    return dict(pairs)
+
+
+# -----------------------------------------------------------------------------
 # Layout tool sessions
 # -----------------------------------------------------------------------------
 
 def run_session(step, environment, log_path):
     env = dict(os.environ, READBACK_STEP=step, **environment)
-    tool = "openroad" if step == "views" else "sta"
+    tool = "openroad" if step in ("views", "wrapper") else "sta"
     command = [tool, "-exit", "-no_init", "-no_splash", "-threads", "2", TCL_SCRIPT]
     try:
         with open(log_path, "w") as log:
@@ -282,9 +379,9 @@ def check_lef(session, die, def_pins, ports, report):
     report.show(f"LEF: {len(signal)} signal pins, {len(lef_pins) - len(signal)} supply pins")
 
     report.none_of(set(ports) - set(signal), "LEF: ports without a pin")
-    report.none_of(set(signal) - set(ports), "LEF: pins that are no port of the netlist")
+    report.none_of(set(signal) - set(ports), "LEF: pins that are no port of the RTL top")
     report.none_of([f"{pin} is {signal[pin]['direction']}" for pin in set(signal) & set(ports) if signal[pin]["direction"] != ports[pin]],
-                   "LEF: directions other than the netlist's")
+                   "LEF: directions other than the RTL's")
 
     # Shapes against the DEF, in database units from the die's corner
     origin = (round(die[0] * dbu), round(die[1] * dbu))
@@ -324,9 +421,9 @@ def check_liberty(paths, session, top, ports, report):
         # Pins and directions, as this reader and the tool see them
         tool = {pin: direction for pin, direction in tool_pins.get(tool_libraries.get(path), {}).items() if pin in ports or "[" in pin}
         report.none_of(set(ports) - set(pins), f"{label}: ports without a pin")
-        report.none_of(set(pins) - set(ports), f"{label}: pins that are no port of the netlist")
+        report.none_of(set(pins) - set(ports), f"{label}: pins that are no port of the RTL top")
         report.none_of([f"{pin} is {pins[pin]['direction']}" for pin in set(pins) & set(ports) if pins[pin]["direction"] != ports[pin]],
-                       f"{label}: directions other than the netlist's")
+                       f"{label}: directions other than the RTL's")
         if path in tool_libraries:
             report.need(tool == {pin: pin_data["direction"] for pin, pin_data in pins.items()},
                         f"{label}: the layout tool reads other pins or directions than this reader")
@@ -390,6 +487,87 @@ def check_corners(arcs_by_corner, report):
         arc = f"{related} to {pin}" if related else pin
         report.need(False, f"corners: {arc} {kind} {table} mean {ss:.1f} / {tt:.1f} / {ff:.1f} at SS / TT / FF")
     report.need(len(out_of_order) <= 5, f"corners: {len(out_of_order) - 5} more arcs out of order")
+
+
+def check_rtl(bits, netlist, report):
+    report.show(f"RTL: {len(bits)} port bits")
+    report.none_of(set(bits) - set(netlist.ports), "netlist: RTL ports missing")
+    report.none_of(set(netlist.ports) - set(bits), "netlist: ports that are no port of the RTL top")
+    report.none_of([f"{port} is {netlist.ports[port]}" for port in set(bits) & set(netlist.ports) if netlist.ports[port] != bits[port]],
+                   "netlist: directions other than the RTL's")
+
+
+def session_slacks(lines):
+    """Setup and hold slack of every measured port, and the clock periods."""
+    slacks, clocks = {}, {}
+    for name, late, early in readback_lines(lines, "port_slack"):
+        try:
+            slacks[name] = (float(late), float(early))
+        except ValueError:
+            slacks[name] = None
+    for name, period in readback_lines(lines, "clock"):
+        clocks[name] = float(period)
+    return slacks, clocks
+
+
+def check_wrapper(lines, bits, label, report):
+    """The model and abstract link in a wrapper with every port bit connected."""
+    begin = next((index for index, line in enumerate(lines) if line.startswith("readback: link_begin")), None)
+    end = next((index for index, line in enumerate(lines) if line.startswith("readback: link_end")), None)
+    if not report.need(begin is not None and end is not None, f"{label}: the wrapper was not linked"):
+        return False
+    for line in lines[begin + 1:end]:
+        if TOOL_MESSAGE.match(line):
+            report.need(False, f"{label}: {line.strip()}")
+    if not report.need(lines[end].split()[2] == "0", f"{label}: link failed, {' '.join(lines[end].split()[3:])}"):
+        return False
+    connected = {words[0] for words in readback_lines(lines, "wrapper_pin")}
+    modelled = {words[0] for words in readback_lines(lines, "model_pin")}
+    report.none_of(set(bits) - connected, f"{label}: wrapper ports left unconnected")
+    report.none_of(set(bits) - modelled, f"{label}: wrapper ports without a model pin")
+    report.show(f"{label}: wrapper linked, {len(connected & set(bits))} of {len(bits)} port bits connected")
+    return True
+
+
+def port_arcs(slacks, clocks, port_clocks, bits):
+    """Setup and hold of each input, late and early clock-to-output of each
+    output, from slacks with zero port delays and no uncertainty."""
+    arcs = {}
+    for port, clock in port_clocks.items():
+        pair = slacks.get(port)
+        period = clocks.get(clock)
+        if pair is None or period is None or any(abs(value) > 1e20 for value in pair):
+            arcs[port] = None
+        elif bits[port] == "input":
+            arcs[port] = {"setup": period - pair[0], "hold": -pair[1]}
+        else:
+            arcs[port] = {"late output": period - pair[0], "early output": pair[1]}
+    return arcs
+
+
+def check_arcs(block, model, label, report):
+    """Each arc of the model against the block's own timing of the port."""
+    worst = {}
+    outside = []
+    missing = []
+    for port in sorted(block):
+        if block[port] is None or model.get(port) is None:
+            missing.append(port)
+            continue
+        for kind, value in block[port].items():
+            difference = model[port][kind] - value
+            allowed = max(ARC_TOLERANCE, ARC_SHARE * abs(value))
+            if abs(difference) > allowed:
+                outside.append(f"{port} {kind} {model[port][kind]:.1f} ps, block {value:.1f} ps")
+            if kind not in worst or abs(difference) > abs(worst[kind][0]):
+                worst[kind] = (difference, port, value)
+    report.none_of(missing, f"{label}: ports without timing in the block or the model")
+    report.none_of(outside, f"{label}: arcs outside the tolerance")
+    for kind in ("setup", "hold", "late output", "early output"):
+        if kind in worst:
+            difference, port, value = worst[kind]
+            report.show(f"{label}: {kind} largest difference {difference:+.2f} ps at {port} (block {value:.1f} ps)")
+    return worst
 
 
 def check_constraints(paths, environment, work, views, report):
@@ -516,8 +694,45 @@ def view_files(args, report):
     return files
 
 
-def run(args):
+def time_block(files, environment, work, corner):
+    """Port slacks of the final netlist with the corner's libraries."""
+    lines = run_session("block", dict(environment, READBACK_CORNER=CORNER_TAGS[corner],
+                                      READBACK_SPEF=os.path.abspath(files["spef"]),
+                                      READBACK_SDC=os.path.join(work, "block.sdc")),
+                        os.path.join(work, f"block_{corner}.log"))
+    return session_slacks(lines)
+
+
+def time_models(files, environment, work, bits, port_clocks, block_timing, report):
+    for corner in CORNERS:
+        label = f"wrapper {corner}"
+        try:
+            lines = run_session("wrapper", dict(environment, READBACK_MODEL=os.path.abspath(files[corner]),
+                                                READBACK_WRAPPER=os.path.join(work, "wrapper.v"),
+                                                READBACK_SDC=os.path.join(work, "wrapper.sdc")),
+                                os.path.join(work, f"wrapper_{corner}.log"))
+        except ReadError as problem:
+            report.need(False, f"{label}: {problem}")
+            continue
+        if not check_wrapper(lines, bits, label, report):
+            continue
+        if corner not in block_timing:
+            try:
+                block_timing[corner] = time_block(files, environment, work, corner)
+            except ReadError as problem:
+                report.need(False, f"block {corner}: {problem}")
+                continue
+        block = port_arcs(*block_timing[corner], port_clocks, bits)
+        model = port_arcs(*session_slacks(lines), port_clocks, bits)
+        report.arcs[corner] = check_arcs(block, model, f"arcs {corner}", report)
+
+
+def run(args, block_timing=None, quick=False):
+    """All checks of one views folder. The block's own timing is kept in
+    block_timing, so that doctored copies of the views reuse it."""
     report = Report()
+    report.arcs = {}
+    block_timing = {} if block_timing is None else block_timing
     files = view_files(args, report)
     os.makedirs(args.work, exist_ok=True)
 
@@ -530,8 +745,12 @@ def run(args):
 
     netlist = guarded("netlist", Netlist, files["netlist"])
     def_read = guarded("DEF", read_def_pins, files["def"])
+    rtl = guarded("RTL", read_rtl_ports, args.rtl, args.top)
     if netlist:
         report.show(f"netlist: {netlist.top}, {len(netlist.ports)} port bits, {len(netlist.instances)} instances")
+    bits = port_bits(rtl) if rtl else None
+    if bits and netlist:
+        check_rtl(bits, netlist, report)
 
     environment = {"READBACK_TOP": args.top, "READBACK_LEF": os.path.abspath(files["lef"]),
                    "READBACK_LIBERTY": " ".join(os.path.abspath(files[corner]) for corner in CORNERS),
@@ -540,18 +759,127 @@ def run(args):
 
     if session is not None:
         check_unread(session, report)
-    if netlist and def_read and session is not None:
-        guarded("LEF", check_lef, session, def_read[0], def_read[1], netlist.ports, report)
-    if netlist and session is not None:
+    if bits and def_read and session is not None:
+        guarded("LEF", check_lef, session, def_read[0], def_read[1], bits, report)
+    if bits and session is not None:
         paths = {corner: os.path.abspath(files[corner]) for corner in CORNERS}
-        arcs = guarded("Liberty", check_liberty, paths, session, args.top, netlist.ports, report)
+        arcs = guarded("Liberty", check_liberty, paths, session, args.top, bits, report)
         if arcs is not None:
             check_corners(arcs, report)
-    if netlist:
+
+    # Models in a wrapper against the block's own timing
+    func_sdc = os.path.join(args.views, f"{args.top}_func.sdc")
+    if bits and os.path.isfile(func_sdc):
+        write_wrapper(rtl, args.top, os.path.join(args.work, "wrapper.v"))
+        write_wrapper_constraints(func_sdc, os.path.join(args.work, "wrapper.sdc"))
+        write_block_constraints(func_sdc, os.path.join(args.work, "block.sdc"))
+        port_clocks = write_port_clocks(bits, os.path.join(args.work, "port_clocks.txt"))
+        environment["READBACK_PORT_CLOCKS"] = os.path.join(args.work, "port_clocks.txt")
+        guarded("arcs", time_models, files, environment, args.work, bits, port_clocks, block_timing, report)
+
+    if netlist and not quick:
         guarded("SDC", check_constraints, files["sdc"], environment, args.work, args.views, report)
         guarded("SPEF", check_spef, files["spef"], netlist, report)
-    guarded("GDS", check_gds, files["gds"], args.top, report)
+    if not quick:
+        guarded("GDS", check_gds, files["gds"], args.top, report)
     return report
+
+
+# -----------------------------------------------------------------------------
+# Doctored views
+# -----------------------------------------------------------------------------
+
+def group_span(text, start):
+    """From a group's name to its closing brace."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return start, index + 1
+    raise ReadError("unbalanced group")
+
+
+def liberty_pin_span(text, pin):
+    match = re.search(rf'^\s*pin\s*\(\s*"?{re.escape(pin)}"?\s*\)', text, re.M)
+    if not match:
+        raise ReadError(f"no pin {pin}")
+    return group_span(text, match.start())
+
+
+def remove_liberty_pin(text, pin):
+    start, end = liberty_pin_span(text, pin)
+    return text[:start] + text[end:]
+
+
+def shift_setup_arc(text, pin, shift):
+    start, end = liberty_pin_span(text, pin)
+    kind = text.index("timing_type : setup_rising", start, end)
+    timing_start, timing_end = group_span(text, text.rindex("timing()", start, kind))
+
+    def shifted(values):
+        return re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group()) + shift:.2f}", values.group())
+
+    timing = re.sub(r"values\s*\(.*?\);", shifted, text[timing_start:timing_end], flags=re.S)
+    return text[:timing_start] + timing + text[timing_end:]
+
+
+def remove_lef_pin(text, pin):
+    changed, count = re.subn(rf"^\s*PIN {re.escape(pin)}\n.*?^\s*END {re.escape(pin)}\n", "", text, count=1, flags=re.M | re.S)
+    if not count:
+        raise ReadError(f"no LEF pin {pin}")
+    return changed
+
+
+DOCTORED = (
+    ("liberty_pin", "ss Liberty without the pin lnk_up", "ss", lambda text: remove_liberty_pin(text, "lnk_up"), "lnk_up"),
+    ("setup_shift", "ss setup arc of lnk_acknak_valid 20 ps later", "ss",
+     lambda text: shift_setup_arc(text, "lnk_acknak_valid", 20.0), "lnk_acknak_valid setup"),
+    ("lef_pin", "LEF without the pin lnk_credit_valid", "lef", lambda text: remove_lef_pin(text, "lnk_credit_valid"), "lnk_credit_valid"),
+)
+
+
+def self_test(args):
+    """The views as they are, then doctored copies, each of which must fail."""
+    block_timing = {}
+    clean = run(args, block_timing)
+    print_report(clean, "views readback")
+    failures = 0
+    for name, change, view, doctor, expected in DOCTORED:
+        folder = os.path.join(args.work, "self_test", name)
+        views = os.path.join(folder, "views")
+        os.makedirs(views, exist_ok=True)
+        doctored = f"{args.top}.lef" if view == "lef" else f"{args.top}_{view}.lib"
+        for entry in os.listdir(args.views):
+            target = os.path.join(views, entry)
+            if os.path.lexists(target):
+                os.remove(target)
+            if entry == doctored:
+                with open(os.path.join(args.views, entry)) as source:
+                    text = doctor(source.read())
+                with open(target, "w") as copy:
+                    copy.write(text)
+            else:
+                os.symlink(os.path.abspath(os.path.join(args.views, entry)), target)
+        case = argparse.Namespace(**dict(vars(args), views=views, work=os.path.join(folder, "work")))
+        report = run(case, block_timing, quick=True)
+        new = [miss for miss in report.misses if miss not in clean.misses]
+        caught = [item for item in report.items + new if expected in item and item not in clean.items]
+        failures += not caught
+        print(f"{'FAIL as expected' if caught else 'NOT CAUGHT'}: {change}")
+        for miss in new:
+            print(f"  MISS {miss}")
+    print(f"views readback self-test: {'PASS' if not failures else 'FAIL'}, {len(DOCTORED) - failures} of {len(DOCTORED)} doctored views caught")
+    return failures == 0 and not clean.misses
+
+
+def print_report(report, title):
+    print("\n".join(report.lines))
+    for miss in report.misses:
+        print(f"MISS {miss}")
+    print(f"{title}: {'FAIL' if report.misses else 'PASS'}, {len(report.misses)} misses")
 
 
 def main():
@@ -561,14 +889,15 @@ def main():
     parser.add_argument("--spef", help="parasitics; default 6_final.spef among the views")
     parser.add_argument("--gds", help="layout; default 6_final.gds among the views")
     parser.add_argument("--top", default="gandak_epb")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "gandak_epb.sv"), help="RTL of the top")
     parser.add_argument("--work", default="build/gandak_epb/reports/views_readback", help="folder for the session logs")
+    parser.add_argument("--self-test", action="store_true", help="also run on doctored copies of the views, each of which must fail")
     args = parser.parse_args()
 
+    if args.self_test:
+        sys.exit(0 if self_test(args) else 1)
     report = run(args)
-    print("\n".join(report.lines))
-    for miss in report.misses:
-        print(f"MISS {miss}")
-    print(f"views readback: {'FAIL' if report.misses else 'PASS'}, {len(report.misses)} misses")
+    print_report(report, "views readback")
     sys.exit(1 if report.misses else 0)
 
 

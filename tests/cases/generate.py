@@ -756,6 +756,16 @@ NEIGHBOUR_GAPS = [24, 28, 32]
 RUNT_PAIRS = [(285, 7), (320, 7), (285, 1), (320, 1), (319, 4), (333, 4), (381, 7)]
 
 
+# Stored frames of 68 to 76 bytes, a leader, and a frame of three TLPs whose
+# last one holds 77 or 78 bytes, so that its length while open gives a last
+# TLP of 4 to 7 words
+OPEN_STORED = [68, 72, 76]
+OPEN_GAPS = [7, 9, 11, 13, 15, 17]
+OPEN_LEADERS = [93, 97, 100, 144, 157, 159]
+OPEN_CUT = [589, 590]
+OPEN_SEPARATION_BLOCKS = 30
+
+
 def run_neighbours():
     run = Run("neighbours", 101, am_interval=127)
     deliver = FLAG_DELIVER
@@ -782,6 +792,18 @@ def run_neighbours():
         run.frame(leader, cut=True, good=good, flags=deliver if good else bad_ct)
         run.runt(runt)
         run.frame(300, cut=group % 3 == 0, flags=deliver, gap=RESERVATION_GAP_BLOCKS + group % 5)
+
+    # A short stored frame, then two bad cut-through frames back to back, all
+    # behind the runts above. The stored frame is ready while the second one
+    # is open, so the deadline test must count that frame's last TLP at the
+    # shortest length seen, and each frame must still find its staging space.
+    for cut in OPEN_CUT * 2:
+        for leader in OPEN_LEADERS:
+            for stored in OPEN_STORED:
+                for gap in OPEN_GAPS:
+                    run.frame(stored, cut=False, flags=deliver, gap=gap)
+                    run.frame(leader, cut=True, good=False, flags=bad_ct)
+                    run.frame(cut, cut=True, good=False, flags=bad_ct, gap=OPEN_SEPARATION_BLOCKS)
     return run
 
 

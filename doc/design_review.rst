@@ -121,7 +121,7 @@ sections 2, 7.1 and 9).
 3 Findings After the Review
 ===========================
 
-The bench and its random probes found two further cases, given in the
+The bench and its random probes found three further cases, given in the
 following table.
 
 ====  ========  ==============================================  ==============================================  ============================================
@@ -141,15 +141,23 @@ N2    high      A cut-through frame whose tail word was         The bypass is fi
                 replaced the tail, and the last TLP went out
                 nullified with that frame's bytes, counted as
                 an overflow drop.
+N3    high      A runt's end overwrote the staging space        A runt's end writes the projection only when    neighbours run, its last 432 groups of a
+                projected for the frame admitted just before    it is the frame being admitted (no admission    stored 68 to 76-byte frame, a leader and
+                it, so a few words of staging space stayed      in flight behind it), so no space stays in      two bad 589 and 590-byte cut-through
+                in use for every runt. After a few hundred      use after a runt.                               frames (fails on commit f7397a4: frame 258
+                runt groups, cut-through frames found too                                                       is never delivered; passes on 5b8346d)
+                little space and were wrongly stored.
 ====  ========  ==============================================  ==============================================  ============================================
 
 4 Results
 =========
 
-Every covering run passes on the RTL of commit 3cfe585, as given in the
+Every covering run passes on the RTL of commit 5b8346d, as given in the
 following table. The top-level runs are the 12 runs of the sign-off bench
-(run bench-6), the unit benches were run with the scripts of the unit bench
-folder on the same commit, and the Murphi models pass under make model.
+in run signoff-6 (the bench runs of run bench-6 on commit 3cfe585 gave the
+same verdicts). The segmenter unit bench, all 21 cases, passes on commit
+5b8346d; the other unit benches and the Murphi models (make model) were run
+on commit 3cfe585, and their units did not change after it.
 
 ==========================  ============================================  ===========================
 Findings                    Runs                                          Result
@@ -169,9 +177,12 @@ C1                          replay run, segmenter case c1, flit layer     pass
                             test idle_fill_window, Murphi pipeline model
 C4                          every run (TLP address check), registers run  pass
 C5                          workload run, segmenter case c5               pass
-R11                         clock-tree stage of the layout flow           see run record release-1
+R11                         clock-tree stage of the layout flow           see run record signoff-6
 N1                          nullify_probe run                             pass, 10 cycles at most
 N2                          segmenter case bypass_tail, nullify_probe     pass
                             run
+N3                          neighbours run                                pass on 5b8346d (run
+                                                                          signoff-6); fails on
+                                                                          f7397a4
 ==========================  ============================================  ===========================
 

@@ -16,9 +16,18 @@ registers sit behind an AXI4-Lite port on the south edge. The ports and
 protocols are given in the Gandak-EPB interface specification, and sizes and
 budgets in the Gandak-EPB specification.
 
-At its first placement, with N_RINGS = 16, the die measures 264.4 x 166.9 um
-around a core of 260.1 x 162.5 um. The block is built with N_RINGS = 8, whose
-figures are to be measured, and the outline is fixed at RTL freeze.
+The block is built with N_RINGS = 8. Its outline was fixed at RTL freeze and
+is given in the following table, in um and um2.
+
+==========  ==================  ==========
+Outline     Width x height      Area
+==========  ==================  ==========
+Die         264.384 x 166.860   44,115.1
+Core        260.064 x 162.540   42,270.8
+==========  ==================  ==========
+
+The run signoff-6 (a clean checkout of commit 5b8346d) holds 94,438 placed
+standard cells as its SLVT count counts them, and 12 SRAM macros.
 
 2 Clocks
 ========
@@ -44,6 +53,27 @@ the pins adds to the block's own skew budget of 80 ps.
 
 The core_clk and cfg_clk pins sit at the middle of the south edge. Each
 rx_lclkN pin sits with its lane's data on the west edge.
+
+The constraints define the lane clocks with a period of 2.480 ns, 2 ps shorter
+than 402.83 MHz at +100 ppm (2.4822 ns). That period is a multiple of 40 ps like
+the periods of core_clk and cfg_clk, so the timer finds a common period of
+31 ns and 62 ns instead of searching 1,241 ns. Every lane path is asynchronous
+to the core, so the shorter period only tightens the lane domain's own paths.
+
+The block's clock trees at its pins are given in the following table, from
+run signoff-6 at the slow and fast corners. A top that balances its own
+trees to the block uses these insertion delays.
+
+=============  ====================  ====================  ==========
+Clock          Insertion, SS (ps)    Insertion, FF (ps)    Skew, SS
+=============  ====================  ====================  ==========
+core_clk       309.4                 192.9                 37.2
+cfg_clk        307.3                 195.2                 17.6
+rx_lclk0       170.2                 103.8                 11.7
+rx_lclk1       150.0                 92.4                  8.1
+rx_lclk2       152.6                 94.5                  8.9
+rx_lclk3       156.7                 96.0                  7.9
+=============  ====================  ====================  ==========
 
 3 Resets
 ========
@@ -108,10 +138,14 @@ block is tested.
 5 Power and IR Drop
 ===================
 
-The block's supply nets are VDD and VSS. They reach the block on its M9 mesh at
-the feed points that the flow's power settings state. These positions are
-provisional until the chip grid is known, and the chip's power connections
-must land on them or the block's IR analysis must be repeated.
+The block's supply nets are VDD and VSS. They reach the block on its M9 mesh,
+1.9 um straps every 5.9 um, and the block's IR analysis feeds them from a
+model of the chip's flip-chip bumps: a 40 um array in four rows, 23.4 um from
+the south and north die edges and 40 um apart, with a bump every 20 um along a
+row, VDD and VSS alternating and each row shifted by one bump, so that each net
+has a bump every 40 um in both directions. Each bump feeds the M9 strap of its
+net nearest to its centre. The chip's bumps must land on these positions, or
+the block's IR analysis must be repeated with the chip's own.
 
 Static IR drop at the chip's supply is the sum of the chip grid's drop to the
 block's feed points and the block's own drop from the feed points to its
@@ -125,29 +159,73 @@ Block    3% (21 mV at 0.70 V)    feed points to every cell and macro pin
 Chip     the total less 3%       bumps to the block's feed points
 =======  ======================  ======================================
 
-The block's figure is to be measured at the workload's activity. The macros are
+Run signoff-6 measured the figures in the following table at the
+workload's activity, in func mode at the typical corner. The macros are
 counted at full activity, 3.0 mW for each of the 4 replay SRAMs and 1.5 mW for
-each of the 8 smaller SRAMs, 24 mW in all. The cell power is to be measured.
+each of the 8 smaller SRAMs, 24 mW in all, since their Liberty views carry no
+power.
+
+=============================  ==============================
+Quantity                       Run signoff-6
+=============================  ==============================
+Block power, TT, workload       120.9 mW
+Macros (fixed figures)         79.5 mW as the sign-off command
+                               counts them at this activity
+Clock network                  9.7 mW
+Sequential cells               22.8 mW
+Combinational cells            8.9 mW
+Leakage, TT                    1.74 mW
+Worst static drop, VDD         1.45% (10.2 mV), deskew SRAM of
+                               lane 3
+Worst static drop, VSS         1.59% (11.1 mV), deskew SRAM of
+                               lane 0
+=============================  ==============================
 
 6 Hand-Off Views
 ================
 
-The block is handed over with the views in the following table. All are built
-by the project's Makefile from its own checkout.
+``make views`` builds the views in the following table into
+``build/gandak_epb/views`` from the repository's own checkout, and
+``make signoff`` builds them with the layout.
 
-=======================  ============================================================
-View                     Content
-=======================  ============================================================
-GDS                      final layout, standard cells and macros merged
-LEF                      abstract with pins, obstructions and the supply pins on M9
-Liberty                  one timing model per corner (slow, typical and fast)
-Netlist                  final Verilog netlist with the scan chains stitched
-SPEF                     extracted parasitics, one set (one set of kit rules)
-SDC, func                functional constraints, resolved on the final design
-SDC, shift               scan shift constraints at 4 ns, resolved likewise
-Pin order                pin names, sides and positions (``make pin-order``)
-Scan order               scan chains in shift order (``make scan-order``)
-=======================  ============================================================
+=========================  ==============================  ======================================================
+View                       File                            Content
+=========================  ==============================  ======================================================
+GDS                        ``6_final.gds``                 final layout, standard cells and macros merged
+LEF                        ``gandak_epb.lef``              abstract with pins, obstructions and the supply pins
+Liberty                    ``gandak_epb_ss.lib`` and       one timing model per corner, each written in a session
+                           ``_tt``, ``_ff``                of its own
+Netlist                    ``gandak_epb.v``                final Verilog netlist with the scan chains stitched
+SPEF                       ``6_final.spef``                extracted parasitics, one set (one set of kit rules)
+SDC, func                  ``gandak_epb_func.sdc``         functional constraints, resolved on the final design
+SDC, shift                 ``gandak_epb_shift.sdc``        scan shift constraints at 4 ns, resolved likewise
+Pin order                  ``gandak_epb_pins.csv``         side, order, port, direction, layer and centre in um
+Scan order                 ``gandak_epb_scan_order.csv``   every chain's ports, clock domain, length and flops
+=========================  ==============================  ======================================================
+
+The Liberty models are written from the functional SDC without its port
+drivers, so that a top does not count a driver twice. Their setup and hold
+arcs include the block's derates of 5%, early and late, but their
+clock-to-output arcs do not, so a top must apply a late derate of 1.05 and an
+early one of 0.95 to the model, as the block's own constraints do; without it
+the model reads about 19 ps early on flit_eof at SS.
+
+``make views-readback`` reads the views back as integration would. The LEF
+and each Liberty model are loaded around a wrapper that instantiates the
+block, every port of the RTL top must appear in the netlist, the LEF and each
+model with the same direction and width, and the setup, hold and
+clock-to-output arc of each synchronous port bit must agree with the block's
+own timing of the final netlist within 2 ps or 1% of the arc, whichever is
+larger. In run signoff-6 the readback fails: the hold arcs of five
+configuration inputs (s_axil_awaddr[10], s_axil_wdata[1], s_axil_wstrb[1],
+s_axil_wstrb[2] and one or two more) are 4 to 11 ps larger in the model than in the
+block's own timing (256.1 ps against 246.3 ps for s_axil_awaddr[10] at SS),
+while all other arcs agree within 2.3 ps. The model is pessimistic there,
+so a top that meets it meets the block; the cause is open (section 8). On
+the views of the previous layout (run signoff-5) the largest difference was
+0.74 ps.
+``make views-readback-self-test`` shows a removed Liberty pin, a setup arc
+shifted by 20 ps and a removed LEF pin each failing.
 
 Every timing figure that involves the SRAMs rests on their typical-only views,
 so the block's Liberty models are estimates there and carry a 10% derate on
@@ -170,11 +248,32 @@ core_clk        in     the shift clock, 4 ns (250 MHz)
 
 No chain mixes functional clock domains, so no lockup latch is needed. The 16
 chains are stitched per domain: one for each lane clock, one for cfg_clk and
-eleven for core_clk, which are balanced within 2% of each other. The placed
-design has 22,129 registers on its chains (run route-2). The core_clk chains
-hold 1,711 or 1,712 flops, the cfg_clk chain 924 and each lane chain 595, so a
+eleven for core_clk, which are balanced within 2% of each other. The
+run signoff-6 has 22,134 registers on its chains. The core_clk chains hold
+1,711 to 1,712 flops, the cfg_clk chain 924 and each lane chain 595, so a
 load takes 6.85 us of shift at 4 ns, and the chip's test time must allow for
 it. The scan ports have 1.0 ns budgets in shift mode and 500 ps in functional
 mode, where the tester holds them. The scan order of every chain is written by
 the stitch at placement. Scan_mode must be low and scan_en low in functional
 operation.
+
+8 Known Limits
+==============
+
+The chip team should note the following.
+
+* Hold at the inputs of the replay SRAMs is the block's smallest hold margin
+  (+4.5 ps at FF in func mode in run signoff-6; +3.6 ps in shift mode
+  on a lane elastic buffer), on the macros' typical views. Flat
+  timing at the top can read a few picoseconds worse than the block alone.
+* The SRAM macros have typical views only, with a 10% derate.
+* The FCS-to-nullify bound of 12 cycles is shown by the bench's measurements
+  (10 cycles at most over the sign-off runs and random back-to-back
+  sequences), not by a proof (Gandak-EPB specification, section 4.7).
+* Macro power is an estimate from the figures above, and IR drop was
+  analysed with the bump model of section 5.
+
+* The views readback fails in run signoff-6 on the hold arcs of five
+  configuration inputs at most, which the Liberty models give 4 to 11 ps
+  larger than the block's own timing (section 6). The models are pessimistic
+  there; the cause is open, and no release is declared on that run.

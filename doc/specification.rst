@@ -103,10 +103,10 @@ The excess over the estimate is registers that this specification calls for:
 the deskew read-ahead buffers and input registers (about 7,800 flops), the four
 elastic buffers (about 2,300) and the 1,152 pass-through flops. The planned
 size is therefore about 80,600 cells and 22,100 registers at N_RINGS = 8. No
-function is cut and no logic is added to meet the estimate. The frozen RTL
-synthesizes to 80,636 cells (run route-2) with 22,129 registers (run route-1),
-and the placed design holds 96,649 cells after the clock trees, repair and port
-buffers (run route-2).
+function is cut and no logic is added to meet the estimate. The RTL of commit
+5b8346d synthesizes to 80,409 cells with 22,134 registers, and the routed design
+holds 94,438 cells after the clock trees, repair and port buffers (run
+signoff-6).
 
 A frame copies its ring's base address and current offset into a context of
 its own when it is admitted, and builds every TLP from that copy. Register
@@ -550,17 +550,17 @@ The die area, 44,115 um2, is a sign-off goal.
 The planned size of section 2 and the outline are compared with the frozen
 design in the following table.
 
-=========================  ====================  ======================  ========
+=========================  ====================  ======================  =========
 Quantity                   Planned               Measured                Run
-=========================  ====================  ======================  ========
-Cells, synthesis           about 80,600          80,636                  route-2
-Registers                  about 22,100          22,129                  route-1
-Cells, placed              not planned           96,649                  route-2
-Core                       1.6:1                 260.064 x 162.540 um    route-2
-Die                        44,115 um2            264.384 x 166.860 um    route-2
-Starting utilization       52%                   51.7%                   route-2
-Utilization, routed        not planned           56%                     route-2
-=========================  ====================  ======================  ========
+=========================  ====================  ======================  =========
+Cells, synthesis           about 80,600          80,409                  signoff-6
+Registers                  about 22,100          22,134                  signoff-6
+Cells, placed              not planned           94,438                  signoff-6
+Core                       1.6:1                 260.064 x 162.540 um    signoff-6
+Die                        44,115 um2            264.384 x 166.860 um    signoff-6
+Starting utilization       52%                   52%                     signoff-6
+Utilization, routed        not planned           55.5%                   signoff-6
+=========================  ====================  ======================  =========
 
 7.2 Pins
 --------
@@ -640,7 +640,9 @@ fakeregfile_128x64     8      1.5             12.0
 All macros             12                     24.0
 =====================  =====  ==============  ===========
 
-The cell power is to be measured by the workload run. The feed points model
+Run signoff-6 measured 120.9 mW at the workload in func mode at TT, of
+which the sign-off command counts 79.5 mW in the macros, and a worst static
+drop of 1.45% on VDD and 1.59% on VSS, both at deskew SRAMs. The feed points model
 the chip's flip-chip bumps over the block: four rows 40 um apart, the first
 23.4 um from the south die edge, with a bump every 20 um along a row, centred
 on the die and at least 10 um from its edges (13 bumps a row, the first at
@@ -710,18 +712,19 @@ for cfg_clk and eleven for core_clk. The core_clk chains are balanced within
 1,710 flops, and a load takes about 6.9 us of shift at 4 ns, which the chip's
 test time allows for.
 
-The chains of the placed design are given in the following table (run route-6).
+The chains of the routed design are given in the following table (run
+signoff-6).
 
 ==================  ======  ===============
 Domain              Chains  Flops per chain
 ==================  ======  ===============
-core_clk            11      1,710 to 1,713
+core_clk            11      1,711 to 1,712
 cfg_clk             1       924
 rx_lclk0 to 3       4       595
-All                 16      22,129 (sum)
+All                 16      22,134 (sum)
 ==================  ======  ===============
 
-The longest chain, 1,713 flops, takes 6.85 us of shift per load.
+The longest chain, 1,712 flops, takes 6.85 us of shift per load.
 
 10 Verification
 ===============
@@ -857,8 +860,9 @@ Scan shift simulation               every chain shifts a pattern through
 Four-state simulation               no unknown control output after reset
 ==================================  ==============================================
 
-At the time of writing, synthesis and placement are recorded (section 7.1),
-and the top-level bench passes every run with 100% line rate and a largest
-nullify latency of 11 cycles (run record bench-3). Every other measured figure
-(routed area, slack after the clock tree, skew, power and IR drop) is to be
-measured, and figures that involve the SRAMs will be estimates.
+Run signoff-6, on a clean checkout of commit 5b8346d, passes every check of
+the sign-off command and the own layout, scan shift and four-state checks;
+the views readback fails on five hold arcs (Gandak-EPB integration notes,
+section 6), so no release is declared. Its figures stand in the Gandak-EPB run records; figures
+that involve the SRAMs are estimates from their typical views and the macro
+power of section 7.4.

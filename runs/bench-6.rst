@@ -151,7 +151,28 @@ formed from the bypass behind the next frame's words::
 The other 20 unit cases pass on both RTLs. Only the slot-0 form of the fault
 was hit; a tail word in slot 1 was never reached at this timing.
 
-6 Not Checked
+6 Runt Fault
+============
+
+A longer neighbours run, with 432 more groups of a stored 68 to 76-byte
+frame, its runts, a leader and two bad cut-through frames of 589 and 590
+bytes, fails on commit f7397a4::
+
+    frame 258 (589 bytes) was never delivered
+
+A runt's end wrote the staging space projected for the frame being admitted
+even when that frame was the one admitted before the runt, so a few words of
+staging space stayed in use after each runt, until cut-through frames found
+too little space and were stored (design review finding N3). Commit 5b8346d
+writes the projection only for the frame whose admission is still in flight
+behind the runt. On 5b8346d all 12 bench runs pass, with a largest nullify
+latency of 10 cycles in the bench runs made before the sign-off run and 9
+in run signoff-6, and the
+segmenter unit bench passes its 21 cases. The same run now catches mutant 7
+(u_segmenter.u_ct.next_plast[2] inverted), which survived in run signoff-5
+(run record signoff-6).
+
+7 Not Checked
 =============
 
 * That no sequence exceeds 12 cycles is shown by measurement only. The

@@ -32,6 +32,8 @@ route-4a   note 7    ECO        +86.6     0        +5.8 ps   0         0      95
 route-4b   note 7    ECO        +17.0     0        +5.0 ps   0         0      94,950 (6)  23,468 (routed, 4)
 route-5    370229c   ECO        +72.9     0        +6.7 ps   0         0      95,468 (6)  23,520 (routed, 4)
 route-6    dbe4f5f   ECO, GDS   +72.3     0        +3.4 ps   0         0      94,473 (6)  23,445 (routed, 4)
+route-8    f7397a4   ECO, GDS   +96.6     0        +6.3 ps   0         0      95,628 (6)  n/r (8)
+route-9    5b8346d   ECO, GDS   +79.5     0        +5.9 ps   0         0      94,438 (6)  23,463 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -56,6 +58,15 @@ Notes:
    adds the router's V1 corner spacing and is the layout of ``make signoff``
    from a clean checkout of dbe4f5f (signoff-3), whose final DEF was byte for
    byte that of the working build.
+8. The layout of run signoff-5: ``make signoff SIGNOFF_FLAGS=--record`` on
+   commit f7397a4 in a clone whose layout was rebuilt from synthesis, not a
+   clean checkout. Its cell area was not recorded in the run table; the
+   sign-off command recorded 15,515.2 um2 of cells. Route-7, the layout of
+   3cfe585, was judged at the flow's ECO (+76.9 ps, hold +4.7 ps) and
+   replaced by route-8 before sign-off.
+9. route-9 is the layout of run signoff-6, ``make signoff
+   SIGNOFF_FLAGS=--record`` from a clean clone of commit 5b8346d with an empty
+   build folder; the flow's ECO figures are from its report of the ECO stage.
 
 2 Records
 =========
@@ -74,3 +85,8 @@ The runs that decided something have a record each:
 * route-4a to route-6: closure of the IR drop, clock tree margins, the
   staging SRAM orientation, the V1 corner spacing and the timing audit's
   run time, and the whole sign-off run signoff-3 (``closure.rst``).
+* bench-6: the nullify bound, the word bypass fault and the runt fault,
+  found by bench runs and fixed in the RTL (``bench-6.rst``).
+* signoff-6: the whole sign-off run from a clean clone of commit 5b8346d,
+  with SIGNOFF PASS and the views readback's hold arc miss
+  (``signoff-6.rst``).

@@ -1,16 +1,16 @@
 name,figure,value
 gandak_epb,bench_line_rate_pct,100
-gandak_epb,bench_nullify_latency_cycles,10
-gandak_epb,cell_area_um2,15392.7
+gandak_epb,bench_nullify_latency_cycles,9
+gandak_epb,cell_area_um2,15410.4
 gandak_epb,core_area_um2,42270.8
 gandak_epb,die_area_um2,44115.1
 gandak_epb,excepted_endpoints,692
 gandak_epb,exceptions,16
-gandak_epb,hold_slack_ns,0.000963
+gandak_epb,hold_slack_ns,0.003602
 gandak_epb,max_delays_ns,0.8
 gandak_epb,period_ns,1
-gandak_epb,power_mw,121.365
-gandak_epb,setup_slack_ns,0.082893
-gandak_epb,synth_cells,80624
-gandak_epb,timed_endpoints,92625
-gandak_epb,wire_length_um,722886
+gandak_epb,power_mw,120.876
+gandak_epb,setup_slack_ns,0.09352
+gandak_epb,synth_cells,80409
+gandak_epb,timed_endpoints,92645
+gandak_epb,wire_length_um,719359

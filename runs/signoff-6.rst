@@ -121,9 +121,24 @@ One cause was tested: the views were written again from this run's final
 database with only one corner's libraries loaded in each session, in place
 of all three corners defined in one session. The readback of those views
 gave the same figures to the picosecond, so the several corners of one
-session are not the cause. The cause is not found; candidates not yet
-examined are the rise and fall edge that the block's timing and the model
-each report, and the input slew at which the wrapper reads the tables.
+session are not the cause.
+
+The block's own figure was then checked by hand with the readback's block
+constraints at SS (clock uncertainty set to 0 and an input delay of 0 on the
+port, as the readback sets them). s_axil_wstrb[2] has a single hold endpoint,
+u_regs.write_strb_q[2], reached on a falling data edge::
+
+    u_regs.write_strb_q[2]$_DFFE_PP_/D  required 291.56  actual 57.36  slack -234.20
+
+So the block requires 234.2 ps of hold on the falling edge, as the readback
+read, while the model's falling-edge table gives 245.07 ps at its smallest
+slews: the model, not the block's figure, carries the 10.9 ps. With the SDC's
+own 10 ps hold uncertainty the block's path reads 244.2 ps, within 1 ps of
+the model, which points at the model taking the hold uncertainty into these
+arcs and not into the others (s_axil_wstrb[0]: block 246.4 ps, model 246.2
+ps). That is not confirmed: the differences at TT (7.9 ps) and FF (6.0 ps) are
+not 10 ps, and what sets these five ports apart from the other 926 inputs
+with a hold arc was not found.
 
 The model is larger than the block's own requirement, so it is pessimistic
 for these inputs: a top that meets the model meets the block. The readback

@@ -16,6 +16,9 @@ TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIV_
 
 SYNTH_SCRIPT := tools/synth.tcl
 
+# The router's own commands, under the names that the layout scripts call
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(1) netlist, $(2) stages folder, $(3) reports folder, $(4) log
 define run_synthesis
 	rm -rf $(2) && mkdir -p $(2) $(3) $(dir $(4))
@@ -33,7 +36,7 @@ endef
 # $(1) stage script, $(2) log, $(3) the stage's environment
 define run_layout
 	mkdir -p $(dir $(2))
-	$(3) $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
+	$(3) LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 endef
 
 # Picture of a DEF; the viewer renders off screen without its window

@@ -88,7 +88,7 @@ FLOORPLAN   := $(STAGE_DIR)/1_floorplan.odb
 PLACED      := $(STAGE_DIR)/2_place.odb
 PLACED_DEF  := $(STAGE_DIR)/2_place.def
 PICTURE     := $(REPORTS)/placed.png
-FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/checks.tcl
+FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/checks.tcl $(LAYOUT_HOOKS)
 
 TECH_LEF    := $(BUILD)/tech/asap7_tech_router.lef
 

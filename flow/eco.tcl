@@ -29,7 +29,7 @@ report_checks -path_delay min -group_path_count 5 > $::env(REPORT_DIR)/eco_befor
 # Repair rounds: resize and buffer, route the touched nets, extract again
 # -----------------------------------------------------------------------------
 
-repair_routed_timing \
+routed_timing_repair \
   -rounds $eco_rounds \
   -setup_margin $eco_setup_margin \
   -hold_margin $eco_hold_margin \
@@ -38,8 +38,8 @@ repair_routed_timing \
 
 global_connect
 
-set markers [finish_route]
-set opens   [check_wiring]
+set markers [finish_routing]
+set opens   [wiring_faults]
 puts "FLOW: $markers routing markers and $opens wiring faults after the ECO"
 
 stage_checks 5_eco {

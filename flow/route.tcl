@@ -79,8 +79,8 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-set markers [finish_route]
-set opens   [check_wiring]
+set markers [finish_routing]
+set opens   [wiring_faults]
 puts "FLOW: $markers routing markers and $opens wiring faults after routing"
 
 # -----------------------------------------------------------------------------

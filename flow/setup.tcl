@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
+# The router's own commands under neutral names (routed_timing_repair,
+# finish_routing, wiring_faults, time_joint_inputs_apart)
+source $::env(LAYOUT_HOOKS)
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lef_dir  $platform/lef
 set lib_dir  $platform/lib/NLDM

@@ -13,6 +13,10 @@ load_design
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
+# Inputs of a gate that carry one signal are timed one arc at a time, as
+# sign-off times the block (integration notes, section on the timing views)
+time_joint_inputs_apart
+
 set folder $::env(VIEW_DIR)
 file mkdir $folder
 write_timing_model -corner $corner -library_name $::env(DESIGN_TOP)_$corner \

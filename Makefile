@@ -277,9 +277,20 @@ equiv: $(PLACED)
 # Bench and models
 # -----------------------------------------------------------------------------
 
-.PHONY: bench model
+.PHONY: bench model occupancy occupancy-self-test
 bench:
 	bash tests/run_bench.sh
+
+# Deskew queue occupancy over the bench's runs, against the derived need
+occupancy:
+	python3 tests/occupancy/run_occupancy.py --build $(BUILD)/occupancy
+
+# The same logs judged against a limit below the skew runs' occupancy must fail
+occupancy-self-test: occupancy
+	if python3 tests/occupancy/run_occupancy.py --build $(BUILD)/occupancy --reuse --limit 10 \
+	  > $(BUILD)/occupancy/self_test.log 2>&1; then cat $(BUILD)/occupancy/self_test.log; exit 1; fi
+	grep -q '^FAIL test=skew,case=skew_identity: 1[0-9] blocks held' $(BUILD)/occupancy/self_test.log
+	@echo "occupancy self-test: a limit of 10 blocks fails on the skew runs"
 
 -include model/model.mk
 
@@ -370,6 +381,7 @@ CI_STEP       = python3 scripts/ci_step.py
 ci:
 	$(MAKE) -j 2 ci-sources ci-layout
 	python3 scripts/check_layout.py --self-test
+	$(MAKE) occupancy-self-test
 	@echo "ci: every step passed or failed as listed in signoff/pending"
 
 # The sign-off command's source checks run beside the layout steps

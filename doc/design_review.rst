@@ -157,7 +157,9 @@ following table. The top-level runs are the 12 runs of the sign-off bench
 in run signoff-6 (the bench runs of run bench-6 on commit 3cfe585 gave the
 same verdicts). The segmenter unit bench, all 21 cases, passes on commit
 5b8346d; the other unit benches and the Murphi models (make model) were run
-on commit 3cfe585, and their units did not change after it.
+on commit 3cfe585, and their units did not change after it. Commit d629e77
+has the RTL of 5b8346d, and the 12 bench runs pass there too in run
+signoff-7, with the occupancy monitor of run occupancy-1.
 
 ==========================  ============================================  ===========================
 Findings                    Runs                                          Result
@@ -165,8 +167,9 @@ Findings                    Runs                                          Result
 R1, R2, R8, R10, C2, C6     fcs run, segmenter cases r1, r2, r8, r10,     pass, largest nullify
                             c2, c6, flit layer tests replay_hold and      latency 9 cycles
                             nak_at_commit, Murphi pipeline model
-R3                          skew_identity and skew_reordered runs,        pass
-                            deskew bench
+R3                          skew_identity and skew_reordered runs,        pass; queues hold 16 of 25
+                            deskew bench, occupancy monitor over the      blocks at most (run
+                            bench's runs                                  occupancy-1)
 R4, R5, R6, C3              resets and registers runs, segmenter cases    pass
                             r5 and c3, flit layer tests core_reset and
                             link_drop, register bench
@@ -177,7 +180,7 @@ C1                          replay run, segmenter case c1, flit layer     pass
                             test idle_fill_window, Murphi pipeline model
 C4                          every run (TLP address check), registers run  pass
 C5                          workload run, segmenter case c5               pass
-R11                         clock-tree stage of the layout flow           see run record signoff-6
+R11                         clock-tree stage of the layout flow           see run record signoff-7
 N1                          nullify_probe run                             pass, 10 cycles at most
 N2                          segmenter case bypass_tail, nullify_probe     pass
                             run

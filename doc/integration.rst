@@ -26,8 +26,9 @@ Die         264.384 x 166.860   44,115.1
 Core        260.064 x 162.540   42,270.8
 ==========  ==================  ==========
 
-The run signoff-6 (a clean checkout of commit 5b8346d) holds 94,438 placed
-standard cells as its SLVT count counts them, and 12 SRAM macros.
+The run signoff-7 (a clean checkout of commit d629e77, release 1.0) holds
+94,438 placed standard cells as its SLVT count counts them, and 12 SRAM
+macros.
 
 2 Clocks
 ========
@@ -61,7 +62,7 @@ the periods of core_clk and cfg_clk, so the timer finds a common period of
 to the core, so the shorter period only tightens the lane domain's own paths.
 
 The block's clock trees at its pins are given in the following table, from
-run signoff-6 at the slow and fast corners. A top that balances its own
+run signoff-7 at the slow and fast corners. A top that balances its own
 trees to the block uses these insertion delays.
 
 =============  ====================  ====================  ==========
@@ -159,14 +160,14 @@ Block    3% (21 mV at 0.70 V)    feed points to every cell and macro pin
 Chip     the total less 3%       bumps to the block's feed points
 =======  ======================  ======================================
 
-Run signoff-6 measured the figures in the following table at the
+Run signoff-7 measured the figures in the following table at the
 workload's activity, in func mode at the typical corner. The macros are
 counted at full activity, 3.0 mW for each of the 4 replay SRAMs and 1.5 mW for
 each of the 8 smaller SRAMs, 24 mW in all, since their Liberty views carry no
 power.
 
 =============================  ==============================
-Quantity                       Run signoff-6
+Quantity                       Run signoff-7
 =============================  ==============================
 Block power, TT, workload       120.9 mW
 Macros (fixed figures)         79.5 mW as the sign-off command
@@ -216,14 +217,22 @@ block, every port of the RTL top must appear in the netlist, the LEF and each
 model with the same direction and width, and the setup, hold and
 clock-to-output arc of each synchronous port bit must agree with the block's
 own timing of the final netlist within 2 ps or 1% of the arc, whichever is
-larger. In run signoff-6 the readback fails: the hold arcs of five
-configuration inputs (s_axil_awaddr[10], s_axil_wdata[1], s_axil_wstrb[1],
-s_axil_wstrb[2] and one or two more) are 4 to 11 ps larger in the model than in the
-block's own timing (256.1 ps against 246.3 ps for s_axil_awaddr[10] at SS),
-while all other arcs agree within 2.3 ps. The model is pessimistic there,
-so a top that meets it meets the block; the cause is open (section 8). On
-the views of the previous layout (run signoff-5) the largest difference was
-0.74 ps.
+larger.
+
+The views are written with the inputs of a gate that carry one signal timed
+one arc at a time, as the block's sign-off timing reads them. The router's
+timer takes such inputs as switching together by default, which makes the
+early arrival through them earlier; the synthesized netlist has about 14,000
+such gates (an AO32 with one net on A2 and A3, for example). Written that way,
+the hold arcs of s_axil_wstrb[1], s_axil_wstrb[2], s_axil_wdata[1] and
+s_axil_awaddr[10] were 9.8 to 10.9 ps larger at SS than the block's sign-off
+timing, and the readback failed (run signoff-6). Flat timing of the block at a
+top, in a tool that takes joined inputs as switching together, reads hold
+through such gates up to about 10 ps more pessimistically than sign-off does.
+In run signoff-7 the readback passes: every setup, hold and clock-to-output
+arc of the three models agrees with the block's own timing within 0.57 ps
+(hold at rx_data3[40], SS).
+
 ``make views-readback-self-test`` shows a removed Liberty pin, a setup arc
 shifted by 20 ps and a removed LEF pin each failing.
 
@@ -249,7 +258,7 @@ core_clk        in     the shift clock, 4 ns (250 MHz)
 No chain mixes functional clock domains, so no lockup latch is needed. The 16
 chains are stitched per domain: one for each lane clock, one for cfg_clk and
 eleven for core_clk, which are balanced within 2% of each other. The
-run signoff-6 has 22,134 registers on its chains. The core_clk chains hold
+run signoff-7 has 22,134 registers on its chains. The core_clk chains hold
 1,711 to 1,712 flops, the cfg_clk chain 924 and each lane chain 595, so a
 load takes 6.85 us of shift at 4 ns, and the chip's test time must allow for
 it. The scan ports have 1.0 ns budgets in shift mode and 500 ps in functional
@@ -263,7 +272,7 @@ operation.
 The chip team should note the following.
 
 * Hold at the inputs of the replay SRAMs is the block's smallest hold margin
-  (+4.5 ps at FF in func mode in run signoff-6; +3.6 ps in shift mode
+  (+4.5 ps at FF in func mode in run signoff-7; +3.6 ps in shift mode
   on a lane elastic buffer), on the macros' typical views. Flat
   timing at the top can read a few picoseconds worse than the block alone.
 * The SRAM macros have typical views only, with a 10% derate.
@@ -272,8 +281,3 @@ The chip team should note the following.
   sequences), not by a proof (Gandak-EPB specification, section 4.7).
 * Macro power is an estimate from the figures above, and IR drop was
   analysed with the bump model of section 5.
-
-* The views readback fails in run signoff-6 on the hold arcs of five
-  configuration inputs at most, which the Liberty models give 4 to 11 ps
-  larger than the block's own timing (section 6). The models are pessimistic
-  there; the cause is open, and no release is declared on that run.

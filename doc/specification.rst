@@ -104,9 +104,9 @@ the deskew read-ahead buffers and input registers (about 7,800 flops), the four
 elastic buffers (about 2,300) and the 1,152 pass-through flops. The planned
 size is therefore about 80,600 cells and 22,100 registers at N_RINGS = 8. No
 function is cut and no logic is added to meet the estimate. The RTL of commit
-5b8346d synthesizes to 80,409 cells with 22,134 registers, and the routed design
+d629e77 synthesizes to 80,409 cells with 22,134 registers, and the routed design
 holds 94,438 cells after the clock trees, repair and port buffers (run
-signoff-6).
+signoff-7).
 
 A frame copies its ring's base address and current offset into a context of
 its own when it is admitted, and builds every TLP from that copy. Register
@@ -195,6 +195,10 @@ Spare of 25                           4.9
 
 The 125 queue entries use 125 of the 128 SRAM words. The 2-bit sync header of
 each entry is kept in flops beside the SRAM (250 flops per lane).
+
+Measured over the 12 bench runs with a monitor of every queue, the largest
+occupancy is 16 blocks, in the skew runs at 180 ns, and the look-ahead leads
+the output reader by 2 entries at most (run occupancy-1, ``make occupancy``).
 
 With the identity lane map, one SRAM holds five consecutive logical lanes, and
 its single read port cannot deliver two of them in one cycle. Each SRAM
@@ -553,13 +557,13 @@ design in the following table.
 =========================  ====================  ======================  =========
 Quantity                   Planned               Measured                Run
 =========================  ====================  ======================  =========
-Cells, synthesis           about 80,600          80,409                  signoff-6
-Registers                  about 22,100          22,134                  signoff-6
-Cells, placed              not planned           94,438                  signoff-6
-Core                       1.6:1                 260.064 x 162.540 um    signoff-6
-Die                        44,115 um2            264.384 x 166.860 um    signoff-6
-Starting utilization       52%                   52%                     signoff-6
-Utilization, routed        not planned           55.5%                   signoff-6
+Cells, synthesis           about 80,600          80,409                  signoff-7
+Registers                  about 22,100          22,134                  signoff-7
+Cells, placed              not planned           94,438                  signoff-7
+Core                       1.6:1                 260.064 x 162.540 um    signoff-7
+Die                        44,115 um2            264.384 x 166.860 um    signoff-7
+Starting utilization       52%                   52%                     signoff-7
+Utilization, routed        not planned           55.5%                   signoff-7
 =========================  ====================  ======================  =========
 
 7.2 Pins
@@ -640,7 +644,7 @@ fakeregfile_128x64     8      1.5             12.0
 All macros             12                     24.0
 =====================  =====  ==============  ===========
 
-Run signoff-6 measured 120.9 mW at the workload in func mode at TT, of
+Run signoff-7 measured 120.9 mW at the workload in func mode at TT, of
 which the sign-off command counts 79.5 mW in the macros, and a worst static
 drop of 1.45% on VDD and 1.59% on VSS, both at deskew SRAMs. The feed points model
 the chip's flip-chip bumps over the block: four rows 40 um apart, the first
@@ -713,7 +717,7 @@ for cfg_clk and eleven for core_clk. The core_clk chains are balanced within
 test time allows for.
 
 The chains of the routed design are given in the following table (run
-signoff-6).
+signoff-7).
 
 ==================  ======  ===============
 Domain              Chains  Flops per chain
@@ -860,9 +864,9 @@ Scan shift simulation               every chain shifts a pattern through
 Four-state simulation               no unknown control output after reset
 ==================================  ==============================================
 
-Run signoff-6, on a clean checkout of commit 5b8346d, passes every check of
-the sign-off command and the own layout, scan shift and four-state checks;
-the views readback fails on five hold arcs (Gandak-EPB integration notes,
-section 6), so no release is declared. Its figures stand in the Gandak-EPB run records; figures
+Run signoff-7, on a clean checkout of commit d629e77 (release 1.0), passes
+every check of the sign-off command and every own check: the layout, scan
+shift and four-state checks and the views readback (Gandak-EPB integration
+notes, section 6). Its figures stand in the Gandak-EPB run records; figures
 that involve the SRAMs are estimates from their typical views and the macro
 power of section 7.4.

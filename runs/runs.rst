@@ -34,6 +34,7 @@ route-5    370229c   ECO        +72.9     0        +6.7 ps   0         0      95
 route-6    dbe4f5f   ECO, GDS   +72.3     0        +3.4 ps   0         0      94,473 (6)  23,445 (routed, 4)
 route-8    f7397a4   ECO, GDS   +96.6     0        +6.3 ps   0         0      95,628 (6)  n/r (8)
 route-9    5b8346d   ECO, GDS   +79.5     0        +5.9 ps   0         0      94,438 (6)  23,463 (routed, 4)
+route-10   d629e77   ECO, GDS   +79.5     0        +5.9 ps   0         0      94,438 (6)  23,463 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -67,6 +68,11 @@ Notes:
 9. route-9 is the layout of run signoff-6, ``make signoff
    SIGNOFF_FLAGS=--record`` from a clean clone of commit 5b8346d with an empty
    build folder; the flow's ECO figures are from its report of the ECO stage.
+10. route-10 is the layout of run signoff-7, ``make signoff
+    SIGNOFF_FLAGS=--record`` from a clean clone of commit d629e77 with an
+    empty build folder. No RTL, constraint or layout setting changed since
+    route-9, and its final DEF is byte for byte that of route-9's revision
+    built in the working checkout; only the timing views differ.
 
 2 Records
 =========
@@ -90,3 +96,8 @@ The runs that decided something have a record each:
 * signoff-6: the whole sign-off run from a clean clone of commit 5b8346d,
   with SIGNOFF PASS and the views readback's hold arc miss
   (``signoff-6.rst``).
+* occupancy-1: the deskew queue occupancy over the bench's runs
+  (``occupancy-1.rst``).
+* signoff-7: the release run, a clean clone of commit d629e77, with SIGNOFF
+  PASS, every own check passing and the cause of the readback miss
+  (``signoff-7.rst``).

@@ -142,7 +142,9 @@ with a hold arc was not found.
 
 The model is larger than the block's own requirement, so it is pessimistic
 for these inputs: a top that meets the model meets the block. The readback
-stays failing and listed; release 1.0 is not declared on this run.
+stays failing and listed; release 1.0 is not declared on this run. (The
+cause, the router's joint-input timing, was found afterwards: run record
+signoff-7, section 4.)
 
 5 Continuous Integration
 ========================

@@ -74,6 +74,18 @@ Mutants, coverage and the bench::
     branches         97.829 % (at least 90), 856 of 875 covered
     bench            line rate 100 %; nullify latency 9 cycles (8 to 10 over the runs)
 
+The bench's recorded nullify figure is 9 cycles; the largest measured
+latency, as section 4.7 of the Gandak-EPB specification counts it, is 10 cycles, in
+the nullify_probe run (cut-through frames with bad FCS behind frames whose
+last chunks leave deskew with few gaps, run record bench-6) and the
+neighbours run, both on the RTL and in the gate-level runs of the final
+netlist from every start state, against the bound of 12::
+
+    bench   run.test=fcs,case=nullify_probe  nullify latency: register 10 cycles over 2304 samples
+    bench   run.test=fcs,case=neighbours     nullify latency: register 10 cycles over 998 samples
+    gatesim final, both runs, seed1 to seed3 and ones: FIGURE nullify_latency_cycles 10
+    gatesim final, the other ten runs: 8 or 9 cycles
+
 Survivors 11, 27 and 28 remain, as in run signoff-6 (run record bench-5,
 section 4). Cells: 80,409 synthesized, 94,438 placed; 22,134 registers;
 wire length 719,359 um; no router or judged DRC marker.

@@ -187,5 +187,20 @@ check's self-tests).
 ==============
 
 ``signoff run signoff/gandak_epb.toml -j 8 --release --out
-build/signoff/release`` on the build of this run: running when this record
-was written; its result is added here when it ends.
+build/signoff/release`` on the build of this run, after it ended (87
+minutes), gives the release verdict, with the recorded figures compared
+against ``signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 739 s
+    PASS  bench        20 of 20 items passed, 1138 s
+    PASS  ir           2 of 2 items passed, 3245 s
+    PASS  drc          3 of 3 items passed, 4122 s
+    PASS  mutants      2 of 2 items passed, 4691 s
+    PASS  gatesim      24 of 24 items passed, 5188 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gandak_epb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives verdict PASS with the release bars applied and no check left
+out.

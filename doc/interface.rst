@@ -19,6 +19,11 @@ This document gives every port, format and rule that is seen from outside the
 block. Sizes, budgets and the floorplan are given in the Gandak-EPB
 specification. Cycle counts are in core_clk cycles unless stated otherwise.
 
+Two revisions are described. Revision 1.0 is the first release. Revision 1.1
+is built from it by a functional ECO that changes only the register port: ID
+reads 0x45504202, and a write to NULLIFY_LAT_MAX clears the nullify latency
+monitor (sections 9.2 and 9.3). Everything else is the same in both.
+
 2 Ports
 =======
 
@@ -571,7 +576,8 @@ the previous response of its kind has been taken.
 
 The responses are OKAY, SLVERR for a core-side register while the core domain
 is in reset, and DECERR for an unmapped address, whose reads return 0. Writes to
-read-only registers are ignored with OKAY. Unused bits read 0.
+read-only registers are ignored with OKAY. Unused bits read 0. A write to a
+core-side register answered SLVERR has no effect.
 
 9.2 Map
 -------
@@ -583,7 +589,7 @@ registers exist for r below N_RINGS, and the other addresses are unmapped.
 ==============  ===================  =====  ======  ==========  =====================================
 Address         Name                 Side   Access  Reset       Content
 ==============  ===================  =====  ======  ==========  =====================================
-0x000           ID                   cfg    RO      0x45504201  block identifier
+0x000           ID                   cfg    RO      see below   block identifier
 0x004           PARAMS               cfg    RO      N_RINGS     [5:0] N_RINGS
 0x008           CTRL                 cfg    RW      0           enables and cut-through mask
 0x00C           AM_INTERVAL          cfg    RW      16383       [13:0] blocks between markers, at least 40
@@ -593,7 +599,7 @@ Address         Name                 Side   Access  Reset       Content
 0x020           BLOCK_LOCK           C      RO      0           [19:0] block lock of stream 5N+s
 0x024           AM_LOCK              C      RO      0           marker lock and alignment
 0x028           LINK_STATUS          C      RO      0           link and credit state
-0x02C           NULLIFY_LAT_MAX      C      RO      0           nullify latency monitor
+0x02C           NULLIFY_LAT_MAX      C      RO, WC  0           nullify latency monitor
 0x040 + 4N      LANE_MAP_N           C      RO      0           logical lanes of lane N's streams
 0x100 + 4k      COUNTER_k            C      RO      0           event counter k, 0 to 15
 0x400 + 4r      RING_OFFSET_r        C      RO      0           [31:0] current byte offset of ring r
@@ -602,6 +608,10 @@ Address         Name                 Side   Access  Reset       Content
 0x808 + 16r     RING_SIZE_r          cfg    RW      0           [19:0] size in 4 KB pages
 0x80C + 16r     RING_CTRL_r          cfg    RW      0           [0] enable
 ==============  ===================  =====  ======  ==========  =====================================
+
+WC marks a register that a write clears, in revision 1.1 only. ID reads
+0x45504201 in revision 1.0 and 0x45504202 in revision 1.1, and NULLIFY_LAT_MAX
+is read-only in revision 1.0.
 
 9.3 Fields
 ----------
@@ -654,6 +664,17 @@ The nullify latency is measured for every cut-through frame whose status DW
 follows its last FCS byte, from the cycle in which the word holding that byte
 leaves deskew to the cycle in which the word carrying the status DW is at the
 east port. A LANE_MAP field is valid only while the stream's AM_LOCK bit is 1.
+
+In revision 1.1, any write to NULLIFY_LAT_MAX clears both of its fields, so
+that a new window can be measured without a core reset. The data and the
+strobes of the write are ignored, and the write is answered OKAY. The clear
+takes effect in the cfg_clk cycle after the write is accepted, which holds two
+core_clk cycles, and wins over a latency that completes in either of them. The
+first core_clk cycle whose latency is counted again is therefore the cycle in
+which BVALID rises. A latency whose FCS left deskew before the clear and whose
+status DW reaches the east port after it is counted in the new window with its
+whole latency. While the core domain is in reset, the write is answered SLVERR
+and has no effect, and the reset itself holds both fields at 0.
 
 The ring base is written through a shadow. A write of RING_BASE_LO_r goes to
 the ring's shadow, and a write of RING_BASE_HI_r commits the written high word
@@ -744,6 +765,19 @@ lnk_up falls in mid-TLP                         The flit is abandoned, the frame
                                                 DROP_LINK, and the first word after link-up is a header.
 lnk_up falls in the cycle of an Ack, Nak or     The Ack, Nak or credit return is ignored.
 credit return
+NULLIFY_LAT_MAX write and a latency that        The clear wins. The latency is not counted and does not set
+completes in either core_clk cycle of the       the largest value. A latency that completes in the cycle in
+cfg_clk cycle in which the write takes effect   which BVALID rises, or later, is counted in the new window.
+(revision 1.1)
+NULLIFY_LAT_MAX write and a read of it          The read returns 0 in both fields. Unlike a cfg-side
+accepted in the same cycle (revision 1.1)       register, the clear acts in the first core_clk cycle of the
+                                                cycle in which the read samples.
+NULLIFY_LAT_MAX write and the end of a core     The write is answered SLVERR if the core domain is still in
+reset (revision 1.1)                            reset in the cycle in which it takes effect, and OKAY
+                                                otherwise. Since the core domain leaves reset two to three
+                                                cycles after core_rst_n rises, the order is free for a write
+                                                accepted within that delay. Both fields read 0 afterwards in
+                                                either case.
 AXI request and cfg_rst_n                       The reset wins, and the request is not accepted.
 AM_INTERVAL write while the lanes are locked    The new interval applies at once. The lanes lose marker lock
                                                 and relock at the new interval. It is written with

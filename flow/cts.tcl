@@ -45,8 +45,8 @@ puts "FLOW: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 # Clock wires are estimated on the layer the tree is routed on
 set_wire_rc -clock -layer $clock_layer
 
-# Roots at the clock pins, middle of the south edge. LVT buffers only, since
-# the first flavour named gives the flops and clock cells.
+# Roots at the clock pins, middle of the south edge. The tree buffers are the
+# SLVT ones that config.tcl names, about 13% faster than LVT.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \

@@ -174,7 +174,8 @@ FINAL_DEF   := $(STAGE_DIR)/6_final.def
 FINAL_V     := $(STAGE_DIR)/6_final.v
 FINAL_SPEF  := $(STAGE_DIR)/6_final.spef
 FINAL_GDS   := $(STAGE_DIR)/6_final.gds
-FINAL_IN    := $(ECO_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/final.tcl
+FINAL_FROM  ?= $(ECO_DB)
+FINAL_IN    := $(FINAL_FROM) $(FUNC_SDC) $(FLOW_COMMON) flow/final.tcl
 FINAL_PNG   := $(REPORTS)/final.png
 FINAL_CLOCK_PNG := $(REPORTS)/final_clock.png
 VIEW_DIR    := $(BUILD)/views
@@ -189,11 +190,11 @@ $(STAMPS)/eco.sha: $(ROUTED) FORCE
 $(ECO_DB): $(STAMPS)/eco.sha
 	$(call run_layout,flow/eco.tcl,$(LOGS)/5_eco.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(ROUTED))
 
-$(STAMPS)/final.sha: $(ECO_DB) FORCE
+$(STAMPS)/final.sha: $(FINAL_FROM) FORCE
 	@$(call content_stamp,$(FINAL_IN),$(THREADS) $(TOOL_VERSIONS))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) &: $(STAMPS)/final.sha
-	$(call run_layout,flow/final.tcl,$(LOGS)/6_final.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(ECO_DB))
+	$(call run_layout,flow/final.tcl,$(LOGS)/6_final.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(FINAL_FROM))
 
 # Cells keep the kit's layouts as instances; the SRAMs are black boxes
 $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
@@ -245,8 +246,9 @@ $(SCAN_ORDER): $(FINAL_V) scripts/scan_order.py
 .PHONY: pin-order scan-order views-readback views-readback-self-test
 pin-order: $(PIN_ORDER)
 scan-order: $(SCAN_ORDER)
-READBACK := python3 scripts/views_readback.py --views $(VIEW_DIR) --def $(FINAL_DEF) --rtl rtl/$(DESIGN_TOP).sv
-READBACK_IN := views $(PIN_ORDER) $(SCAN_ORDER) rtl/$(DESIGN_TOP).sv scripts/views_readback.py scripts/views_readback.tcl
+RTL_TOP  := $(filter %/$(DESIGN_TOP).sv,$(DESIGN_FILES))
+READBACK := python3 scripts/views_readback.py --views $(VIEW_DIR) --def $(FINAL_DEF) --rtl $(RTL_TOP)
+READBACK_IN := views $(PIN_ORDER) $(SCAN_ORDER) $(RTL_TOP) scripts/views_readback.py scripts/views_readback.tcl
 
 views-readback: $(READBACK_IN)
 	$(READBACK) --work $(REPORTS)/views_readback
@@ -272,6 +274,11 @@ EQUIV_DIR = $(BUILD_REAL)/equiv
 
 equiv: $(PLACED)
 	$(call run_equivalence,$(EQUIV_DIR),$(NETLIST),$(BUILD)/synth/stages,$(STAGE_DIR)/2_place.v)
+
+# The final netlist against the RTL, for an ECO level
+.PHONY: equiv-final
+equiv-final: $(FINAL_V)
+	$(call run_equivalence,$(EQUIV_DIR),$(NETLIST),$(BUILD)/synth/stages,$(FINAL_V))
 
 # -----------------------------------------------------------------------------
 # Bench and models
@@ -357,15 +364,102 @@ own-checks:
 # Sign-off of the routed design in both modes, with the own checks
 # -----------------------------------------------------------------------------
 
-SIGNOFF_OUT   := build/signoff/$(DESIGN_TOP)
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: layout views
+# Release 1.0 and then ECO 1, each signed off with its own checks
+.PHONY: signoff signoff-level
+signoff:
+	status=0; \
+	$(MAKE) signoff-level || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
+	exit $$status
+
+signoff-level: layout views
 	status=0; \
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Functional ECO 1 on the released layout
+# -----------------------------------------------------------------------------
+
+ECO1         := gandak_epb_eco1
+ECO1_BUILD   := build/$(ECO1)
+ECO1_SRC     := $(ECO1_BUILD)/src
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
+ECO1_MAKE     = $(MAKE) DESIGN_JSON=eco/$(ECO1).json BUILD=$(ECO1_BUILD) SIGNOFF=signoff/$(ECO1).toml \
+	SIGNOFF_OUT=build/signoff/$(ECO1) FINAL_FROM=$(ECO1_BUILD)/layout/5_eco1.odb ECO_BASE=$(BUILD)
+
+# The released RTL and testbench, patched in a copy; a patch must apply
+# exactly, with no offset or fuzz
+$(ECO1_BUILD)/stamps/src.sha: FORCE
+	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv) $(ECO1_PATCHES),$(ECO1))
+
+$(ECO1_SRC)/applied: $(ECO1_BUILD)/stamps/src.sha
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch > $@.log 2>&1 || { cat $@.log; exit 1; }; \
+	  if grep -Eq 'offset|fuzz|Reversed' $@.log; then cat $@.log; echo "$$patch does not apply exactly"; exit 1; fi; \
+	  echo "$$patch applies exactly"; \
+	done
+	touch $@
+
+.PHONY: eco1-src eco1-layout eco1-signoff
+eco1-src: $(ECO1_SRC)/applied
+
+eco1-layout: eco1-src layout
+	$(ECO1_MAKE) layout
+
+# The equivalence of the ECO's final netlist with the patched RTL joins its
+# own checks
+eco1-signoff: eco1-src layout
+	status=0; \
+	$(ECO1_MAKE) signoff-level || status=1; \
+	$(CI_STEP) --key eco1_equivalence -- $(ECO1_MAKE) equiv-final || status=1; \
+	exit $$status
+
+# The ECO stage, in the ECO's own build folder, on the released database
+ifdef ECO_BASE
+ECO1_EDIT    := $(BUILD)/eco/edit.tcl
+ECO1_DB      := $(STAGE_DIR)/5_eco1.odb
+ECO1_CONES   := scripts/eco_cones.py $(NETLIST) $(ECO_BASE)/layout/6_final.v
+ECO1_IN      := $(ECO1_EDIT) $(ECO_BASE)/layout/6_final.odb $(ECO_BASE)/layout/6_final.spef $(FUNC_SDC) \
+	$(FLOW_COMMON) flow/eco1.tcl $(TECH_LEF)
+
+$(STAMPS)/eco1_cones.sha: $(NETLIST) FORCE
+	@$(call content_stamp,$(ECO1_CONES),$(TOOL_VERSIONS))
+
+$(ECO1_EDIT): $(STAMPS)/eco1_cones.sha
+	mkdir -p $(dir $@) $(REPORTS) $(LOGS)
+	python3 scripts/eco_cones.py --revised $(NETLIST) --final $(ECO_BASE)/layout/6_final.v \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))) \
+	  $(addprefix --lib ,$(SYNTH_CELL_LIBS)) --inserted 'scan_out*' \
+	  --tcl $@ --report $(REPORTS)/eco1_cones.json > $(LOGS)/eco1_cones.log 2>&1 || (cat $(LOGS)/eco1_cones.log; exit 1)
+	cat $(LOGS)/eco1_cones.log
+
+$(STAMPS)/eco1.sha: $(ECO1_EDIT) $(TECH_LEF) FORCE
+	@$(call content_stamp,$(ECO1_IN),$(THREADS) $(TOOL_VERSIONS))
+
+# The ECO adds no register, so the scan chains are the released ones
+$(ECO1_DB): $(STAMPS)/eco1.sha
+	mkdir -p $(STAGE_DIR) $(REPORTS)
+	$(call run_layout,flow/eco1.tcl,$(LOGS)/5_eco1.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(ECO_BASE)/layout/6_final.odb \
+	  RELEASED_SPEF=$(ECO_BASE)/layout/6_final.spef ECO_EDIT=$(abspath $(ECO1_EDIT)))
+	cp $(ECO_BASE)/reports/scan_chains.txt $(REPORTS)/scan_chains.txt
+
+# The whole die with the ECO's cells marked
+ECO1_PNG := $(REPORTS)/eco1.png
+
+$(ECO1_PNG): $(FINAL_DEF) $(ECO1_DB) flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(LOGS)/eco1_picture.log,$(LAYOUT_ENV) \
+	  PICTURE=$(abspath $(REPORTS)/eco1_units.png) ECO_PICTURE=$(abspath $@) \
+	  ECO_CELL_LIST=$(abspath $(REPORTS)/eco1_cells.txt) DEF_FILE=$(abspath $(FINAL_DEF)))
+
+layout: $(ECO1_PNG)
+endif
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -380,6 +474,8 @@ CI_STEP       = python3 scripts/ci_step.py
 .PHONY: ci
 ci:
 	$(MAKE) -j 2 ci-sources ci-layout
+	$(MAKE) eco1-src
+	signoff run signoff/$(ECO1).toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/$(ECO1)
 	python3 scripts/check_layout.py --self-test
 	$(MAKE) occupancy-self-test
 	@echo "ci: every step passed or failed as listed in signoff/pending"

@@ -181,6 +181,46 @@ gui::set_display_controls "Misc/Labels"          visible true
 write_picture $::env(PICTURE)
 
 # -----------------------------------------------------------------------------
+# ECO cells, on an ECO's routed design only
+# -----------------------------------------------------------------------------
+
+if {[info exists ::env(ECO_PICTURE)]} {
+  gui::clear_highlights -1
+  gui::clear_labels
+
+  set file [open $::env(ECO_CELL_LIST)]
+  set eco_names [split [string trim [read $file]] \n]
+  close $file
+  set x_min $die_x
+  set y_min $die_y
+  set x_max 0
+  set y_max 0
+  foreach line $eco_names {
+    set name [lindex $line 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO cell $name not found"
+    }
+    gui::highlight_inst $name 4
+    set box [$inst getBBox]
+    set x_min [expr {min($x_min, [ord::dbu_to_microns [$box xMin]])}]
+    set y_min [expr {min($y_min, [ord::dbu_to_microns [$box yMin]])}]
+    set x_max [expr {max($x_max, [ord::dbu_to_microns [$box xMax]])}]
+    set y_max [expr {max($y_max, [ord::dbu_to_microns [$box yMax]])}]
+  }
+  add_label -position [list 1.0 [expr {-$legend_height * 0.5}]] -anchor "left center" \
+    -color [lindex $group_colors 4] -size $legend_size \
+    "[llength $eco_names] cells of the ECO in red, in the box; released cells grey. Supply mesh and signal wires hidden."
+  gui::add_ruler $x_min $y_min $x_max $y_min
+  gui::add_ruler $x_min $y_max $x_max $y_max
+  gui::add_ruler $x_min $y_min $x_min $y_max
+  gui::add_ruler $x_max $y_min $x_max $y_max
+  gui::set_display_controls "Misc/Rulers" visible true
+  write_picture $::env(ECO_PICTURE)
+  return
+}
+
+# -----------------------------------------------------------------------------
 # Clock trees, on the routed design only
 # -----------------------------------------------------------------------------
 

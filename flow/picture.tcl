@@ -210,13 +210,15 @@ if {[info exists ::env(ECO_PICTURE)]} {
   }
   add_label -position [list 1.0 [expr {-$legend_height * 0.5}]] -anchor "left center" \
     -color [lindex $group_colors 4] -size $legend_size \
-    "[llength $eco_names] cells of the ECO in red, in the box; released cells grey. Supply mesh and signal wires hidden."
-  gui::add_ruler $x_min $y_min $x_max $y_min
-  gui::add_ruler $x_min $y_max $x_max $y_max
-  gui::add_ruler $x_min $y_min $x_min $y_max
-  gui::add_ruler $x_max $y_min $x_max $y_max
-  gui::set_display_controls "Misc/Rulers" visible true
+    "[llength $eco_names] cells of the ECO in red, released cells grey. Supply mesh and signal wires hidden."
   write_picture $::env(ECO_PICTURE)
+
+  # The same, zoomed to the ECO's cells with a 5 um margin
+  set margin 5.0
+  set ::picture_area [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
+    [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+  gui::clear_labels
+  write_picture [file rootname $::env(ECO_PICTURE)]_zoom.png
   return
 }
 

@@ -468,14 +468,15 @@ endif
 CI_OUT       := build/signoff/ci
 CI_SOURCES   ?= lock,design,bench,coverage,mutants
 SIGNOFF_VARS ?=
-SIGNOFF_RUN   = signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_VARS)
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_RUN   = signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_VARS)
 CI_STEP       = python3 scripts/ci_step.py
 
 .PHONY: ci
 ci:
 	$(MAKE) -j 2 ci-sources ci-layout
 	$(MAKE) eco1-src
-	signoff run signoff/$(ECO1).toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/$(ECO1)
+	signoff run signoff/$(ECO1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/$(ECO1)
 	python3 scripts/check_layout.py --self-test
 	$(MAKE) occupancy-self-test
 	@echo "ci: every step passed or failed as listed in signoff/pending"

@@ -189,3 +189,37 @@ N3                          neighbours run                                pass o
                                                                           f7397a4
 ==========================  ============================================  ===========================
 
+5 Review of Revision 1.1
+========================
+
+Revision 1.1 changes the register port by a functional ECO (Gandak-EPB
+specification, section 11). Its rule for the clear was worked through the
+cases of the following table before the testbench was written, together
+with three findings on release 1.0's documents and layout.
+
+====  ========  ==============================================  ==============================================  ============================================
+ID    Severity  Failing case                                    Fix                                             Covered by
+====  ========  ==============================================  ==============================================  ============================================
+E1    medium    A status word at the east port in the core      The clear wins, and the rule is stated at the   fcs run: 36 clears aimed at status words,
+                cycle in which the clear acts. Counting it in   port: counted again from the cycle in which     each boundary cycle met 3 times
+                either window would be a choice that the bench  BVALID rises.
+                cannot follow.
+E2    medium    The clear comes from cfg_clk and holds two      Both core cycles belong to the clear, and the   fcs run, boundary cycles 1 and 2
+                core_clk cycles, so a second status word in     interface specification says so.
+                the second cycle could be lost unseen.
+E3    low       A read accepted with the clearing write         The table of requests that meet gives 0 for     registers and fcs runs
+                samples the register at the end of the next     such a read.
+                cfg_clk cycle, after the clear has acted,
+                unlike a cfg-side register.
+E4    low       A clear during a core reset, or near its end.   SLVERR during the reset, either answer within   resets run
+                                                                the synchronizer delay, and 0 afterwards in
+                                                                both cases.
+L1    low       Release 1.0's pass-through stages lie together  The specification gives the layout as built     run record eco1, section 5
+                in the upper half of the core, not in bands at  and the pt_out slack; banding is open for the
+                the north and south pins.                       next base layout.
+L2    low       The integration notes said that the macros'     The notes give what the power and IR analysis   run record eco1, section 6
+                Liberty views carry no power, while the         counted for the macros.
+                sign-off power counted 79.5 mW for them.
+L3    low       The README gave the shift-mode setup slack of   The README gives the worst figure, +2.58 ns.    run record signoff-7
+                a path that is not the worst.
+====  ========  ==============================================  ==============================================  ============================================

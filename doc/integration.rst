@@ -161,10 +161,16 @@ Chip     the total less 3%       bumps to the block's feed points
 =======  ======================  ======================================
 
 Run signoff-7 measured the figures in the following table at the
-workload's activity, in func mode at the typical corner. The macros are
-counted at full activity, 3.0 mW for each of the 4 replay SRAMs and 1.5 mW for
-each of the 8 smaller SRAMs, 24 mW in all, since their Liberty views carry no
-power.
+workload's activity, in func mode at the typical corner. The macros' Liberty
+views do carry power: 1.345 pJ for each edge of a clock pin, small pin
+energies and a leakage of 128.9 uW. At the workload's activity the sign-off
+power gives them 55.5 mW from these views, about 5.5 mW for each of the 8
+smaller SRAMs, which have a read and a write clock, and 2.8 mW for each of the
+4 replay SRAMs, which have one. It then
+adds the fixed figures of the block's limits, 3.0 mW for each replay SRAM and
+1.5 mW for each smaller SRAM, 24 mW in all, for the array power that the views
+leave out. The 79.5 mW of the table is that sum, and the IR analysis draws it
+at the macros' supply pins (run record eco1, section 6).
 
 =============================  ==============================
 Quantity                       Run signoff-7
@@ -281,3 +287,18 @@ The chip team should note the following.
   sequences), not by a proof (Gandak-EPB specification, section 4.7).
 * Macro power is an estimate from the figures above, and IR drop was
   analysed with the bump model of section 5.
+
+9 Revision 1.1
+==============
+
+Revision 1.1 is release 1.0 with functional ECO 1 (Gandak-EPB specification,
+section 11). Its ports, pins, pin order, outline, LEF abstract, clock trees,
+scan chains and supply mesh are those of release 1.0, so a chip floorplan made
+for release 1.0 takes it unchanged. Software sees ID 0x45504202 and can clear
+NULLIFY_LAT_MAX by a write (Gandak-EPB interface specification, section 9.3).
+
+``make eco1-signoff`` builds its views into ``build/gandak_epb_eco1/views``,
+with the same files as in section 6, each written anew from the ECO's layout.
+The figures of revision 1.1, and how its views compare with release 1.0's,
+are given in run record eco1.
+

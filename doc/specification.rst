@@ -592,10 +592,19 @@ SRAMs form a column just east of them, one per lane at the lane's height. They
 are mirrored so that their pins face east toward the reorder logic. The
 descrambler, decoder, MAC and classifier follow toward the centre.
 
-The pass-through flops lie in two bands, stage 1 under the north pins and
-stage 2 over the south pins. The 576 wires between them run north-south on M5
-and M7, and the west-east datapath crosses them on M4 and M6. The core clock
-tree must cross the same bands.
+The pass-through flops were planned in two bands, stage 1 under the north
+pins and stage 2 over the south pins, so that the long north-south run would
+fall in the full cycle between the stages. Placement did not keep that plan.
+In the release 1.0 layout both stages lie together in the upper half of the
+core, the 576 stage 1 flops (stage_north) at y 93 to 164 um and the 576 stage
+2 flops (stage_south) at y 92 to 164 um (median 133 um), all at x 34 to 171
+um. The run from stage 2 down to the pt_out pins at y 0 is therefore inside
+the 420 ps output budget. It still meets that budget, with a worst pt_out
+setup slack of +151.5 ps at SS (pt_out[193]) and a worst hold slack of +69.4
+ps at FF, timed with OpenSTA on the release layout and its extracted
+parasitics (run record eco1, section 5). The banding, with a placement region
+for each stage, is an open item for the next base layout. A functional ECO
+keeps the released placement, so ECO 1 does not change it.
 
 The staging SRAMs form a two-by-two group east of the centre, with their pins
 facing a common channel 24 um wide that holds the segmenter's write and read
@@ -870,3 +879,75 @@ shift and four-state checks and the views readback (Gandak-EPB integration
 notes, section 6). Its figures stand in the Gandak-EPB run records; figures
 that involve the SRAMs are estimates from their typical views and the macro
 power of section 7.4.
+
+11 Revision 1.1
+===============
+
+11.1 Change
+-----------
+
+Revision 1.1 changes the register port only (Gandak-EPB Interface
+Specification, sections 9 and 10). ID reads 0x45504202, and a write to
+NULLIFY_LAT_MAX clears the nullify latency monitor. The register block decodes
+the write in the cfg_clk cycle after its acceptance and holds nullify_clear
+high for that cycle. The counters clear latency_max and latency_samples in both
+core_clk cycles of it, with priority over a sample and below the core reset.
+The starts still waiting in the monitor keep their ages, so a latency that
+spans the clear is counted whole in the new window. The clear crosses from
+cfg_clk to core_clk on the same timed synchronous path as the core-side
+registers, whose rising edges are aligned. No register is added.
+
+11.2 Build as a Functional ECO
+------------------------------
+
+Revision 1.1 is built on release 1.0's routed database, which make still
+rebuilds unchanged from the released RTL and scripts. The steps are listed in
+the following table.
+
+==========================  ============================================================
+Step                        Work
+==========================  ============================================================
+Patches                     eco/rtl.patch and eco/tb.patch applied exactly, with no
+                            offset or fuzz, to a copy of the released rtl/ and tb/
+Synthesis                   the patched RTL with the release's script
+Changed registers           random simulation of the patched netlist and of the
+                            released final netlist on shared values at registers,
+                            macros and ports, 1,024 words of 64 bits, most of them
+                            biased toward 1 or 0, finds the register inputs that differ
+Cones                       each changed input's cone in the patched netlist, down to
+                            nets that the released final netlist already has
+ECO stage                   the cones are added to the released database, the gates
+                            left without a load are swept, the new cells alone are
+                            repaired and placed with every released cell locked,
+                            fillers give way where they land, and the touched nets
+                            are routed again
+Final                       extraction, GDS, views and sign-off of the ECO level
+==========================  ============================================================
+
+The inputs that differ are the 8 latency_max and 16 latency_samples registers
+and rdata_q[0] and rdata_q[1] of the register block, where the ID constant
+enters the read multiplexer. A match of values over the random words is no
+proof, and the equivalence check of the final netlist against the patched RTL
+is the proof. With unbiased words, one cone reused a released net that differs
+only while latency_samples is saturated, and the equivalence check found the
+difference; the biased words remove it.
+
+11.3 Base Layers
+----------------
+
+Release 1.0 has no spare cells, so the ECO adds cells and changes the base
+layers at its new cells and at the fillers that gave way to them. No released
+cell moves or changes size, and the pins, the outline, the clock tree and the
+M8 and M9 supply mesh are unchanged. A metal-only version of the same ECO
+would have needed spare cells near the counters and the register block in
+release 1.0: about 100 gates of the kinds that the new cones use (mostly AO32,
+inverters, AO21, AO221, AO332 and two-input AND and OR gates, with some
+buffers), placed with their inputs tied and later wired in metal alone.
+
+11.4 Scan
+---------
+
+The ECO adds no flop, so every chain, the scan order and the shift patterns are
+those of release 1.0. The new cells lie in the functional inputs of flops that
+are on their chains, and the swept gates had no other load, so no flop leaves a
+chain and the coverage of the chains does not change.

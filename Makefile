@@ -367,18 +367,26 @@ own-checks:
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 and then ECO 1, each signed off with its own checks
-.PHONY: signoff signoff-level
+# Release 1.0 and ECO 1, each signed off with its own checks. The views and
+# own checks of both levels run beside release 1.0's sign-off run, the
+# longest step; the sign-off runs themselves go one at a time, since each
+# holds over 20 GB.
+.PHONY: signoff signoff-command level-checks
 signoff:
 	status=0; \
-	$(MAKE) signoff-level || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) layout eco1-layout || status=1; \
+	$(MAKE) -j 2 signoff-command level-checks || status=1; \
+	$(MAKE) eco1-signoff-command || status=1; \
 	exit $$status
 
-signoff-level: layout views
+signoff-command: layout
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+level-checks:
 	status=0; \
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -407,18 +415,29 @@ $(ECO1_SRC)/applied: $(ECO1_BUILD)/stamps/src.sha
 	done
 	touch $@
 
-.PHONY: eco1-src eco1-layout eco1-signoff
+.PHONY: eco1-src eco1-layout eco1-signoff eco1-signoff-command eco1-checks
 eco1-src: $(ECO1_SRC)/applied
 
 eco1-layout: eco1-src layout
 	$(ECO1_MAKE) layout
 
+eco1-signoff-command: eco1-layout
+	$(ECO1_MAKE) signoff-command
+
 # The equivalence of the ECO's final netlist with the patched RTL joins its
 # own checks
-eco1-signoff: eco1-src layout
+eco1-checks: eco1-layout
 	status=0; \
-	$(ECO1_MAKE) signoff-level || status=1; \
+	$(ECO1_MAKE) views || status=1; \
+	$(ECO1_MAKE) own-checks || status=1; \
 	$(CI_STEP) --key eco1_equivalence -- $(ECO1_MAKE) equiv-final || status=1; \
+	exit $$status
+
+# ECO 1 alone, on a built release layout
+eco1-signoff:
+	status=0; \
+	$(MAKE) eco1-signoff-command || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # The ECO stage, in the ECO's own build folder, on the released database

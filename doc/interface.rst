@@ -663,7 +663,9 @@ LANE_MAP_N        24:20    logical lane of stream 5N+4
 The nullify latency is measured for every cut-through frame whose status DW
 follows its last FCS byte, from the cycle in which the word holding that byte
 leaves deskew to the cycle in which the word carrying the status DW is at the
-east port. A LANE_MAP field is valid only while the stream's AM_LOCK bit is 1.
+east port. Only the first transmission of that word counts, so a replay
+adds no latency. A LANE_MAP field is valid only while the stream's AM_LOCK
+bit is 1.
 
 In revision 1.1, any write to NULLIFY_LAT_MAX clears both of its fields, so
 that a new window can be measured without a core reset. The data and the
@@ -772,6 +774,8 @@ cfg_clk cycle in which the write takes effect   which BVALID rises, or later, is
 NULLIFY_LAT_MAX write and a read of it          The read returns 0 in both fields. Unlike a cfg-side
 accepted in the same cycle (revision 1.1)       register, the clear acts in the first core_clk cycle of the
                                                 cycle in which the read samples.
+Latency that completes in the core cycle in    The order is free, as for a counter. The read shows the value
+which a read samples NULLIFY_LAT_MAX            before or after the latency, and the next read shows it.
 NULLIFY_LAT_MAX write and the end of a core     The write is answered SLVERR if the core domain is still in
 reset (revision 1.1)                            reset in the cycle in which it takes effect, and OKAY
                                                 otherwise. Since the core domain leaves reset two to three

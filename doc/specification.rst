@@ -600,9 +600,10 @@ core, the 576 stage 1 flops (stage_north) at y 93 to 164 um and the 576 stage
 2 flops (stage_south) at y 92 to 164 um (median 133 um), all at x 34 to 171
 um. The run from stage 2 down to the pt_out pins at y 0 is therefore inside
 the 420 ps output budget. It still meets that budget, with a worst pt_out
-setup slack of +149.7 ps at SS (pt_out[193], the sign-off command's
-output_setup item in func mode) and a worst pt_out hold slack of +69.4 ps at
-FF (run record eco1, section 5). The banding, with a placement region
+setup slack of +149.1 ps at SS (pt_out[193], the sign-off command's
+output_setup item in func mode on release 1.0 in run eco1; +149.7 ps on ECO
+1's layout) and a worst pt_out hold slack of +69.4 ps at FF (run record
+eco1, section 5). The banding, with a placement region
 for each stage, is an open item for the next base layout. A functional ECO
 keeps the released placement, so ECO 1 does not change it.
 

@@ -35,6 +35,7 @@ route-6    dbe4f5f   ECO, GDS   +72.3     0        +3.4 ps   0         0      94
 route-8    f7397a4   ECO, GDS   +96.6     0        +6.3 ps   0         0      95,628 (6)  n/r (8)
 route-9    5b8346d   ECO, GDS   +79.5     0        +5.9 ps   0         0      94,438 (6)  23,463 (routed, 4)
 route-10   d629e77   ECO, GDS   +79.5     0        +5.9 ps   0         0      94,438 (6)  23,463 (routed, 4)
+eco1 (11)  9ddb988   ECO 1      +79.5     0        +5.9 ps   0         0      94,459      23,464 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -73,6 +74,11 @@ Notes:
     empty build folder. No RTL, constraint or layout setting changed since
     route-9, and its final DEF is byte for byte that of route-9's revision
     built in the working checkout; only the timing views differ.
+11. Functional ECO 1 on route-10's final database, rebuilt unchanged by
+    commit 9ddb988. The ECO stage's own timing after the edit, on extracted
+    wires, is that of route-10 to the picosecond, and its new cells' paths
+    keep at least +95 ps of setup and +45 ps of hold; 96 cells added and 75
+    removed.
 
 2 Records
 =========
@@ -101,3 +107,5 @@ The runs that decided something have a record each:
 * signoff-7: the release run, a clean clone of commit d629e77, with SIGNOFF
   PASS, every own check passing and the cause of the readback miss
   (``signoff-7.rst``).
+* eco1: functional ECO 1 on release 1.0, its sign-off and the release run of
+  revision 1.1, a clean clone of commit 9ddb988 (``eco1.rst``).

@@ -185,13 +185,16 @@ the router redid 349 nets, the 251 touched nets and some neighbours.
 5 Release 1.0 Rebuilt
 =====================
 
-Release 1.0's layout, rebuilt by the ECO's commit, equals the one built from
-commit d629e77 at the same thread count (THREADS=8). The final DEF, netlist
-and SPEF are byte for byte the same, and the GDS differs only in the time
-stamps of its library and structure headers::
+Release 1.0's layout, rebuilt by the ECO's commits, equals the one built
+from commit d629e77 at the same thread count (THREADS=8). In a build of
+commit d953529 beside one of d629e77, the final DEF, netlist and SPEF were
+byte for byte the same, and the GDS differed only in the time stamps of its
+library and structure headers. Run eco1 (commit 9ddb988, a clean clone)
+gave the same final DEF again (SHA-256)::
 
     9d96c2fcbaf8da7302f55157a45a931eb8df0a2586a92f99c43abce616c09823  d629e77   build/gandak_epb/layout/6_final.def
     9d96c2fcbaf8da7302f55157a45a931eb8df0a2586a92f99c43abce616c09823  d953529   build/gandak_epb/layout/6_final.def
+    9d96c2fcbaf8da7302f55157a45a931eb8df0a2586a92f99c43abce616c09823  9ddb988   build/gandak_epb/layout/6_final.def (run eco1)
 
 The pass-through stages of that layout lie as the specification now gives
 them (section 7.3), both in the upper half of the core::

@@ -30,3 +30,9 @@ proc wiring_faults {} {
 proc time_joint_inputs_apart {} {
   set_joint_inputs 0
 }
+
+# Joined inputs timed as switching together, the router's default, as a
+# chip's top may time the block flat
+proc time_joint_inputs_together {} {
+  set_joint_inputs 1
+}

@@ -45,11 +45,11 @@ define run_picture
 endef
 
 # -----------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout netlist with the RTL
 # -----------------------------------------------------------------------------
 
 # The proof runs in two steps, RTL to synthesized netlist (guided by the
-# synthesis stages) and synthesized to placed netlist, which together are
+# synthesis stages) and synthesized to the layout netlist, which together are
 # much faster than one step across the repair's rebuilt logic. Inputs lie one
 # folder below the working folder, which eqcheck asks for; the scan outputs
 # leave every side, scan_en and scan_mode are held low, so that the
@@ -86,20 +86,21 @@ define equivalence_job
 endef
 
 # $(1) working folder, $(2) synthesized netlist, $(3) synthesis stages,
-# $(4) placed netlist
+# $(4) layout netlist, $(5) its stage (placed or final), which names its
+# copy, job, reports and step
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cd $(1) && $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings ref.findings -o in/ref.v $(abspath $(DESIGN_FILES)) > ref.log 2>&1 || (tail -20 ref.log; exit 1)
 	sed -n 's/^x /x of the reference: /p' $(1)/ref.findings
 	python3 tools/strip_port.py $(2) scan_out $(1)/in/synth.v
-	python3 tools/strip_port.py $(4) scan_out $(1)/in/placed.v
+	python3 tools/strip_port.py $(4) scan_out $(1)/in/$(5).v
 	cp -r $(3) $(1)/in/stages
 	$(call equivalence_job,in/ref.v,in/synth.v,$(1)/synth.yaml,"coarse_cells: true" "golden_x: dont_care" \
 	  "hints: ['in/stages']" "report_json: synth.json")
-	$(call equivalence_job,in/synth.v,in/placed.v,$(1)/placed.yaml,"golden_x: free" "report_json: placed.json")
+	$(call equivalence_job,in/synth.v,in/$(5).v,$(1)/$(5).yaml,"golden_x: free" "report_json: $(5).json")
 	$(EQUIV_STEP) --dir $(1) --job synth.yaml --report synth.json --log synth.log --step 'RTL to synthesized'
-	$(EQUIV_STEP) --dir $(1) --job placed.yaml --report placed.json --log placed.log --step 'synthesized to placed'
+	$(EQUIV_STEP) --dir $(1) --job $(5).yaml --report $(5).json --log $(5).log --step 'synthesized to $(5)'
 endef
 
 # -----------------------------------------------------------------------------

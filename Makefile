@@ -43,6 +43,12 @@ slow_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 SYNTH_CELL_LIBS  := $(call slow_libs,LVT SLVT)
+
+typical_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 SYNTH_MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SYNTH_LEFS       := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -54,10 +60,12 @@ EQUIV_LIBS       := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 # Content stamps: a stage runs again only when the content of its inputs moves
 # -----------------------------------------------------------------------------
 
+# A stamp is written to a temporary file of its own process and renamed, so
+# that make processes side by side never share one half-written file
 define content_stamp
 	mkdir -p $(dir $@)
-	{ sha256sum $(1); echo '$(2)'; } > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	new=$$(mktemp $@.XXXXXX) && { sha256sum $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 .PHONY: FORCE
@@ -116,7 +124,8 @@ floorplan: $(FLOORPLAN)
 # Placement: first placement, scan stitch, timing-driven placement, repair
 # -----------------------------------------------------------------------------
 
-PLACE_IN := $(FLOORPLAN) $(FUNC_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+PLACE_IN := $(FLOORPLAN) $(FUNC_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/bands.tcl \
+	flow/spares.tcl flow/band_buffers.tcl
 
 $(STAMPS)/place.sha: $(FLOORPLAN) FORCE
 	@$(call content_stamp,$(PLACE_IN),$(THREADS) $(TOOL_VERSIONS))
@@ -136,7 +145,7 @@ picture: $(PICTURE)
 # -----------------------------------------------------------------------------
 
 CTS_DB  := $(STAGE_DIR)/3_cts.odb
-CTS_IN  := $(PLACED) $(FUNC_SDC) $(FLOW_COMMON) flow/cts.tcl
+CTS_IN  := $(PLACED) $(FUNC_SDC) $(FLOW_COMMON) flow/cts.tcl flow/band_buffers.tcl
 
 $(STAMPS)/cts.sha: $(PLACED) FORCE
 	@$(call content_stamp,$(CTS_IN),$(THREADS) $(TOOL_VERSIONS))
@@ -152,7 +161,7 @@ cts: $(CTS_DB)
 # -----------------------------------------------------------------------------
 
 ROUTED    := $(STAGE_DIR)/5_route.odb
-ROUTE_IN  := $(CTS_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/route.tcl
+ROUTE_IN  := $(CTS_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/route.tcl flow/band_buffers.tcl
 
 $(STAMPS)/route.sha: $(CTS_DB) FORCE
 	@$(call content_stamp,$(ROUTE_IN),$(THREADS) $(TOOL_VERSIONS))
@@ -174,10 +183,14 @@ FINAL_DEF   := $(STAGE_DIR)/6_final.def
 FINAL_V     := $(STAGE_DIR)/6_final.v
 FINAL_SPEF  := $(STAGE_DIR)/6_final.spef
 FINAL_GDS   := $(STAGE_DIR)/6_final.gds
-FINAL_FROM  ?= $(ECO_DB)
+SHIFT_DB    := $(STAGE_DIR)/5_shift_hold.odb
+SHIFT_SDC   := constraints/gandak_epb_shift.sdc
+SHIFT_IN    := $(ECO_DB) $(SHIFT_SDC) $(FLOW_COMMON) flow/shift_hold.tcl
+FINAL_FROM  ?= $(SHIFT_DB)
 FINAL_IN    := $(FINAL_FROM) $(FUNC_SDC) $(FLOW_COMMON) flow/final.tcl
 FINAL_PNG   := $(REPORTS)/final.png
 FINAL_CLOCK_PNG := $(REPORTS)/final_clock.png
+FINAL_SPARE_PNG := $(REPORTS)/final_spares.png
 VIEW_DIR    := $(BUILD)/views
 VIEW_SDC    := $(STAGE_DIR)/$(DESIGN_TOP)_views.sdc
 VIEW_CORNERS := ss tt ff
@@ -189,6 +202,12 @@ $(STAMPS)/eco.sha: $(ROUTED) FORCE
 
 $(ECO_DB): $(STAMPS)/eco.sha
 	$(call run_layout,flow/eco.tcl,$(LOGS)/5_eco.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(ROUTED))
+
+$(STAMPS)/shift_hold.sha: $(ECO_DB) FORCE
+	@$(call content_stamp,$(SHIFT_IN),$(THREADS) $(TOOL_VERSIONS))
+
+$(SHIFT_DB): $(STAMPS)/shift_hold.sha
+	$(call run_layout,flow/shift_hold.tcl,$(LOGS)/5_shift_hold.log,$(LAYOUT_ENV) SDC_FILE=$(SHIFT_SDC) STAGE_INPUT_DB=$(ECO_DB))
 
 $(STAMPS)/final.sha: $(FINAL_FROM) FORCE
 	@$(call content_stamp,$(FINAL_IN),$(THREADS) $(TOOL_VERSIONS))
@@ -204,9 +223,10 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
 	  --cells $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --black-box '^(fakeram_256x128|fakeregfile_128x64)$$' > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 
-$(FINAL_PNG) $(FINAL_CLOCK_PNG) &: $(FINAL_DEF) flow/picture.tcl
+$(FINAL_PNG) $(FINAL_CLOCK_PNG) $(FINAL_SPARE_PNG) &: $(FINAL_DEF) flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(LOGS)/final_picture.log,$(LAYOUT_ENV) PICTURE=$(abspath $(FINAL_PNG)) \
-	  CLOCK_PICTURE=$(abspath $(FINAL_CLOCK_PNG)) CLOCK_PORTS='$(CLOCK_PORTS)' DEF_FILE=$(abspath $(FINAL_DEF)))
+	  SPARE_PICTURE=$(abspath $(FINAL_SPARE_PNG)) CLOCK_PICTURE=$(abspath $(FINAL_CLOCK_PNG)) \
+	  CLOCK_PORTS='$(CLOCK_PORTS)' DEF_FILE=$(abspath $(FINAL_DEF)))
 
 # Timing views from the functional constraints without their port drivers
 $(VIEW_SDC): $(FUNC_SDC)
@@ -225,13 +245,14 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(VIEW_SDC) flow/view
 	$(call run_layout,flow/views.tcl,$(LOGS)/views_$*.log,$(LAYOUT_ENV) SDC_FILE=$(VIEW_SDC) \
 	  STAGE_INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR))
 
-.PHONY: eco final gds views layout
+.PHONY: eco shift-hold final gds views layout
 eco: $(ECO_DB)
+shift-hold: $(SHIFT_DB)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 views: $(VIEWS) $(FINAL_GDS) $(HANDOFF_SDCS)
 	cp $(FINAL_GDS) $(FINAL_SPEF) $(VIEW_DIR)/
-layout: $(FINAL_GDS) $(FINAL_PNG) $(FINAL_CLOCK_PNG)
+layout: $(FINAL_GDS) $(FINAL_PNG) $(FINAL_CLOCK_PNG) $(FINAL_SPARE_PNG)
 
 # Pin order and scan chain order for the chip team, and the views read back
 PIN_ORDER  := $(VIEW_DIR)/$(DESIGN_TOP)_pins.csv
@@ -273,12 +294,12 @@ check-floorplan: $(PLACED_DEF)
 EQUIV_DIR = $(BUILD_REAL)/equiv
 
 equiv: $(PLACED)
-	$(call run_equivalence,$(EQUIV_DIR),$(NETLIST),$(BUILD)/synth/stages,$(STAGE_DIR)/2_place.v)
+	$(call run_equivalence,$(EQUIV_DIR),$(NETLIST),$(BUILD)/synth/stages,$(STAGE_DIR)/2_place.v,placed)
 
-# The final netlist against the RTL, for an ECO level
+# The final netlist against the RTL
 .PHONY: equiv-final
 equiv-final: $(FINAL_V)
-	$(call run_equivalence,$(EQUIV_DIR),$(NETLIST),$(BUILD)/synth/stages,$(FINAL_V))
+	$(call run_equivalence,$(BUILD_REAL)/equiv_final,$(NETLIST),$(BUILD)/synth/stages,$(FINAL_V),final)
 
 # -----------------------------------------------------------------------------
 # Bench and models
@@ -351,6 +372,46 @@ scan-flush-mutants: $(FINAL_V)
 	  echo "scan flush mutant $$mutant: caught"; \
 	done
 
+# Worst hold of each mode and corner on the final layout, with the inputs
+# of a gate that carry one signal timed together and apart, each corner in
+# a session of its own
+HOLD_DIR   := $(REPORTS)/hold
+HOLD_CASES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HOLD_FILES := $(foreach case,$(HOLD_CASES),$(HOLD_DIR)/hold_$(case).txt)
+
+$(HOLD_DIR)/hold_%.txt: $(FINAL_DB) $(FINAL_SPEF) flow/hold_report.tcl
+	mkdir -p $(HOLD_DIR)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	$(call run_layout,flow/hold_report.tcl,$(LOGS)/hold_$*.log,$(LAYOUT_ENV) SDC_FILE=constraints/$(DESIGN_TOP)_$$mode.sdc \
+	  STAGE_INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) HOLD_MODE=$$mode TIMING_CORNERS=$$corner HOLD_REPORT=$(abspath $@))
+
+.PHONY: hold-report hold-report-self-test
+hold-report: $(HOLD_FILES)
+	python3 scripts/hold_summary.py --min-ps 0 --cases $(words $(HOLD_CASES)) --out $(REPORTS)/hold_report.txt $(HOLD_FILES)
+
+# A bound far above the block's hold must fail on the same reports
+hold-report-self-test: $(HOLD_FILES)
+	if python3 scripts/hold_summary.py --min-ps 1000 --cases $(words $(HOLD_CASES)) $(HOLD_FILES) > $(HOLD_DIR)/self_test.log 2>&1; then \
+	  cat $(HOLD_DIR)/self_test.log; exit 1; fi
+	grep -q '^HOLD FAIL' $(HOLD_DIR)/self_test.log
+	@echo "hold report self-test: a bound of 1000 ps fails"
+
+# Spare clusters of the final layout: kinds, area, leakage and reach
+SPARE_REPORT = python3 scripts/spare_report.py --def $(FINAL_DEF) \
+	$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))) \
+	$(addprefix --lib ,$(call typical_libs,LVT SLVT)) --reach $(SPARE_REACH) \
+	$(foreach unit,$(SPARE_NEAR_UNITS),--near '$(unit).*=$(SPARE_NEAR_REACH)')
+SPARE_REACH      = $(shell sed -n 's/^set spare_reach  *//p' flow/config.tcl)
+SPARE_NEAR_REACH = $(shell sed -n 's/^set spare_near_reach  *//p' flow/config.tcl)
+SPARE_NEAR_UNITS = $(shell sed -n 's/^set spare_near_units  *{\(.*\)}/\1/p' flow/config.tcl)
+
+.PHONY: spare-report spare-report-self-test
+spare-report: $(FINAL_DEF) scripts/spare_report.py
+	$(SPARE_REPORT) --out $(REPORTS)/spare_report.txt
+
+spare-report-self-test: $(FINAL_DEF) scripts/spare_report.py
+	$(SPARE_REPORT) --self-test --work $(REPORTS)/spare_self_test
+
 # Every own check runs; each fails the target unless signoff/pending lists it
 own-checks:
 	status=0; \
@@ -358,6 +419,8 @@ own-checks:
 	$(CI_STEP) --key scan_flush -- $(MAKE) scan-flush || status=1; \
 	$(CI_STEP) --key four_state -- $(MAKE) xprop || status=1; \
 	$(CI_STEP) --key views_readback -- $(MAKE) views-readback || status=1; \
+	$(CI_STEP) --key spare_report -- $(MAKE) spare-report || status=1; \
+	$(CI_STEP) --key hold_report -- $(MAKE) hold-report || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -367,118 +430,20 @@ own-checks:
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 and ECO 1, each signed off with its own checks. The views and
-# own checks of both levels run beside release 1.0's sign-off run, the
-# longest step; the sign-off runs themselves go one at a time, since each
-# holds over 20 GB.
-.PHONY: signoff signoff-command level-checks
+# One step at a time: the views and own checks first, then the sign-off
+# command alone, so that its bench runs share no cores with a layout or
+# views run and no two make processes remake one file
+.PHONY: signoff signoff-command
 signoff:
 	status=0; \
-	$(MAKE) layout eco1-layout || status=1; \
-	$(MAKE) -j 2 signoff-command level-checks || status=1; \
-	$(MAKE) eco1-signoff-command || status=1; \
+	$(MAKE) layout || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-command || status=1; \
 	exit $$status
 
 signoff-command: layout
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-
-level-checks:
-	status=0; \
-	$(MAKE) views || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	exit $$status
-
-# -----------------------------------------------------------------------------
-# Functional ECO 1 on the released layout
-# -----------------------------------------------------------------------------
-
-ECO1         := gandak_epb_eco1
-ECO1_BUILD   := build/$(ECO1)
-ECO1_SRC     := $(ECO1_BUILD)/src
-ECO1_PATCHES := eco/rtl.patch eco/tb.patch
-ECO1_MAKE     = $(MAKE) DESIGN_JSON=eco/$(ECO1).json BUILD=$(ECO1_BUILD) SIGNOFF=signoff/$(ECO1).toml \
-	SIGNOFF_OUT=build/signoff/$(ECO1) FINAL_FROM=$(ECO1_BUILD)/layout/5_eco1.odb ECO_BASE=$(BUILD)
-
-# The released RTL and testbench, patched in a copy; a patch must apply
-# exactly, with no offset or fuzz
-$(ECO1_BUILD)/stamps/src.sha: FORCE
-	@$(call content_stamp,$(wildcard rtl/*.sv tb/*.sv) $(ECO1_PATCHES),$(ECO1))
-
-$(ECO1_SRC)/applied: $(ECO1_BUILD)/stamps/src.sha
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_SRC) -p1 -F0 --no-backup-if-mismatch < $$patch > $@.log 2>&1 || { cat $@.log; exit 1; }; \
-	  if grep -Eq 'offset|fuzz|Reversed' $@.log; then cat $@.log; echo "$$patch does not apply exactly"; exit 1; fi; \
-	  echo "$$patch applies exactly"; \
-	done
-	touch $@
-
-.PHONY: eco1-src eco1-layout eco1-signoff eco1-signoff-command eco1-checks
-eco1-src: $(ECO1_SRC)/applied
-
-eco1-layout: eco1-src layout
-	$(ECO1_MAKE) layout
-
-eco1-signoff-command: eco1-layout
-	$(ECO1_MAKE) signoff-command
-
-# The equivalence of the ECO's final netlist with the patched RTL joins its
-# own checks
-eco1-checks: eco1-layout
-	status=0; \
-	$(ECO1_MAKE) views || status=1; \
-	$(ECO1_MAKE) own-checks || status=1; \
-	$(CI_STEP) --key eco1_equivalence -- $(ECO1_MAKE) equiv-final || status=1; \
-	exit $$status
-
-# ECO 1 alone, on a built release layout
-eco1-signoff:
-	status=0; \
-	$(MAKE) eco1-signoff-command || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	exit $$status
-
-# The ECO stage, in the ECO's own build folder, on the released database
-ifdef ECO_BASE
-ECO1_EDIT    := $(BUILD)/eco/edit.tcl
-ECO1_DB      := $(STAGE_DIR)/5_eco1.odb
-ECO1_CONES   := scripts/eco_cones.py $(NETLIST) $(ECO_BASE)/layout/6_final.v
-ECO1_IN      := $(ECO1_EDIT) $(ECO_BASE)/layout/6_final.odb $(ECO_BASE)/layout/6_final.spef $(FUNC_SDC) \
-	$(FLOW_COMMON) flow/eco1.tcl $(TECH_LEF)
-
-$(STAMPS)/eco1_cones.sha: $(NETLIST) FORCE
-	@$(call content_stamp,$(ECO1_CONES),$(TOOL_VERSIONS))
-
-$(ECO1_EDIT): $(STAMPS)/eco1_cones.sha
-	mkdir -p $(dir $@) $(REPORTS) $(LOGS)
-	python3 scripts/eco_cones.py --revised $(NETLIST) --final $(ECO_BASE)/layout/6_final.v \
-	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))) \
-	  $(addprefix --lib ,$(SYNTH_CELL_LIBS)) --inserted 'scan_out*' \
-	  --tcl $@ --report $(REPORTS)/eco1_cones.json > $(LOGS)/eco1_cones.log 2>&1 || (cat $(LOGS)/eco1_cones.log; exit 1)
-	cat $(LOGS)/eco1_cones.log
-
-$(STAMPS)/eco1.sha: $(ECO1_EDIT) $(TECH_LEF) FORCE
-	@$(call content_stamp,$(ECO1_IN),$(THREADS) $(TOOL_VERSIONS))
-
-# The ECO adds no register, so the scan chains are the released ones
-$(ECO1_DB): $(STAMPS)/eco1.sha
-	mkdir -p $(STAGE_DIR) $(REPORTS)
-	$(call run_layout,flow/eco1.tcl,$(LOGS)/5_eco1.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(ECO_BASE)/layout/6_final.odb \
-	  RELEASED_SPEF=$(ECO_BASE)/layout/6_final.spef ECO_EDIT=$(abspath $(ECO1_EDIT)))
-	cp $(ECO_BASE)/reports/scan_chains.txt $(REPORTS)/scan_chains.txt
-
-# The whole die with the ECO's cells marked
-ECO1_PNG := $(REPORTS)/eco1.png
-
-$(ECO1_PNG): $(FINAL_DEF) $(ECO1_DB) flow/picture.tcl
-	$(call run_picture,flow/picture.tcl,$(LOGS)/eco1_picture.log,$(LAYOUT_ENV) \
-	  PICTURE=$(abspath $(REPORTS)/eco1_units.png) ECO_PICTURE=$(abspath $@) \
-	  ECO_CELL_LIST=$(abspath $(REPORTS)/eco1_cells.txt) DEF_FILE=$(abspath $(FINAL_DEF)))
-
-layout: $(ECO1_PNG)
-endif
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -494,8 +459,6 @@ CI_STEP       = python3 scripts/ci_step.py
 .PHONY: ci
 ci:
 	$(MAKE) -j 2 ci-sources ci-layout
-	$(MAKE) eco1-src
-	signoff run signoff/$(ECO1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/$(ECO1)
 	python3 scripts/check_layout.py --self-test
 	$(MAKE) occupancy-self-test
 	@echo "ci: every step passed or failed as listed in signoff/pending"

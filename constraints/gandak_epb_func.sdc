@@ -22,6 +22,12 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [
 set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
+# The chip balances cfg_clk and core_clk at the pins as one clock, to within
+# 20 ps of each other (integration notes, clocks). Paths between the two
+# keep that offset as hold margin on top of the 10 ps.
+set_clock_uncertainty -hold 30 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 30 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 # Recovered lane clocks, 402.83 MHz plus 100 ppm (2.4822 ns). The period is
 # rounded down to 2.480 ns, a multiple of 40 ps like core_clk and cfg_clk, so
 # that the timer finds a common period of 31 ns (62 ns with cfg_clk); with

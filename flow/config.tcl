@@ -2,10 +2,13 @@
 # config.tcl : layout settings of gandak_epb
 # =============================================================================
 
-# Outline, fixed at RTL freeze
+# Outline, fixed at RTL freeze (52% starting utilization, 1.6:1). Release
+# 2.0 keeps release 1.0's core and die, whatever its own synthesis gives.
 set core_utilization  0.52
 set core_aspect       1.6
 set core_margin       2.16
+set core_width        260.064
+set core_height       162.540
 
 # Macro spacing in um
 set macro_halo        1.08
@@ -43,6 +46,52 @@ set tap_distance      25
 # holds about 1,712 flops
 set scan_chains       16
 
+# Pass-through bands: fences under the pt_in pins and over the pt_out pins,
+# filled to band_density by the stage flops, their port buffers and one hold
+# buffer for every hold_share of flops; no band within clock_keepout of the
+# clock pins
+set band_density      0.55
+set band_hold_share   4
+set band_hold_buffer  BUFx2_ASAP7_75t_L
+set clock_keepout     6.0
+
+# Spare cells: clusters stacked over spare_rows rows, on a grid of
+# spare_pitch over the core and on a grid of half that pitch over the
+# register block and the counters, whose clusters carry more decode gates
+set spare_pitch       30.0
+set spare_rows        3
+set spare_reach       40.0
+set spare_near_reach  20.0
+set spare_near_units  {u_regs u_counters}
+set spare_cluster {
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  ao22  AO22x1_ASAP7_75t_L  2
+  inv   INVx2_ASAP7_75t_L   2
+  buf   BUFx4_ASAP7_75t_L   1
+  flop  SDFHx1_ASAP7_75t_L  2
+  tiehi TIEHIx1_ASAP7_75t_L 1
+  tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_near_cluster {
+  nand2 NAND2x1_ASAP7_75t_L 4
+  nor2  NOR2x1_ASAP7_75t_L  4
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  ao22  AO22x1_ASAP7_75t_L  2
+  inv   INVx2_ASAP7_75t_L   3
+  buf   BUFx4_ASAP7_75t_L   1
+  flop  SDFHx1_ASAP7_75t_L  2
+  tiehi TIEHIx1_ASAP7_75t_L 1
+  tielo TIELOx1_ASAP7_75t_L 1
+}
+
 # Placement and port buffers
 set place_density     0.62
 set port_buffer       BUFx4_ASAP7_75t_L
@@ -78,3 +127,7 @@ foreach flavour {L SL} {
 set eco_rounds        3
 set eco_setup_margin  5
 set eco_hold_margin   3
+
+# Hold repair under the shift constraints, after the ECO, times in ps
+set shift_hold_rounds 2
+set shift_hold_margin 5

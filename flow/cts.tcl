@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/band_buffers.tcl
 
 load_design
 
@@ -228,6 +229,7 @@ report_clock_skew > $::env(REPORT_DIR)/cts_skew_before_repair.txt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+band_repair_buffers
 detailed_placement
 check_placement
 global_connect

@@ -28,10 +28,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows come in pairs so that the core starts and ends on a VSS rail
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_pitch) * $row_pitch}]
-set core_width  [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+# Core and die as fixed at RTL freeze; the synthesized area gives only the
+# starting utilization, which the floorplan check holds near 52%
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -48,6 +46,7 @@ puts $outline [format "cell_area_um2   %.1f" $cell_area]
 puts $outline [format "macro_area_um2  %.1f" $macro_area]
 puts $outline [format "core_um         %.3f %.3f" $core_width $core_height]
 puts $outline [format "die_um          %.3f %.3f" $die_width $die_height]
+puts $outline [format "utilization     %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $outline
 
 # -----------------------------------------------------------------------------

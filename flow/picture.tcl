@@ -181,45 +181,50 @@ gui::set_display_controls "Misc/Labels"          visible true
 write_picture $::env(PICTURE)
 
 # -----------------------------------------------------------------------------
-# ECO cells, on an ECO's routed design only
+# Spare clusters and pass-through bands
 # -----------------------------------------------------------------------------
 
-if {[info exists ::env(ECO_PICTURE)]} {
+if {[info exists ::env(SPARE_PICTURE)]} {
   gui::clear_highlights -1
   gui::clear_labels
 
-  set file [open $::env(ECO_CELL_LIST)]
-  set eco_names [split [string trim [read $file]] \n]
-  close $file
-  set x_min $die_x
-  set y_min $die_y
-  set x_max 0
-  set y_max 0
-  foreach line $eco_names {
-    set name [lindex $line 0]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "ECO cell $name not found"
+  set spares 0
+  set stages {north 0 south 0}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+      gui::highlight_inst $name 4
+      incr spares
+    } elseif {[string match u_passthrough.stage_north* $name]} {
+      gui::highlight_inst $name 1
+      dict incr stages north
+    } elseif {[string match u_passthrough.stage_south* $name]} {
+      gui::highlight_inst $name 2
+      dict incr stages south
     }
-    gui::highlight_inst $name 4
-    set box [$inst getBBox]
-    set x_min [expr {min($x_min, [ord::dbu_to_microns [$box xMin]])}]
-    set y_min [expr {min($y_min, [ord::dbu_to_microns [$box yMin]])}]
-    set x_max [expr {max($x_max, [ord::dbu_to_microns [$box xMax]])}]
-    set y_max [expr {max($y_max, [ord::dbu_to_microns [$box yMax]])}]
   }
-  add_label -position [list 1.0 [expr {-$legend_height * 0.5}]] -anchor "left center" \
-    -color [lindex $group_colors 4] -size $legend_size \
-    "[llength $eco_names] cells of the ECO in red, released cells grey. Supply mesh and signal wires hidden."
-  write_picture $::env(ECO_PICTURE)
+  if {$spares == 0 || [dict get $stages north] != 576 || [dict get $stages south] != 576} {
+    error "picture: $spares spare cells and stages $stages found"
+  }
 
-  # The same, zoomed to the ECO's cells with a 5 um margin
-  set margin 5.0
-  set ::picture_area [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
-    [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
-  gui::clear_labels
-  write_picture [file rootname $::env(ECO_PICTURE)]_zoom.png
-  return
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      add_label -position [list $x $y] -anchor center -color white -size $macro_label_size [$region getName]
+    }
+  }
+
+  set x 1.0
+  foreach {group text} [list 4 "$spares spare cells" 1 "stage_north flops" 2 "stage_south flops"] {
+    add_label -position [list $x [expr {-$legend_height * 0.3}]] -anchor "left center" \
+      -color [lindex $group_colors $group] -size $legend_size $text
+    set x [expr {$x + ([string length $text] + 3) * $legend_char}]
+  }
+  add_label -position [list 1.0 [expr {-$legend_height * 0.75}]] -anchor "left center" \
+    -color white -size $legend_size \
+    "Spare clusters and pass-through stages in their bands, other cells grey. Supply mesh and signal wires hidden."
+  write_picture $::env(SPARE_PICTURE)
 }
 
 # -----------------------------------------------------------------------------

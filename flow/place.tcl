@@ -7,6 +7,7 @@ source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
 
 load_design
+source $flow_dir/bands.tcl
 
 # -----------------------------------------------------------------------------
 # First placement, which orders the scan chains
@@ -29,6 +30,10 @@ buffer_ports
 foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
+band_port_buffers
+
+# Spare clusters on the placed design, ahead of repair
+source $flow_dir/spares.tcl
 
 repair_design
 repair_timing -setup

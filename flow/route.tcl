@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/band_buffers.tcl
 
 # Port budgets count from the built tree
 set ::clock_tree_built 1
@@ -51,6 +52,7 @@ report_worst_slack -min >> $::env(REPORT_DIR)/grt_slack_before_repair.txt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+band_repair_buffers
 detailed_placement
 check_placement
 

@@ -49,9 +49,15 @@ proc corner_view {path corner} {
   return $copy
 }
 
-define_corners ss tt ff
+# TIMING_CORNERS narrows a session to the corners named, as sign-off times
+# one corner a session
+set corner_tags {ss SS tt TT ff FF}
+if {[info exists ::env(TIMING_CORNERS)]} {
+  set corner_tags [dict filter $corner_tags key {*}$::env(TIMING_CORNERS)]
+}
+define_corners {*}[dict keys $corner_tags]
 
-foreach {corner tag} {ss SS tt TT ff FF} {
+foreach {corner tag} $corner_tags {
   foreach flavour {LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz

@@ -19,6 +19,10 @@ SCAN_DOMAIN_CHAINS = {"core_clk": 11, "cfg_clk": 1, "rx_lclk0": 1, "rx_lclk1": 1
 CORE_CHAIN_SPREAD_MAX = 0.02
 SHIFT_PERIOD_NS = 4.0
 
+PASS_THROUGH_BITS = 576
+ROW_HEIGHT = 0.27
+SHOWN = 5
+
 
 # -----------------------------------------------------------------------------
 # Readers
@@ -55,7 +59,7 @@ def unescape(name):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set(), "regions": {}, "groups": {}}
     opener = gzip.open if path.endswith(".gz") else open
     text = opener(path, "rt").read()
 
@@ -90,6 +94,27 @@ def read_def(path):
     for block in re.split(r"\n\s*- ", section)[1:]:
         name = unescape(block.split(None, 1)[0])
         design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block)]
+
+    # Regions as rectangles in um, groups as member patterns and a region
+    section = re.search(r"^REGIONS.*?^END REGIONS", text, re.S | re.M)
+    if section:
+        for block in re.split(r"\n\s*- ", section.group(0))[1:]:
+            statement = block.split(";")[0]
+            rects = []
+            for corners in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                x0, y0, x1, y1 = [float(v) / units for v in corners]
+                rects.append([min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)])
+            kind = re.search(r"\+ TYPE (\S+)", statement)
+            design["regions"][statement.split()[0]] = (rects, kind.group(1) if kind else "none")
+
+    section = re.search(r"^GROUPS.*?^END GROUPS", text, re.S | re.M)
+    if section:
+        for block in re.split(r"\n\s*- ", section.group(0))[1:]:
+            statement = block.split(";")[0]
+            words = statement.split()
+            ending = words.index("+") if "+" in words else len(words)
+            region = re.search(r"\+ REGION (\S+)", statement)
+            design["groups"][words[0]] = (words[1:ending], region.group(1) if region else None)
     return design
 
 
@@ -195,6 +220,79 @@ def check_macros(design, settings, core, boxes, report):
     return groups
 
 
+def covered(box, rects):
+    """True when the union of the rectangles holds the whole box."""
+    box = [round(v, 4) for v in box]
+    rects = [[round(v, 4) for v in rect] for rect in rects]
+    edges = sorted({box[0], box[2]} | {v for rect in rects for v in (rect[0], rect[2]) if box[0] < v < box[2]})
+    for left, right in zip(edges, edges[1:]):
+        middle = (left + right) / 2
+        top = box[1]
+        for low, high in sorted((rect[1], rect[3]) for rect in rects if rect[0] <= middle <= rect[2]):
+            if low > top:
+                break
+            top = max(top, high)
+        if top < box[3]:
+            return False
+    return True
+
+
+def group_members(design, group):
+    members = set()
+    names = design["components"]
+    for member in design["groups"].get(group, ([], None))[0]:
+        member = unescape(member)
+        if "*" in member:
+            pattern = re.compile(".*".join(re.escape(part) for part in member.split("*")))
+            members.update(name for name in names if pattern.fullmatch(name))
+        elif member in names:
+            members.add(member)
+    return members
+
+
+def check_bands(design, core, sizes, report):
+    for side, edge in (("north", 3), ("south", 1)):
+        region = f"pt_band_{side}"
+        group = f"pt_stage_{side}"
+
+        # Band: its boxes, against the core edge on its side
+        rects, kind = design["regions"].get(region, ([], None))
+        report.need(rects, f"{region}: no region of that name with boxes in the DEF")
+        for rect in rects:
+            report.show(f"{region} ({kind.lower()}) {rect[0]:.3f} {rect[1]:.3f} {rect[2]:.3f} {rect[3]:.3f}")
+        if rects:
+            outer = max(rect[3] for rect in rects) if side == "north" else min(rect[1] for rect in rects)
+            report.need(abs(outer - core[edge]) <= ROW_HEIGHT, f"{region}: ends at y {outer:.3f}, the core's {side} edge is at {core[edge]:.3f}")
+
+        # Group: its region, and every stage flop a member
+        target = design["groups"].get(group, ([], None))[1]
+        report.need(group in design["groups"], f"{group}: no such group in the DEF")
+        report.need(group not in design["groups"] or target == region, f"{group}: region {target}, not {region}")
+        members = group_members(design, group)
+
+        # Stage flops by name, whole cell box inside the band
+        flops = [name for name in design["components"] if name.startswith(f"u_passthrough.stage_{side}")]
+        flops.sort(key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+        report.need(len(flops) == PASS_THROUGH_BITS, f"{side} stage: {len(flops)} flops, {PASS_THROUGH_BITS} planned")
+        outside = []
+        heights = []
+        for name in flops:
+            master, status, place = design["components"][name]
+            if not place or master not in sizes:
+                outside.append(f"{name} (unplaced or unknown master)")
+                continue
+            width, height = sizes[master]
+            box = [place[0], place[1], place[0] + width, place[1] + height]
+            heights += [box[1], box[3]]
+            if not covered(box, rects):
+                outside.append(f"{name} at ({place[0]:.3f}, {place[1]:.3f})")
+        span = f"y {min(heights):.2f} to {max(heights):.2f} um" if heights else "no placed flops"
+        report.show(f"{side} stage: {len(flops) - len(outside)} of {len(flops)} flops inside {region}, {span}")
+        report.need(not outside, f"{side} stage: {len(outside)} of {len(flops)} flops outside {region}, first {', '.join(outside[:SHOWN])}")
+        strays = [name for name in flops if name not in members]
+        report.need(not strays, f"{side} stage: {len(strays)} of {len(flops)} flops not in {group}, first {', '.join(strays[:SHOWN])}")
+
+
 def check_pins(design, core, groups, report):
     die = design["die"]
     pins = design["pins"]
@@ -282,7 +380,9 @@ def check_chains(design, settings, chains_file, report):
         bits = [name for name in design["pins"] if re.fullmatch(port + r"\[\d+\]", name)]
         report.need(len(bits) == SCAN_CHAINS, f"{len(bits)} {port} ports, planned {SCAN_CHAINS}")
 
-    scan_flops = {name for name, (master, _, _) in components.items() if master.startswith("SDF")}
+    # Spare flops join no chain until an ECO takes one into function
+    scan_flops = {name for name, (master, _, _) in components.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")}
     seen = set()
     lengths = {}
     for chain in range(SCAN_CHAINS):
@@ -373,6 +473,7 @@ def main():
 
     core = check_outline(design, settings, floorplan, sizes, report)
     groups = check_macros(design, settings, core, macro_boxes(design, sizes), report)
+    check_bands(design, core, sizes, report)
     check_pins(design, core, groups, report)
     check_chains(design, settings, args.chains, report)
     check_layers(design, settings, read_limits(args.limits), report)

@@ -108,7 +108,7 @@ $(TECH_LEF): scripts/router_tech_lef.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 	python3 scripts/router_tech_lef.py --kit $(PLATFORM)/lef/asap7_tech_1x_201209.lef --out $@
 
 FLOORPLAN_IN := $(NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
-	flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(TECH_LEF)
+	flow/pins.tcl flow/pin_map.csv flow/pdn.tcl flow/scan_swap.tcl $(TECH_LEF)
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(TECH_LEF) FORCE
 	@$(call content_stamp,$(FLOORPLAN_IN),$(THREADS) $(TOOL_VERSIONS))
@@ -412,6 +412,12 @@ spare-report: $(FINAL_DEF) scripts/spare_report.py
 spare-report-self-test: $(FINAL_DEF) scripts/spare_report.py
 	$(SPARE_REPORT) --self-test --work $(REPORTS)/spare_self_test
 
+# The LEF's outline and signal pins against the frozen pin map
+.PHONY: pin-map-check
+pin-map-check: $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib flow/pin_map.csv scripts/pin_map.py
+	python3 scripts/pin_map.py compare --reference flow/pin_map.csv --lef $(VIEW_DIR)/$(DESIGN_TOP).lef \
+	  --out $(REPORTS)/pin_map.txt
+
 # Every own check runs; each fails the target unless signoff/pending lists it
 own-checks:
 	status=0; \
@@ -421,6 +427,7 @@ own-checks:
 	$(CI_STEP) --key views_readback -- $(MAKE) views-readback || status=1; \
 	$(CI_STEP) --key spare_report -- $(MAKE) spare-report || status=1; \
 	$(CI_STEP) --key hold_report -- $(MAKE) hold-report || status=1; \
+	$(CI_STEP) --key pin_map -- $(MAKE) pin-map-check || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

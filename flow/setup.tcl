@@ -43,9 +43,12 @@ proc corner_view {path corner} {
   set text [read $source]
   close $source
   regsub {library\s*\(\s*([^)\s]+)\s*\)} $text "library (\\1_$corner)" text
-  set target [open $copy w]
+  # Sessions side by side write the same copy, so each writes its own file
+  # and renames it into place
+  set target [open $copy.[pid] w]
   puts -nonewline $target $text
   close $target
+  file rename -force $copy.[pid] $copy
   return $copy
 }
 

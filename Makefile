@@ -381,9 +381,9 @@ HOLD_FILES := $(foreach case,$(HOLD_CASES),$(HOLD_DIR)/hold_$(case).txt)
 
 $(HOLD_DIR)/hold_%.txt: $(FINAL_DB) $(FINAL_SPEF) flow/hold_report.tcl
 	mkdir -p $(HOLD_DIR)
-	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	$(call run_layout,flow/hold_report.tcl,$(LOGS)/hold_$*.log,$(LAYOUT_ENV) SDC_FILE=constraints/$(DESIGN_TOP)_$$mode.sdc \
-	  STAGE_INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) HOLD_MODE=$$mode TIMING_CORNERS=$$corner HOLD_REPORT=$(abspath $@))
+	$(call run_layout,flow/hold_report.tcl,$(LOGS)/hold_$*.log,$(LAYOUT_ENV) \
+	  SDC_FILE=constraints/$(DESIGN_TOP)_$(word 1,$(subst _, ,$*)).sdc STAGE_INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) \
+	  HOLD_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNERS=$(word 2,$(subst _, ,$*)) HOLD_REPORT=$(abspath $@))
 
 .PHONY: hold-report hold-report-self-test
 hold-report: $(HOLD_FILES)
@@ -411,6 +411,12 @@ spare-report: $(FINAL_DEF) scripts/spare_report.py
 
 spare-report-self-test: $(FINAL_DEF) scripts/spare_report.py
 	$(SPARE_REPORT) --self-test --work $(REPORTS)/spare_self_test
+
+# The same on the placed design, where the spares already stand, for CI
+.PHONY: spare-report-placed
+spare-report-placed: $(PLACED_DEF) scripts/spare_report.py
+	$(SPARE_REPORT:$(FINAL_DEF)=$(PLACED_DEF)) --out $(REPORTS)/spare_report_placed.txt
+	$(SPARE_REPORT:$(FINAL_DEF)=$(PLACED_DEF)) --self-test --work $(REPORTS)/spare_self_test_placed
 
 # The LEF's outline and signal pins against the frozen pin map
 .PHONY: pin-map-check
@@ -480,6 +486,7 @@ ci-layout:
 	$(CI_STEP) --key equivalence -- $(MAKE) equiv
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(CI_OUT)/early
 	$(CI_STEP) --key floorplan_check -- $(MAKE) check-floorplan
+	$(CI_STEP) --key spare_report_placed -- $(MAKE) spare-report-placed
 
 .PHONY: clean
 clean:

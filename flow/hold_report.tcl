@@ -31,10 +31,16 @@ proc worst_hold {} {
   return [list $slack $from $to]
 }
 
+# Endpoints within 20 ps of a hold miss, which show a shift of the whole
+# distribution where the worst path has no joined inputs
+proc near_hold_count {} {
+  llength [find_timing_paths -path_delay min -slack_max 20 -group_path_count 1000000 -endpoint_path_count 1]
+}
+
 foreach way {together apart} {
   time_joint_inputs_$way
   lassign [worst_hold] slack from to
-  puts $report [format "hold %-5s %-2s %-8s %8.2f ps  %s -> %s" $mode $corner $way $slack $from $to]
+  puts $report [format "hold %-5s %-2s %-8s %8.2f ps  %s -> %s  near %d" $mode $corner $way $slack $from $to [near_hold_count]]
   report_checks -path_delay min -format full_clock_expanded -digits 2 > $::env(HOLD_REPORT).$way.paths
 }
 close $report

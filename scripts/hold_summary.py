@@ -12,7 +12,7 @@ import argparse
 import re
 import sys
 
-LINE = re.compile(r"^hold (\w+)\s+(\w+)\s+(together|apart)\s+(-?[0-9.]+) ps\s+(\S+) -> (\S+)$")
+LINE = re.compile(r"^hold (\w+)\s+(\w+)\s+(together|apart)\s+(-?[0-9.]+) ps\s+(\S+) -> (\S+)\s+near (\d+)$")
 
 
 def main():
@@ -37,9 +37,9 @@ def main():
             if not match:
                 faults.append(f"{path}: unparsed line '{line}'")
                 continue
-            mode, corner, way, slack, start, end = match.groups()
+            mode, corner, way, slack, start, end, near = match.groups()
             ways.add(way)
-            rows.append((mode, corner, way, float(slack), start, end))
+            rows.append((mode, corner, way, float(slack), start, end, int(near)))
         if ways != {"together", "apart"}:
             faults.append(f"{path}: ways {sorted(ways)}, both expected")
 
@@ -47,13 +47,15 @@ def main():
     if len(pairs) != args.cases:
         faults.append(f"{len(pairs)} mode and corner pairs, {args.cases} expected")
 
-    text = [f"{'mode':6s} {'corner':6s} {'together (ps)':>14s} {'apart (ps)':>11s}  worst path together"]
+    text = [f"{'mode':6s} {'corner':6s} {'together (ps)':>14s} {'apart (ps)':>11s} {'under 20 ps':>12s}  worst path together"]
     for mode, corner in sorted(pairs):
         slack = {row[2]: row for row in rows if row[:2] == (mode, corner)}
         together = slack.get("together")
         apart = slack.get("apart")
         text.append(f"{mode:6s} {corner:6s} {together[3] if together else float('nan'):14.2f} "
-                    f"{apart[3] if apart else float('nan'):11.2f}  {together[4] if together else '?'} -> {together[5] if together else '?'}")
+                    f"{apart[3] if apart else float('nan'):11.2f} "
+                    f"{(str(together[6]) if together else '?') + ' / ' + (str(apart[6]) if apart else '?'):>12s}  "
+                    f"{together[4] if together else '?'} -> {together[5] if together else '?'}")
     for row in rows:
         if row[3] < args.min_ps:
             faults.append(f"{row[0]} {row[1]} {row[2]}: {row[3]:.2f} ps below {args.min_ps:.2f} ps")

@@ -527,7 +527,9 @@ def run(args):
 
     sequential = sorted(name for name, (master, _) in netlist.instances.items()
                         if master in cells and cells[master]["sequential"] and not cells[master]["gating"])
-    unchained = [name for name in sequential if name not in owner]
+    # Spare flops join no chain until an ECO takes one into function
+    spares = [name for name in sequential if name not in owner and name.startswith("spare_")]
+    unchained = [name for name in sequential if name not in owner and not name.startswith("spare_")]
     if unchained:
         misses.append(f"{len(unchained)} flops on no chain, such as {', '.join(unchained[:3])}")
 
@@ -550,7 +552,8 @@ def run(args):
 
     lines = [f"{'chain':>5}  {'domain':10} {'flops':>6}  parity"]
     lines += [f"{chain:5d}  {domain:10} {length:6d}  {parity}" for chain, domain, length, parity in summary]
-    lines.append(f"{len(owner)} flops on {len(chains)} chains, {len(sequential)} flops in the netlist, {compared}")
+    lines.append(f"{len(owner)} flops on {len(chains)} chains, {len(sequential)} flops in the netlist, "
+                 f"{len(spares)} of them spare flops on no chain, {compared}")
     summary_path = os.path.join(args.out, f"{netlist.top}_scan_summary.txt")
     with open(summary_path, "w") as target:
         target.write("\n".join(lines) + "\n")

@@ -396,6 +396,22 @@ hold-report-self-test: $(HOLD_FILES)
 	grep -q '^HOLD FAIL' $(HOLD_DIR)/self_test.log
 	@echo "hold report self-test: a bound of 1000 ps fails"
 
+# Pass-through path groups at SS and FF: pins to stage_north, stage_north to
+# stage_south, stage_south to pins, each corner in a session of its own
+BAND_FILES := $(foreach corner,ss ff,$(REPORTS)/bands/band_paths_$(corner).txt)
+
+$(REPORTS)/bands/band_paths_%.txt: $(FINAL_DB) $(FINAL_SPEF) flow/band_paths.tcl
+	mkdir -p $(dir $@)
+	$(call run_layout,flow/band_paths.tcl,$(LOGS)/band_paths_$*.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(FINAL_DB) \
+	  SPEF_FILE=$(FINAL_SPEF) TIMING_CORNERS=$* BAND_REPORT=$(abspath $@))
+
+.PHONY: band-paths
+band-paths: $(BAND_FILES)
+	cat $(BAND_FILES) | tee $(REPORTS)/band_paths.txt
+	if grep -E '^path .* -[0-9.]+ ps' $(REPORTS)/band_paths.txt; then echo "band paths: FAIL"; exit 1; fi
+	test "$$(grep -c '^path ' $(REPORTS)/band_paths.txt)" -eq 12
+	@echo "band paths: PASS"
+
 # Spare clusters of the final layout: kinds, area, leakage and reach
 SPARE_REPORT = python3 scripts/spare_report.py --def $(FINAL_DEF) \
 	$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))) \
@@ -434,6 +450,7 @@ own-checks:
 	$(CI_STEP) --key spare_report -- $(MAKE) spare-report || status=1; \
 	$(CI_STEP) --key hold_report -- $(MAKE) hold-report || status=1; \
 	$(CI_STEP) --key pin_map -- $(MAKE) pin-map-check || status=1; \
+	$(CI_STEP) --key band_paths -- $(MAKE) band-paths || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -223,3 +223,78 @@ L2    low       The integration notes said that the macros'     The notes give w
 L3    low       The README gave the shift-mode setup slack of   The README gives the worst figure, +2.58 ns.    run record signoff-7
                 a path that is not the worst.
 ====  ========  ==============================================  ==============================================  ============================================
+
+6 Review of Release 2.0
+=======================
+
+Release 2.0 is a new base layout of revision 1.1's function with spare cells,
+the pass-through stages in bands and hold held at a chip's top (Gandak-EPB
+specification, sections 7.3, 7.5 and 8). Before its first layout run, its plan
+was read against the requirements by a reviewer with no part in it, who
+worked a metal-only change of the ID and of one register bit, a band's rows
+against its flops, the stage-to-stage path at SS, and a spare flop's clock and
+scan through it, on release 1.0's placement. The findings are listed in the
+following table, with P1, which the first layout run found, and those of the
+review of release 1.1 (F1 to F5).
+
+====  ========  ==============================================  ==============================================  ============================================
+ID    Severity  Failing case                                    Fix                                             Covered by
+====  ========  ==============================================  ==============================================  ============================================
+S1    high      Four grid sites fall on the replay SRAMs, 45.6  The nearest place is searched over every row's   route-11: 73 clusters placed
+                um from free rows, and the placement script     free stretches, and a site moved onto another
+                stopped, since it searched only 32 um in nine   is dropped.
+                directions.
+S2    high      A cluster of 17 cells in one row is 8.05 um     Clusters stand over three rows, about 3 um      spare report of route-11: every cell within
+                long, but a replay channel has 6.84 um free     wide, which fit the channels.                   29.8 um of each kind (limit 40 um)
+                between its halos, so cells at the top of
+                the channels were 81 to 85 um from a spare.
+S3    high      The floorplan check takes every scan flop off   Spare flops stay off the chains by plan; the    floorplan check in CI
+                a chain as a fault, so 148 spare flops would    check leaves out cells named spare_*, with
+                fail it.                                        the reason in the script.
+S4    medium    An ID bit is no tie cell in the netlist. Going  Clusters over the register block and the        spare report: 14 such clusters over the
+                to 0x45504203 needs an AO22 and a 10-input      counters carry 4 NAND2, 4 NOR2 and 3            register block, 8 over the counters
+                zero detect of the read address, about 9        inverters; the specification's mix table
+                gates, more than one cluster held.              says what an ID change takes.
+S5    medium    The fine grid covered only the middle 90% of    The fine grid covers the registers' box less    spare report: every register of u_regs
+                the register block, so read_go_q, rvalid_q      2% at each side, plus half a fine pitch round   within 13.4 um of each kind, of u_counters
+                and read_ready_q were 24 to 25 um from any      it.                                             within 12.5 um (limit 20 um)
+                cluster.
+B1    minor     The band's hold allowance was dead area,        Repair buffers between a bus's pins and its     route-11: 3 such buffers, flow log of the
+                since repair buffers join no group and the      stage join the stage's group after each         tree and routing stages
+                legalizer keeps them out of the fence.          repair.
+H1    medium    The chip may deliver cfg_clk and core_clk to    The constraints keep 20 ps more hold margin     hold report of route-11, func mode
+                the pins a few ps apart, and paths between      between the two clocks (30 ps), and the
+                them were repaired to only 5 ps of hold.        integration notes allow 20 ps of offset.
+P1    high      Found by comparing the first layout's LEF with  Every signal pin is placed from a frozen pin    make pin-map-check: 1,736 of 1,736 pins
+                release 1.0's, not by the review: the pin       map written from release 1.0's LEF.             equal, and the same die (route-11)
+                placer, given revision 1.1's netlist, moved
+                502 of the 1,736 signal pins within their
+                sides, so the chip's top could not take the
+                new LEF as it was.
+F1    low       Tags made in a session do not reach the         The README and run records name each release    README
+                landed repository, so the README's git          by its commit.
+                checkout of v1.0 and v1.1 failed.
+F2    medium    ECO 1 rerouted 349 nets against 251 touched,    The specification states it as a limit of the   specification, section 11
+                since the router moved neighbours; a            ECO stage that the next ECO must remove.
+                metal-only ECO must leave every untouched net
+                as it is.
+F3    low       The equivalence step of the final netlist was   Each step is named after the netlist it reads.  make equiv (placed) and make equiv-final
+                labelled as placed.                                                                             (final)
+F4    medium    The bench took 26.5 to 39.0 s of the 40 s       make signoff runs the sign-off command          run record signoff-8
+                allowed, with a layout or views run beside it.  alone, after the views and own checks.
+F5    medium    Two make processes remade one content stamp     Stamps are written to a temporary file of       run record signoff-8: exit status 0
+                through one temporary file, and make signoff    their own and renamed; make signoff runs one
+                ended with exit status 2.                       step at a time; the Liberty copies of a timer
+                                                                session are renamed into place too.
+====  ========  ==============================================  ==============================================  ============================================
+
+The reviewer recomputed the band table (576 SDFHx1 of 0.3645 um2, 576 BUFx4,
+144 BUFx2, 507.7 um2 at 55%, a window of 120.6 um less the clock gap, 16
+rows), found that the clock root buffers and the register port pins clear the
+bands, that the stage-to-stage path of about 158 um needs about 250 to 300 ps
+against 870 ps, that the north band's far corner is nearer the clock root
+than the deskew column, that 148 spare flops change neither skew nor
+insertion, and that a tie cell driving 39 inputs (about 22 fF) meets its
+Liberty limits. A metal-only ECO rehearsed on the release 2.0 database, which
+would show a change made with the planned spares alone, was not run.
+

@@ -26,9 +26,11 @@ Die         264.384 x 166.860   44,115.1
 Core        260.064 x 162.540   42,270.8
 ==========  ==================  ==========
 
-The run signoff-7 (a clean checkout of commit d629e77, release 1.0) holds
-94,438 placed standard cells as its SLVT count counts them, and 12 SRAM
-macros.
+Every release keeps this outline and release 1.0's pins and pin order, so a
+chip floorplan made for release 1.0 takes release 2.0's LEF unchanged.
+Release 2.0's layout (route-11, run signoff-8) holds 100,140 placed standard
+cells as its SLVT count counts them, 1,351 of them spare cells, and 12 SRAM
+macros; release 1.0's held 94,438 (run signoff-7).
 
 2 Clocks
 ========
@@ -49,8 +51,12 @@ the block times every path between the two as a synchronous transfer of one
 core_clk period and has no synchronizer between them. The divided clock itself
 is brought to the cfg_clk port, and the block's constraints define it there as
 a generated clock of core_clk. The chip must therefore balance the cfg_clk and
-core_clk trees to the block's pins as one clock. The skew between the two at
-the pins adds to the block's own skew budget of 80 ps.
+core_clk trees to the block's pins as one clock, with their rising edges within
+20 ps of each other at the pins. From release 2.0 on, the block's constraints
+keep that 20 ps as hold margin on every path between the two clocks (30 ps of
+hold uncertainty between them, against 10 ps within each), so an offset of up
+to 20 ps in either direction breaks no hold check inside the block. The offset
+also counts against the setup uncertainty of 30 ps.
 
 The core_clk and cfg_clk pins sit at the middle of the south edge. Each
 rx_lclkN pin sits with its lane's data on the west edge.
@@ -134,7 +140,10 @@ The stages have no reset, so a reset of the block never disturbs the bus, and
 pt_out is unknown only for the first two cycles after power-up. Each side has a
 budget of 550 ps of the 1.0 ns period outside the block. In shift mode the
 stages are part of the scan chains, so the fabric must ignore pt_out while the
-block is tested.
+block is tested. From release 2.0 on, stage 1 lies in a band of 16 rows under
+the pt_in pins and stage 2 in one over the pt_out pins (Gandak-EPB
+specification, section 7.3), so each port path is a few micrometres long and
+the north-south run lies inside the block's own cycle.
 
 5 Power and IR Drop
 ===================
@@ -160,7 +169,7 @@ Block    3% (21 mV at 0.70 V)    feed points to every cell and macro pin
 Chip     the total less 3%       bumps to the block's feed points
 =======  ======================  ======================================
 
-Run signoff-7 measured the figures in the following table at the
+Runs signoff-7 and signoff-8 measured the figures in the following table at the
 workload's activity, in func mode at the typical corner. The macros' Liberty
 views do carry power: 1.345 pJ for each edge of a clock pin, small pin
 energies and a leakage of 128.9 uW. At the workload's activity the sign-off
@@ -172,21 +181,25 @@ adds the fixed figures of the block's limits, 3.0 mW for each replay SRAM and
 leave out. The 79.5 mW of the table is that sum, and the IR analysis draws it
 at the macros' supply pins (run record eco1, section 6).
 
-=============================  ==============================
-Quantity                       Run signoff-7
-=============================  ==============================
-Block power, TT, workload       120.9 mW
-Macros (fixed figures)         79.5 mW as the sign-off command
-                               counts them at this activity
-Clock network                  9.7 mW
-Sequential cells               22.8 mW
-Combinational cells            8.9 mW
-Leakage, TT                    1.74 mW
-Worst static drop, VDD         1.45% (10.2 mV), deskew SRAM of
-                               lane 3
-Worst static drop, VSS         1.59% (11.1 mV), deskew SRAM of
-                               lane 0
-=============================  ==============================
+=============================  ===================  ===================
+Quantity                       Run signoff-7        Run signoff-8
+                               (release 1.0)        (release 2.0)
+=============================  ===================  ===================
+Block power, TT, workload      120.9 mW             123.9 mW
+Macros (fixed figures)         79.5 mW              79.5 mW
+Clock network                  9.7 mW               9.9 mW
+Sequential cells               22.8 mW              23.2 mW
+Combinational cells            8.9 mW               11.4 mW
+Leakage, TT                    1.74 mW              1.74 mW
+Worst static drop, VDD         1.45% (10.2 mV),     1.49% (10.4 mV),
+                               deskew SRAM, lane 3  deskew SRAM, lane 3
+Worst static drop, VSS         1.59% (11.1 mV),     1.61% (11.3 mV),
+                               deskew SRAM, lane 0  deskew SRAM, lane 0
+=============================  ===================  ===================
+
+The macro figure is what the sign-off command counts for the macros at this
+activity. Release 2.0's figures come from its sign-off run signoff-8; the
+spare cells add leakage only, 1.6 uW at TT.
 
 6 Hand-Off Views
 ================
@@ -203,6 +216,7 @@ LEF                        ``gandak_epb.lef``              abstract with pins, o
 Liberty                    ``gandak_epb_ss.lib`` and       one timing model per corner, each written in a session
                            ``_tt``, ``_ff``                of its own
 Netlist                    ``gandak_epb.v``                final Verilog netlist with the scan chains stitched
+                                                           and the spare cells (spare_*) in place
 SPEF                       ``6_final.spef``                extracted parasitics, one set (one set of kit rules)
 SDC, func                  ``gandak_epb_func.sdc``         functional constraints, resolved on the final design
 SDC, shift                 ``gandak_epb_shift.sdc``        scan shift constraints at 4 ns, resolved likewise
@@ -235,6 +249,11 @@ s_axil_awaddr[10] were 9.8 to 10.9 ps larger at SS than the block's sign-off
 timing, and the readback failed (run signoff-6). Flat timing of the block at a
 top, in a tool that takes joined inputs as switching together, reads hold
 through such gates up to about 10 ps more pessimistically than sign-off does.
+From release 2.0 on, the block holds 0 ps of hold or more at every corner in
+both modes with such inputs timed either way, on its final layout with its
+own uncertainty and derates (make hold-report, section 6 of run record
+signoff-8), so a top that times it flat in either way finds no hold
+violation inside the block.
 In run signoff-7 the readback passes: every setup, hold and clock-to-output
 arc of the three models agrees with the block's own timing within 0.57 ps
 (hold at rx_data3[40], SS).
@@ -263,8 +282,9 @@ core_clk        in     the shift clock, 4 ns (250 MHz)
 
 No chain mixes functional clock domains, so no lockup latch is needed. The 16
 chains are stitched per domain: one for each lane clock, one for cfg_clk and
-eleven for core_clk, which are balanced within 2% of each other. The
-run signoff-7 has 22,134 registers on its chains. The core_clk chains hold
+eleven for core_clk, which are balanced within 2% of each other. Runs
+signoff-7 and signoff-8 both have 22,134 registers on their chains; the 146
+spare flops of release 2.0 are on none. The core_clk chains hold
 1,711 to 1,712 flops, the cfg_clk chain 924 and each lane chain 595, so a
 load takes 6.85 us of shift at 4 ns, and the chip's test time must allow for
 it. The scan ports have 1.0 ns budgets in shift mode and 500 ps in functional
@@ -277,10 +297,12 @@ operation.
 
 The chip team should note the following.
 
-* Hold at the inputs of the replay SRAMs is the block's smallest hold margin
-  (+4.5 ps at FF in func mode in run signoff-7; +3.6 ps in shift mode
-  on a lane elastic buffer), on the macros' typical views. Flat
-  timing at the top can read a few picoseconds worse than the block alone.
+* The block's smallest hold margin is +8.65 ps at FF in both modes (route-11,
+  make hold-report), on scan paths, with joined gate inputs timed either way.
+  Flat timing at the top was seen to read a few picoseconds worse than the
+  block alone.
+* cfg_clk and core_clk must reach the pins within 20 ps of each other
+  (section 2).
 * The SRAM macros have typical views only, with a 10% derate.
 * The FCS-to-nullify bound of 12 cycles is shown by the bench's measurements
   (10 cycles at most over the sign-off runs and random back-to-back
@@ -288,17 +310,21 @@ The chip team should note the following.
 * Macro power is an estimate from the figures above, and IR drop was
   analysed with the bump model of section 5.
 
-9 Revision 1.1
-==============
+9 Releases and Spare Cells
+==========================
 
-Revision 1.1 is release 1.0 with functional ECO 1 (Gandak-EPB specification,
-section 11). Its ports, pins, pin order, outline, LEF abstract, clock trees,
-scan chains and supply mesh are those of release 1.0, so a chip floorplan made
-for release 1.0 takes it unchanged. Software sees ID 0x45504202 and can clear
-NULLIFY_LAT_MAX by a write (Gandak-EPB interface specification, section 9.3).
+Release 1.1 was release 1.0 with functional ECO 1, and release 2.0 is a new
+base layout of the same function (Gandak-EPB specification, section 11).
+Software sees ID 0x45504202 in both and can clear NULLIFY_LAT_MAX by a write
+(Gandak-EPB interface specification, section 9.3). Release 2.0's ports, pins,
+pin order and outline equal release 1.0's, pin by pin in layer and rectangle;
+its clock trees, scan chains and placement are new. Releases 1.0 and 1.1 are
+rebuilt with their views by make signoff at commit 9ddb988.
 
-``make eco1-signoff`` builds its views into ``build/gandak_epb_eco1/views``,
-with the same files as in section 6, each written anew from the ECO's layout.
-The figures of revision 1.1, and how its views compare with release 1.0's,
-are given in run record eco1.
-
+Release 2.0 carries 73 clusters of spare cells for a metal-only change
+(Gandak-EPB specification, section 7.5). Their instances are named
+spare_CLUSTER_KIND_N, each cluster's inputs are on the net spare_CLUSTER_tie
+driven by its own tie-low cell, and their outputs are open. The spare flops
+are clocked by core_clk, or by cfg_clk in the clusters over the register
+block, are on no scan chain, and stand in the netlist of the views. A top
+that checks for unloaded cells will find them, and should leave them.

@@ -19,10 +19,13 @@ This document gives every port, format and rule that is seen from outside the
 block. Sizes, budgets and the floorplan are given in the Gandak-EPB
 specification. Cycle counts are in core_clk cycles unless stated otherwise.
 
-Two revisions are described. Revision 1.0 is the first release. Revision 1.1
-is built from it by a functional ECO that changes only the register port: ID
-reads 0x45504202, and a write to NULLIFY_LAT_MAX clears the nullify latency
-monitor (sections 9.2 and 9.3). Everything else is the same in both.
+Two functions are described. Revision 1.0 is the first release. Revision 1.1
+changes only the register port: ID reads 0x45504202, and a write to
+NULLIFY_LAT_MAX clears the nullify latency monitor (sections 9.2 and 9.3).
+Everything else is the same in both. Release 1.1 was built from release 1.0
+by a functional ECO. Release 2.0 is revision 1.1's function in its RTL, on a
+new layout with the same pins, so what this document gives for revision 1.1
+holds for release 2.0.
 
 2 Ports
 =======
@@ -774,7 +777,7 @@ cfg_clk cycle in which the write takes effect   which BVALID rises, or later, is
 NULLIFY_LAT_MAX write and a read of it          The read returns 0 in both fields. Unlike a cfg-side
 accepted in the same cycle (revision 1.1)       register, the clear acts in the first core_clk cycle of the
                                                 cycle in which the read samples.
-Latency that completes in the core cycle in    The order is free, as for a counter. The read shows the value
+Latency that completes in the core cycle in     The order is free, as for a counter. The read shows the value
 which a read samples NULLIFY_LAT_MAX            before or after the latency, and the next read shows it.
 NULLIFY_LAT_MAX write and the end of a core     The write is answered SLVERR if the core domain is still in
 reset (revision 1.1)                            reset in the cycle in which it takes effect, and OKAY

@@ -26,7 +26,10 @@ A 576-bit fabric bus passes north to south through the block in exactly two
 core_clk register stages.
 
 The block is built flat in ASAP7 at a 1.0 GHz core clock. It holds 12 SRAM
-macros and, at its first synthesis, 80,820 cells (section 2). One hardened
+macros and, at its first synthesis, 80,820 cells (section 2). Release 2.0,
+described here, is revision 1.1's function (section 11) on a new layout with
+release 1.0's pins and outline, spare cells for metal-only changes, and the
+pass-through stages in bands under their pins. One hardened
 level is planned, because a block of this size places, routes and signs off in
 well under an hour, and a partition would only add views, budgets and a second
 clock tree. Since there is no hierarchy, flat timing across levels does not
@@ -551,25 +554,34 @@ fixed at RTL freeze (commit 9048262) from the synthesized area of 13,983 um2
 of cells and 7,865 um2 of macros, rounded up to whole row pairs and sites.
 The die area, 44,115 um2, is a sign-off goal.
 
-The planned size of section 2 and the outline are compared with the frozen
-design in the following table.
+Release 2.0 keeps this outline by setting the core's size in the flow's
+settings, since its own synthesis (80,726 cells, revision 1.1's RTL) would
+round to another row count. The planned size of section 2 and the outline are
+compared with release 1.0 and release 2.0 in the following table.
 
-=========================  ====================  ======================  =========
-Quantity                   Planned               Measured                Run
-=========================  ====================  ======================  =========
-Cells, synthesis           about 80,600          80,409                  signoff-7
-Registers                  about 22,100          22,134                  signoff-7
-Cells, placed              not planned           94,438                  signoff-7
-Core                       1.6:1                 260.064 x 162.540 um    signoff-7
-Die                        44,115 um2            264.384 x 166.860 um    signoff-7
-Starting utilization       52%                   52%                     signoff-7
-Utilization, routed        not planned           55.5%                   signoff-7
-=========================  ====================  ======================  =========
+=========================  ====================  ======================  ======================
+Quantity                   Planned               Release 1.0             Release 2.0
+                                                 (signoff-7)             (route-11)
+=========================  ====================  ======================  ======================
+Cells, synthesis           about 80,600          80,409                  80,726
+Registers                  about 22,100          22,134                  22,134, and 146 spare
+Cells, placed              not planned           94,438                  100,140
+Core                       1.6:1                 260.064 x 162.540 um    the same
+Die                        44,115 um2            264.384 x 166.860 um    the same
+Starting utilization       52%                   52%                     51.7%
+Utilization, routed        not planned           55.5%                   56.7%
+=========================  ====================  ======================  ======================
 
 7.2 Pins
 --------
 
-Pins are placed by side as given in the following table. Edge pins are on M4
+Pins were placed by side in release 1.0 as given in the following table.
+Release 2.0 places every signal pin exactly where release 1.0 had it, from a
+frozen pin map written from release 1.0's LEF (flow/pin_map.csv, written by
+scripts/pin_map.py), so that the chip's top takes release 2.0's LEF as it
+is. The pin placer, given the new netlist, had moved 502 of the 1,736 signal
+pins within their sides. make pin-map-check compares each new LEF with the
+map, pin by pin, by layer and rectangle, and the outline. Edge pins are on M4
 on the west and east edges and on M5 on the north and south edges.
 
 =======  ==========================================================================  =====
@@ -592,20 +604,56 @@ SRAMs form a column just east of them, one per lane at the lane's height. They
 are mirrored so that their pins face east toward the reorder logic. The
 descrambler, decoder, MAC and classifier follow toward the centre.
 
-The pass-through flops were planned in two bands, stage 1 under the north
-pins and stage 2 over the south pins, so that the long north-south run would
-fall in the full cycle between the stages. Placement did not keep that plan.
-In the release 1.0 layout both stages lie together in the upper half of the
-core, the 576 stage 1 flops (stage_north) at y 93 to 164 um and the 576 stage
-2 flops (stage_south) at y 92 to 164 um (median 133 um), all at x 34 to 171
-um. The run from stage 2 down to the pt_out pins at y 0 is therefore inside
-the 420 ps output budget. It still meets that budget, with a worst pt_out
-setup slack of +149.1 ps at SS (pt_out[193], the sign-off command's
-output_setup item in func mode on release 1.0 in run eco1; +149.7 ps on ECO
-1's layout) and a worst pt_out hold slack of +69.4 ps at FF (run record
-eco1, section 5). The banding, with a placement region
-for each stage, is an open item for the next base layout. A functional ECO
-keeps the released placement, so ECO 1 does not change it.
+The pass-through flops lie in two bands, stage 1 (stage_north) under the
+pt_in pins and stage 2 (stage_south) over the pt_out pins, so that the long
+north-south run falls in the full core_clk cycle between the stages and the
+port paths stay short. Each band is an exclusive placement region that
+flow/bands.tcl builds by query before the first placement. It spans the pins'
+window, less 6 um on each side of the clock pins so that the clock roots stay
+free, and touches the core edge under its pins. Its height holds the stage's
+576 flops, their 576 port buffers and one hold buffer for every four flops at
+55% density, rounded up to whole row pairs, as given in the following table.
+
+=============================  =====================  ===============
+Item                           Count and cell         Area (um2)
+=============================  =====================  ===============
+Stage flops                    576 SDFHx1             210.0
+Port buffers                   576 BUFx4              58.8
+Hold buffers, allowance        144 BUFx2              10.5
+Total at 55% density                                  507.8
+Band width, less clock gap     about 121 um
+Band height                    4.32 um (16 rows)
+=============================  =====================  ===============
+
+The port buffers join their stage's region. After each repair, the repair
+buffers between a bus's pins and its stage join the stage's region too, and
+the tree buffers and the buffers between the two stages stay outside. Hold on
+the port paths is not expected to need buffers, since pt_in carries an input
+delay of 550 ps and pt_out paths start at a clock-to-output delay; the
+allowance keeps room for them all the same. The stage-to-stage path is about
+160 um of wire at SS, against the full 1.0 ns period less 30 ps of
+uncertainty and the clock skew between the bands. The floorplan check holds
+every stage flop inside its band, in CI on the placed layout.
+
+In route-11, the layout of release 2.0, each band spans x 35.586 to 169.182
+um, less the clock gap from 125.712 to 138.696 um, the north band y 160.380 to
+164.700 um and the south band y 2.160 to 6.480 um. Every stage flop lies in
+its band, and 3 repair buffers joined the south band. The worst slacks of the
+three path groups, timed one corner a session on the final layout with each
+joined gate input on its own arc (make band-paths), are given in the
+following table.
+
+=============================  ============  ==========  ============  ==========
+Path group                     Setup, SS     Hold, SS    Setup, FF     Hold, FF
+=============================  ============  ==========  ============  ==========
+pt_in to stage_north           +314.9 ps     +518.8 ps   +369.6 ps     +518.4 ps
+stage_north to stage_south     +622.7 ps     +109.4 ps   +791.7 ps     +50.4 ps
+stage_south to pt_out          +221.0 ps     +46.5 ps    +318.4 ps     +22.4 ps
+=============================  ============  ==========  ============  ==========
+
+The long run now lies in the full cycle between the stages, where it keeps
+over 600 ps of slack at SS, and the pt_out budget gains over 70 ps against
+release 1.0, whose pt_out[193] kept +149.1 ps at SS (run eco1).
 
 The staging SRAMs form a two-by-two group east of the centre, with their pins
 facing a common channel 24 um wide that holds the segmenter's write and read
@@ -668,6 +716,91 @@ they are to be checked against the chip's bump map when it is known. The 3% is
 the block's share of the chip's IR budget, as described in the Gandak-EPB
 integration notes.
 
+7.5 Spare Cells
+---------------
+
+Clusters of spare cells are placed so that the next functional change can be
+made in the metal layers alone. The mix follows from the changes that such
+an ECO makes in this block, as listed in the following table.
+
+==================================  ===============================================
+Change                              Spare cells used
+==================================  ===============================================
+A register bit or field             per bit a flop with an inverter for Q (the
+                                    scan flop has only QN), an AO22 and an
+                                    inverter for its write enable, a NOR2 for its
+                                    synchronous reset, an AO22 leg into the read
+                                    multiplexer, and NAND2 and NOR2 gates for the
+                                    write and read decodes, about 15 cells
+A decode term                       NAND2 and NOR2, or an AOI21 and OAI21 pair
+A multiplexer leg                   AO22 with an inverter for the select (the
+                                    library has no two-input multiplexer)
+A constant, such as an ID bit       a 0 that becomes 1 needs an AO22 leg with a
+                                    tie-high input and a decode of the register's
+                                    address (a 10-input zero detect, about 9
+                                    NAND2, NOR2 and inverter cells); a 1 that
+                                    becomes 0 retires a gate input to a tie-low
+A counter's clear                   NOR2 or AOI21 on each bit's next state
+A buffer or inverter on a path      BUFx4, INVx2
+==================================  ===============================================
+
+A cluster on the coarse grid holds 2 NAND2x1, 2 NOR2x1, an AOI21x1, an
+OAI21x1, an AOI22x1, an OAI22x1, 2 AO22x1, 2 INVx2, a BUFx4, 2 SDFHx1, a
+TIEHIx1 and a TIELOx1, 17 cells and about 2.2 um2. A cluster over the
+register block or the counters, where an ID change or a new register bit
+needs several decode gates, holds 4 NAND2x1, 4 NOR2x1 and 3 INVx2 instead, 22
+cells. All are LVT. A cluster stands over three rows, about 3 um wide, so
+that it also fits the 6.8 um left free in a replay SRAM channel. The inputs
+of its gates are tied through the cluster's own TIELO cell, their outputs are
+left open, and the gates and tie cells are marked so that repair, fill and
+the netlist writer keep them.
+
+A spare flop's D, SI and SE are tied low and its CLK is on the clock tree of
+its domain: cfg_clk in the clusters over the register block and core_clk
+elsewhere, so that an ECO that uses it needs no clock rewiring and finds it
+balanced with its neighbours. ASAP7's scan flops have no reset pin, and every
+reset of the block is synchronous, so an ECO resets a spare flop through its
+D input with a spare gate on the domain's synchronized reset. Spare flops are
+on no scan chain, and the floorplan check leaves them out of its chain count.
+A flop taken into function by an ECO is therefore not scanned until a later
+base layout, unless the ECO also opens a chain and passes it through the
+flop's SI, which its scan cell allows.
+
+The reach of a spare is set by wire delay. An ECO net runs from the change to
+the spare and back. At SS, an x1 gate drives about 0.17 fF per um of wire
+through roughly 2.5 kohm, about 0.45 ps per um, and 40 um each way with the
+wire's own RC costs about 40 ps, under half of the block's setup slack of
++93.5 ps in release 1.0 (run signoff-7). Every placed cell must therefore
+have a spare of each kind within 40 um (Manhattan, centre to centre). Over
+the register block and the counters, where ECOs are most likely and one
+change takes several clusters, their registers must have one within 20 um.
+
+flow/spares.tcl places the clusters after global placement, ahead of repair.
+It lays a grid of 30 um over the core (9 by 6 sites, 29 by 27 um apart), moves
+each site to the nearest place over three rows clear of the macros, their
+halos and the bands, drops a site that lands on another, and adds a grid of
+15 um over the box of the register block's and the counters' placed
+registers, less 2% at each side and plus half a fine pitch round it. The
+spare report of the final layout (make spare-report, and on the placed
+layout in CI) counts the clusters by kind, gives their area and leakage, and
+the largest distance from any placed cell to the nearest spare of each kind,
+and fails when a bound is missed or a spare is not tied or not open. Its
+figures for route-11, the layout of release 2.0, are given in the following
+table.
+
+==================================  ================================================
+Quantity                            route-11
+==================================  ================================================
+Clusters                            73: 51 on the grid, 14 over the register
+                                    block, 8 over the counters
+Spare cells                         1,351, of them 146 flops
+Area                                167.6 um2, 1.05% of the standard cells
+Leakage, TT                         1.62 uW, 0.67% of the standard cells
+Largest distance, any placed cell   29.8 um (limit 40 um)
+Largest distance, register block    13.4 um (limit 20 um)
+Largest distance, counters          12.5 um (limit 20 um)
+==================================  ================================================
+
 8 Constraints
 =============
 
@@ -705,6 +838,45 @@ The block is built and timed flat, with no partitions, so no comparison of
 timing across a hierarchy with flat timing arises; the hand-off views give
 its timing to the chip at each corner.
 
+A chip's top that times the block flat may take the inputs of a gate that
+carry one signal (an AO32 with one net on A2 and A3, for example) as
+switching together, which makes the early arrival through them earlier than
+the block's sign-off timing, where each input is timed on its own arc. The
+synthesized netlist has about 14,000 such gates. The block is therefore held
+to 0 ps of hold at every corner in both modes with such inputs timed either
+way, on the final layout with its uncertainty and derates (make hold-report,
+one session for each mode and corner). The layout's own timer takes such
+inputs together while it repairs, so its hold repair works on the more
+pessimistic reading. In shift mode the lane and register clocks come from
+core_clk, so paths that are crossings in func mode, a Gray pointer into its
+synchronizer among them, have a hold check that func repair does not see. A
+hold repair under the shift constraints follows the ECO on the routed design,
+with the same 5 ps margin. In route-11 the shift-mode hold before that repair
+was -3.83 ps, and +8.65 ps after it.
+
+The chip balances cfg_clk and core_clk to the block's pins as one clock, but
+their edges may arrive a few picoseconds apart. Paths between the two clocks
+therefore carry 30 ps of hold uncertainty, 20 ps more than within a clock,
+so that an offset of up to 20 ps at the pins breaks no hold check inside the
+block (Gandak-EPB integration notes, section 2).
+
+The worst hold of route-11 at each corner, with joined inputs timed together
+and apart, is given in the following table, with the count of endpoints
+within 20 ps of a miss. The worst paths run into a scan input and pass
+through no gate with joined inputs, so both ways give the same worst figure;
+the counts show the few endpoints that the joined reading brings nearer.
+
+======  ======  =============  ==========  ===============================
+Mode    Corner  Together       Apart       Endpoints under 20 ps
+======  ======  =============  ==========  ===============================
+func    SS      +28.43 ps      +28.43 ps   0 and 0
+func    TT      +15.96 ps      +15.96 ps   345 and 345
+func    FF      +8.65 ps       +8.65 ps    15,278 and 15,247
+shift   SS      +28.43 ps      +28.43 ps   0 and 0
+shift   TT      +15.96 ps      +15.96 ps   345 and 345
+shift   FF      +8.65 ps       +8.65 ps    15,320 and 15,271
+======  ======  =============  ==========  ===============================
+
 Cells of the SLVT threshold are limited to 28% of all cells, and LVT is
 unrestricted. The CRC-32 and CRC-64 accumulators each close a one-cycle
 feedback loop and are planned without SLVT.
@@ -712,8 +884,8 @@ feedback loop and are planned without SLVT.
 9 Scan
 ======
 
-Every flop is on one of 16 scan chains, driven from scan_in[15:0] to
-scan_out[15:0]. The chains shift at 4 ns (250 MHz) from the core_clk pin while
+Every functional flop is on one of 16 scan chains, driven from scan_in[15:0]
+to scan_out[15:0]. The spare flops of section 7.5 are on none. The chains shift at 4 ns (250 MHz) from the core_clk pin while
 scan_mode and scan_en are high. No chain mixes functional clock domains, so
 no lockup latch is needed. No chain ends on the first stage of a synchronizer.
 Clock gates take scan_en as their test enable, and scan_mode holds the reset
@@ -727,7 +899,7 @@ for cfg_clk and eleven for core_clk. The core_clk chains are balanced within
 test time allows for.
 
 The chains of the routed design are given in the following table (run
-signoff-7).
+signoff-7 for release 1.0, route-11 for release 2.0, the same in both).
 
 ==================  ======  ===============
 Domain              Chains  Flops per chain
@@ -872,6 +1044,14 @@ Utilization and floorplan           52% start, keep-outs, pin sides, macro
                                     orientation, routing layers
 Scan shift simulation               every chain shifts a pattern through
 Four-state simulation               no unknown control output after reset
+Views readback                      every port in each view, arcs within 2 ps
+Spare report                        every kind within 40 um of each cell, 20 um
+                                    over the register block and counters
+Hold both ways                      0 ps or more in both modes at every corner,
+                                    joined gate inputs together and apart
+Pin map                             LEF pins and outline equal to release 1.0's
+Band paths                          no negative slack in the three pass-through
+                                    groups at SS and FF
 ==================================  ==============================================
 
 Run signoff-7, on a clean checkout of commit d629e77 (release 1.0), passes
@@ -881,11 +1061,29 @@ notes, section 6). Its figures stand in the Gandak-EPB run records; figures
 that involve the SRAMs are estimates from their typical views and the macro
 power of section 7.4.
 
-11 Revision 1.1
-===============
+11 Revisions
+============
 
-11.1 Change
------------
+11.1 Releases
+-------------
+
+The releases are listed in the following table. Each is named by the commit
+whose make signoff builds and signs it off.
+
+=======  ========  =============================================================
+Release  Commit    Build
+=======  ========  =============================================================
+1.0      d629e77   revision 1.0's RTL, first base layout
+1.1      9ddb988   release 1.0's routed database with functional ECO 1, which
+                   gives revision 1.1's function; make signoff at 9ddb988
+                   rebuilds release 1.0 unchanged and then 1.1
+2.0      this one  revision 1.1's RTL, new base layout with spare cells, the
+                   pass-through bands and hold held at a chip's top, with
+                   release 1.0's pins and outline
+=======  ========  =============================================================
+
+11.2 Revision 1.1
+-----------------
 
 Revision 1.1 changes the register port only (Gandak-EPB Interface
 Specification, sections 9 and 10). ID reads 0x45504202, and a write to
@@ -898,57 +1096,22 @@ spans the clear is counted whole in the new window. The clear crosses from
 cfg_clk to core_clk on the same timed synchronous path as the core-side
 registers, whose rising edges are aligned. No register is added.
 
-11.2 Build as a Functional ECO
-------------------------------
+Release 1.1 was built as functional ECO 1 on release 1.0's routed database:
+the changed register inputs were found by random simulation of the patched
+netlist against the released one, their cones were added with every released
+cell locked, and the touched nets were routed again. Release 1.0 had no spare
+cells, so the ECO changed the base layers at its 96 new cells. Release 2.0
+takes revision 1.1 into the RTL, so the ECO's patches and scripts stay at
+commit 9ddb988.
 
-Revision 1.1 is built on release 1.0's routed database, which make still
-rebuilds unchanged from the released RTL and scripts. The steps are listed in
-the following table.
+11.3 Limits of the ECO Stage
+----------------------------
 
-==========================  ============================================================
-Step                        Work
-==========================  ============================================================
-Patches                     eco/rtl.patch and eco/tb.patch applied exactly, with no
-                            offset or fuzz, to a copy of the released rtl/ and tb/
-Synthesis                   the patched RTL with the release's script
-Changed registers           random simulation of the patched netlist and of the
-                            released final netlist on shared values at registers,
-                            macros and ports, 1,024 words of 64 bits, most of them
-                            biased toward 1 or 0, finds the register inputs that differ
-Cones                       each changed input's cone in the patched netlist, down to
-                            nets that the released final netlist already has
-ECO stage                   the cones are added to the released database, the gates
-                            left without a load are swept, the new cells alone are
-                            repaired and placed with every released cell locked,
-                            fillers give way where they land, and the touched nets
-                            are routed again
-Final                       extraction, GDS, views and sign-off of the ECO level
-==========================  ============================================================
-
-The inputs that differ are the 8 latency_max and 16 latency_samples registers
-and rdata_q[0] and rdata_q[1] of the register block, where the ID constant
-enters the read multiplexer. A match of values over the random words is no
-proof, and the equivalence check of the final netlist against the patched RTL
-is the proof. With unbiased words, one cone reused a released net that differs
-only while latency_samples is saturated, and the equivalence check found the
-difference; the biased words remove it.
-
-11.3 Base Layers
-----------------
-
-Release 1.0 has no spare cells, so the ECO adds cells and changes the base
-layers at its new cells and at the fillers that gave way to them. No released
-cell moves or changes size, and the pins, the outline, the clock tree and the
-M8 and M9 supply mesh are unchanged. A metal-only version of the same ECO
-would have needed spare cells near the counters and the register block in
-release 1.0: about 100 gates of the kinds that the new cones use (mostly AO32,
-inverters, AO21, AO221, AO332 and two-input AND and OR gates, with some
-buffers), placed with their inputs tied and later wired in metal alone.
-
-11.4 Scan
----------
-
-The ECO adds no flop, so every chain, the scan order and the shift patterns are
-those of release 1.0. The new cells lie in the functional inputs of flops that
-are on their chains, and the swept gates had no other load, so no flop leaves a
-chain and the coverage of the chains does not change.
+The router of ECO 1 rerouted 349 nets, against the 251 nets whose pins the ECO
+touched, since it moved neighbours of the touched nets to make room. A
+metal-only ECO on release 2.0's spares must leave every untouched net's wires
+as they are, so that only the changed metal has to be made again. The next
+ECO stage must therefore hold the wires of untouched nets, for example by
+making them special nets in a scratch session and routing only the changed
+nets, and its run must count the nets whose wires changed against the nets
+it touched.

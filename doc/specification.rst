@@ -1077,7 +1077,7 @@ Release  Commit    Build
 1.1      9ddb988   release 1.0's routed database with functional ECO 1, which
                    gives revision 1.1's function; make signoff at 9ddb988
                    rebuilds release 1.0 unchanged and then 1.1
-2.0      this one  revision 1.1's RTL, new base layout with spare cells, the
+2.0      3044e04   revision 1.1's RTL, new base layout with spare cells, the
                    pass-through bands and hold held at a chip's top, with
                    release 1.0's pins and outline
 =======  ========  =============================================================

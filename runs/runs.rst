@@ -36,6 +36,8 @@ route-8    f7397a4   ECO, GDS   +96.6     0        +6.3 ps   0         0      95
 route-9    5b8346d   ECO, GDS   +79.5     0        +5.9 ps   0         0      94,438 (6)  23,463 (routed, 4)
 route-10   d629e77   ECO, GDS   +79.5     0        +5.9 ps   0         0      94,438 (6)  23,463 (routed, 4)
 eco1 (11)  9ddb988   ECO 1      +79.5     0        +5.9 ps   0         0      94,459      23,464 (routed, 4)
+route-11a  77b255a   GDS (12)   +59.0     0        +9.1 ps   0 (13)    0      98,271      n/r (14)
+route-11   ef8f5ae   GDS (12)   +78.7     0        +8.7 ps   0 (13)    0      98,789      23,983 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -79,6 +81,20 @@ Notes:
     wires, is that of route-10 to the picosecond, and its new cells' paths
     keep at least +95 ps of setup and +45 ps of hold; 96 cells added and 75
     removed.
+12. Release 2.0's layouts, revision 1.1's RTL with the pass-through bands,
+    the spare clusters, the shift-mode hold repair and the 20 ps hold margin
+    between core_clk and cfg_clk. WNS and hold are the flow's own after the
+    final stage (func mode, extracted wires, hold at the worst corner).
+    Cells are placed standard cells without fill, decap and tap cells,
+    spares included (1,373 in route-11a, 1,351 in route-11); synthesis gave
+    80,726. route-11a placed its pins with the pin placer, which moved 502
+    of them against release 1.0; route-11 places them from the frozen pin
+    map and is the layout of run signoff-8.
+13. The global route kept 111 gcell edges over the capacity that the layer
+    adjustments leave to it, by 114 tracks in all, each edge with free
+    tracks left; detailed routing ended with 0 markers.
+14. Not recorded: the build folder was rebuilt by route-11 before the
+    figure was read.
 
 2 Records
 =========
@@ -109,3 +125,6 @@ The runs that decided something have a record each:
   (``signoff-7.rst``).
 * eco1: functional ECO 1 on release 1.0, its sign-off and the release run of
   revision 1.1, a clean clone of commit 9ddb988 (``eco1.rst``).
+* route-11a, route-11 and signoff-8: release 2.0, its review, bands, spare
+  cells, hold both ways, the frozen pin map, and the release run, a clean
+  clone of its commit (``signoff-8.rst``).

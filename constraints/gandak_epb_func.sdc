@@ -24,7 +24,9 @@ set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 
 # The chip balances cfg_clk and core_clk at the pins as one clock, to within
 # 20 ps of each other (integration notes, clocks). Paths between the two
-# keep that offset as hold margin on top of the 10 ps.
+# carry that offset on top of the 30 ps of setup and 10 ps of hold.
+set_clock_uncertainty -setup 50 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 50 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_clock_uncertainty -hold 30 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_clock_uncertainty -hold 30 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 

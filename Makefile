@@ -412,6 +412,37 @@ band-paths: $(BAND_FILES)
 	test "$$(grep -c '^path ' $(REPORTS)/band_paths.txt)" -eq 12
 	@echo "band paths: PASS"
 
+# Paths between core_clk and cfg_clk, both directions, setup and hold at SS,
+# TT and FF, each corner in a session of its own
+PAIR_FILES := $(foreach corner,ss tt ff,$(REPORTS)/clock_pairs/clock_pair_paths_$(corner).txt)
+
+$(REPORTS)/clock_pairs/clock_pair_paths_%.txt: $(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) flow/clock_pair_paths.tcl
+	mkdir -p $(dir $@)
+	$(call run_layout,flow/clock_pair_paths.tcl,$(LOGS)/clock_pair_paths_$*.log,$(LAYOUT_ENV) STAGE_INPUT_DB=$(FINAL_DB) \
+	  SPEF_FILE=$(FINAL_SPEF) TIMING_CORNERS=$* PAIR_REPORT=$(abspath $@))
+
+# Twelve paths, none with a negative slack
+pair_verdict = if grep -E '^path .* -[0-9.]+ ps' $(1); then echo "clock pair paths: FAIL"; exit 1; fi; \
+	test "$$(grep -c '^path ' $(1))" -eq 12 || { echo "clock pair paths: FAIL, not 12 paths"; exit 1; }; \
+	echo "clock pair paths: PASS"
+
+.PHONY: clock-pair-paths clock-pair-paths-self-test
+clock-pair-paths: $(PAIR_FILES)
+	cat $(PAIR_FILES) | tee $(REPORTS)/clock_pair_paths.txt
+	$(call pair_verdict,$(REPORTS)/clock_pair_paths.txt)
+
+# The same verdict on a copy with one slack made negative, and on one with a
+# path missing, each of which must fail
+clock-pair-paths-self-test: $(PAIR_FILES)
+	mkdir -p $(REPORTS)/clock_pairs/self_test
+	cat $(PAIR_FILES) | sed '1s/ \([0-9][0-9.]*\) ps/ -\1 ps/' > $(REPORTS)/clock_pairs/self_test/negative.txt
+	cat $(PAIR_FILES) | sed '$$d' > $(REPORTS)/clock_pairs/self_test/missing.txt
+	for doctored in negative missing; do \
+	  if ( $(call pair_verdict,$(REPORTS)/clock_pairs/self_test/$$doctored.txt) ); then \
+	    echo "clock pair paths self-test: $$doctored report passed"; exit 1; fi; \
+	done
+	@echo "clock pair paths self-test: a negative slack and a missing path fail"
+
 # Spare clusters of the final layout: kinds, area, leakage and reach
 SPARE_REPORT = python3 scripts/spare_report.py --def $(FINAL_DEF) \
 	$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))) \
@@ -451,6 +482,7 @@ own-checks:
 	$(CI_STEP) --key hold_report -- $(MAKE) hold-report || status=1; \
 	$(CI_STEP) --key pin_map -- $(MAKE) pin-map-check || status=1; \
 	$(CI_STEP) --key band_paths -- $(MAKE) band-paths || status=1; \
+	$(CI_STEP) --key clock_pair_paths -- $(MAKE) clock-pair-paths || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -745,6 +745,10 @@ module flit_tx_tb;
     if (link_active || credit_ph != '0 || flit_valid) begin
       fail("link drop: state kept");
     end
+    wait_cycles(14);
+    if (!link_status[0]) begin
+      fail("LINK_STATUS[0] cleared by a link drop");
+    end
     send_queue.delete();
     expect_queue.delete();
     partner_restart();
@@ -770,6 +774,9 @@ module flit_tx_tb;
     send_queue.delete();
     expect_queue.delete();
     wait_cycles(3);
+    if (link_status[0]) begin
+      fail("LINK_STATUS[0] set during core reset");
+    end
     lnk_up = 1'b0;
     rst_n = 1'b1;
     wait_cycles(1);
@@ -780,9 +787,15 @@ module flit_tx_tb;
     if (flit_link_reset) begin
       fail("link-reset pulse longer than one cycle");
     end
+    if (link_status[0]) begin
+      fail("LINK_STATUS[0] set by a link-up seen only in core reset");
+    end
     partner_restart();
     lnk_up = 1'b1;
     wait_cycles(3);
+    if (!link_status[0]) begin
+      fail("LINK_STATUS[0] not set by a link-up after core reset");
+    end
     queue_words(20);
     wait_idle(1000);
     if (rx_expect != 10'd3) begin

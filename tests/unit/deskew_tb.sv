@@ -50,24 +50,25 @@ module deskew_tb;
   always #0.5 clk = !clk;
 
   epb_deskew dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .lane_rst_n   (lane_rst_n),
-    .blk_valid    (blk_valid),
-    .blk_data     (blk_data),
-    .blk_lock     (blk_lock),
-    .am_interval  (14'(AM_INTERVAL)),
-    .ct_enable    (1'b1),
-    .ct_prio_mask (PRIO_MASK),
-    .scan_en      (1'b0),
-    .out_valid    (out_valid),
-    .out_block    (out_block),
-    .out_end      (out_end),
-    .out_flush    (out_flush),
-    .la           (la),
-    .am_lock      (am_lock),
-    .aligned      (aligned),
-    .lane_map     (lane_map)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .lane_rst_n        (lane_rst_n),
+    .blk_valid         (blk_valid),
+    .blk_data          (blk_data),
+    .blk_lock          (blk_lock),
+    .am_interval       (14'(AM_INTERVAL)),
+    .am_interval_write (1'b0),
+    .ct_enable         (1'b1),
+    .ct_prio_mask      (PRIO_MASK),
+    .scan_en           (1'b0),
+    .out_valid         (out_valid),
+    .out_block         (out_block),
+    .out_end           (out_end),
+    .out_flush         (out_flush),
+    .la                (la),
+    .am_lock           (am_lock),
+    .aligned           (aligned),
+    .lane_map          (lane_map)
   );
 
   // ---------------------------------------------------------------------------

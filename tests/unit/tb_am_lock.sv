@@ -24,6 +24,7 @@ module tb_am_lock;
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
   logic [13:0]      am_interval = 14'd150;
+  logic             am_interval_write = 1'b0;
   logic             in_valid = 1'b0;
   logic [2:0]       in_stream = 3'd0;
   logic [65:0]      in_block = '0;
@@ -38,20 +39,21 @@ module tb_am_lock;
   always #0.5 clk = ~clk;
 
   epb_am_lock u_am_lock (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .stream_clear   (5'd0),
-    .am_interval    (am_interval),
-    .in_valid       (in_valid),
-    .in_stream      (in_stream),
-    .in_block       (in_block),
-    .locked         (locked),
-    .lane           (lane),
-    .out_stream     (out_stream),
-    .out_block      (out_block),
-    .out_data       (out_data),
-    .out_marker     (out_marker),
-    .out_any_marker (out_any_marker)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .stream_clear      (5'd0),
+    .am_interval       (am_interval),
+    .am_interval_write (am_interval_write),
+    .in_valid          (in_valid),
+    .in_stream         (in_stream),
+    .in_block          (in_block),
+    .locked            (locked),
+    .lane              (lane),
+    .out_stream        (out_stream),
+    .out_block         (out_block),
+    .out_data          (out_data),
+    .out_marker        (out_marker),
+    .out_any_marker    (out_any_marker)
   );
 
   // ---------------------------------------------------------------------------
@@ -125,8 +127,11 @@ module tb_am_lock;
   task automatic change_interval(string label, int interval);
     period = interval + 1;
     @(negedge clk);
-    am_interval = 14'(interval);
-    send_blocks(DROP_CYCLES);
+    am_interval       = 14'(interval);
+    am_interval_write = 1'b1;
+    send_blocks(2);
+    am_interval_write = 1'b0;
+    send_blocks(DROP_CYCLES - 2);
     if (locked != 5'd0) begin
       $display("ERROR: %s: locked %05b %0d cycles after the change", label, locked, DROP_CYCLES);
       errors++;
@@ -148,6 +153,23 @@ module tb_am_lock;
     // Every old position holds a new marker, so the old count would keep lock
     change_interval("40 to 81", 81);
     change_interval("81 to 40", 40);
+
+    // A cfg reset returns the register to 16383 with no write, and a write
+    // of the interval in use follows before the next marker: lock is kept
+    @(negedge clk);
+    am_interval = 14'd16383;
+    send_blocks(40);
+    am_interval       = 14'd40;
+    am_interval_write = 1'b1;
+    send_blocks(2);
+    am_interval_write = 1'b0;
+    expect_held("cfg reset and rewrite", 5 * 4 * period);
+
+    // A write of the interval in use changes nothing
+    am_interval_write = 1'b1;
+    send_blocks(2);
+    am_interval_write = 1'b0;
+    expect_held("same interval written", 5 * 4 * period);
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -190,7 +190,9 @@ module tb_mac_rx;
       push_block(BLK_DATA, 3'd0, word, 1'b0);
     end
 
-    if (delivered > 0) begin
+    // A frame with no data byte ends at the block after its start like any
+    // other, unless that block is a start or a flush
+    if (delivered > 0 || close == 0 || close == 1) begin
       first = exp_byte.size();
       for (int i = 0; i < delivered; i++) begin
         exp_byte.push_back(frame_bytes[i]);
@@ -207,17 +209,13 @@ module tb_mac_rx;
         for (int i = 0; i < length % 8; i++) begin
           word[8*i +: 8] = frame_bytes[8*blocks + i];
         end
-        if (delivered > 0) begin
-          exp_last.push_back((length % 8 == 0) ? blk_kind.size() - 1 : blk_kind.size());
-          exp_close.push_back(blk_kind.size());
-        end
+        exp_last.push_back((length % 8 == 0 && length > 0) ? blk_kind.size() - 1 : blk_kind.size());
+        exp_close.push_back(blk_kind.size());
         push_block(BLK_TERM, 3'(length % 8), word, 1'b0);
       end
       1: begin
-        if (delivered > 0) begin
-          exp_last.push_back(blk_kind.size() - 1);
-          exp_close.push_back(blk_kind.size());
-        end
+        exp_last.push_back((delivered > 0) ? blk_kind.size() - 1 : blk_kind.size());
+        exp_close.push_back(blk_kind.size());
         push_block(BLK_ERROR, 3'd0, random_word(), 1'b0);
       end
       2: begin
@@ -314,7 +312,8 @@ module tb_mac_rx;
         blk_cycle[next_block + k] = cycle + 1;
         drive_open = (in_ctl[k].kind == BLK_START) || (drive_open && in_ctl[k].kind == BLK_DATA);
       end
-      in_end = pair_end(next_block + 2, drive_open);
+      // A start in block 1 leaves its frame open into the next pair
+      in_end = pair_end(next_block + 2, drive_open && in_ctl[1].kind != BLK_START);
       if (in_ctl[0].kind == BLK_TERM && in_ctl[1].kind == BLK_START) begin
         end_start_cycles++;
       end
@@ -467,7 +466,8 @@ module tb_mac_rx;
         $display("ERROR: frame %0d middle word with %0d bytes", frames_out, fr_ctl.bytes);
         errors++;
       end
-      if (fr_ctl.bytes == 5'd0 || fr_ctl.bytes > 5'd16) begin
+      // Only the single word of a frame with no data byte is empty
+      if ((fr_ctl.bytes == 5'd0 && !(fr_ctl.sof && fr_ctl.eof)) || fr_ctl.bytes > 5'd16) begin
         $display("ERROR: frame %0d word with %0d bytes", frames_out, fr_ctl.bytes);
         errors++;
       end

@@ -6,6 +6,7 @@
 # Usage, from the repository root:
 #   tests/run_bench.sh                  all runs of design.json's bench entry
 #   tests/run_bench.sh +test=fcs        one run with the given plusargs
+#   tests/run_bench.sh --list FILE      the runs of FILE, one line of plusargs each
 # RTL_FILES overrides the design file list (for example a stub of the top),
 # DESIGN_JSON the description read (default design.json), BENCH_BUILD the
 # build folder (default build/bench).
@@ -58,7 +59,11 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
 # Runs
-if [ $# -gt 0 ]; then
+if [ "${1:-}" = "--list" ]; then
+  [ -f "${2:-}" ] || { echo "run list ${2:-} not found"; exit 1; }
+  mapfile -t runs < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$2")
+  [ ${#runs[@]} -gt 0 ] || { echo "run list $2 holds no runs"; exit 1; }
+elif [ $# -gt 0 ]; then
   runs=("$*")
 else
   mapfile -t runs < <(read_design plusargs)

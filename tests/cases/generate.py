@@ -922,6 +922,177 @@ def run_sizes():
     return run
 
 
+# -----------------------------------------------------------------------------
+# Segmenter repair runs
+# -----------------------------------------------------------------------------
+
+# One Ack that leaves arg flits unacknowledged, with Acks withheld before and after
+EVENT_ACK_ONCE = 40
+
+# lnk_up rises; a run that holds this event starts with lnk_up low
+EVENT_LINK_UP = 41
+
+# Lane words may be lost from here for data ns: a frame cut in that time may
+# carry words that are not its own, and must then end nullified
+EVENT_LANE_FAULT = 42
+
+# A class-cut-through frame that must be stored and forwarded
+FLAG_MUST_STORE = 1 << 26
+
+CT_MASK_LOW = 0x0F
+
+
+def short_frame(run, length, gap=0, flags=0):
+    """An untagged frame of 8 to 63 bytes whose first 8 bytes carry DA and the
+    source prefix, and bytes 8 to 11 the frame number if it reaches them."""
+    ident = len(run.frames)
+    data = epb_ref.DESTINATION + bytes([0x02, 0xEE]) + ident.to_bytes(4, "big")
+    data += bytes(run.random.getrandbits(8) for _ in range(max(0, length - len(data))))
+    frame = epb_ref.Frame(ident=ident, length=length, tagged=False, gap_blocks=gap, flags=flags)
+    frame.data = data[:length]
+    run.frames.append(frame)
+    return ident
+
+
+def run_short_behind_stored():
+    """A runt of the cut-through class 16 bytes behind a long stored frame, then
+    ten frames 200 bytes apart, behind stored frames of 2,048, 2,049 and 4,000
+    bytes."""
+    run = Run("short_behind_stored", 111, am_interval=127)
+    run.ctrl = 0x1 | 0x2 | (CT_MASK_LOW << 8)
+    for stored in [2048, 2049, 4000]:
+        for short in [8, 16]:
+            run.frame(stored, pcp=4, flags=FLAG_DELIVER if stored <= 2048 else 0, gap=2)
+            short_frame(run, short, gap=25, flags=FLAG_DELIVER | FLAG_MUST_CT)
+            for _ in range(10):
+                run.frame(run.random.randrange(64, 1501), pcp=run.random.randrange(8),
+                          flags=FLAG_DELIVER, gap=25)
+            run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+    run.exact_counters = True
+    return run
+
+
+# Lane 0 reset for 30 ns, this many core cycles after the start block of a
+# 2,000-byte cut-through frame reaches the pins
+LANE_CUT_CYCLES = [60, 80, 100, 130]
+BLOCKS_PER_CYCLE = 1.5625
+
+
+def run_lane_cut():
+    """Cut-through frames cut at the staging input by a lane reset, each
+    behind short frames and followed by the relock."""
+    run = Run("lane_cut", 121, am_interval=300)
+    run.ctrl = 0x1 | 0x2 | (0xFF << 8)
+    cut_flags = FLAG_LOSSY | FLAG_PREFIX
+    for cycles in LANE_CUT_CYCLES:
+        for _ in range(4):
+            run.frame(run.random.choice([64, 300, 1024]), flags=FLAG_DELIVER)
+        run.frames[-1].gap_blocks = RESERVATION_GAP_BLOCKS
+        cut = run.frame(2000, flags=cut_flags | FLAG_MUST_CT)
+        run.event(cut, EVENT_RX_RESET, 0, 30, lead_blocks=-int(cycles * BLOCKS_PER_CYCLE))
+        run.frames[-1].gap_blocks = run.relock_blocks
+    for _ in range(4):
+        run.frame(run.random.choice([64, 300, 1024]), flags=FLAG_DELIVER)
+    return run
+
+
+def run_marker_cut():
+    """Back-to-back cut-through frames of 1,000 to 2,048 bytes while five
+    markers of logical lane 12 are missing, so that deskew loses alignment
+    in mid-frame and relocks."""
+    run = Run("marker_cut", 161, am_interval=63)
+    for _ in range(10):
+        run.frame(run.random.randrange(1000, 2049), cut=True, flags=FLAG_DELIVER)
+    mark = len(run.frames)
+    fault_ns = int((6 * 20 * (run.am_interval + 1) + 2000) * BLOCK_NS / 20)
+    for _ in range(40):
+        run.frame(run.random.randrange(1000, 2049), cut=True, flags=FLAG_LOSSY | FLAG_PREFIX)
+    run.missing_marker = (12, mark)
+    run.event(mark, EVENT_LANE_FAULT, 0, fault_ns)
+    run.frames[-1].gap_blocks = run.relock_blocks
+    for _ in range(10):
+        run.frame(run.random.randrange(1000, 2049), cut=True, flags=FLAG_DELIVER)
+    return run
+
+
+def add_window_reserve(run):
+    """Stored frames fill 63 flits of the window with Acks withheld, one Ack
+    leaves 54 or 53 unacknowledged, and a 2,048-byte frame of the cut-through
+    class follows, with no Ack after that until the replay timer has run."""
+    pick = random.Random(151)
+    run.frames[-1].gap_blocks = REPLAY_DRAIN_BLOCKS
+    for unacknowledged in [54, 53]:
+        for index in range(7):
+            stored = run.frame(2000, pcp=pick.choice([0, 1, 2, 3]), flags=FLAG_DELIVER)
+            if index == 0:
+                run.event(stored, EVENT_ACK_MODE, ACK_HOLD)
+        run.frames[-1].gap_blocks = 600
+        late = run.frame(2048, pcp=pick.choice([4, 5, 6, 7]),
+                         flags=FLAG_DELIVER | FLAG_MUST_STORE, gap=REPLAY_TIMER_BLOCKS)
+        run.event(late, EVENT_ACK_ONCE, unacknowledged, lead_blocks=int(20 * BLOCKS_PER_CYCLE))
+        resumed = run.frame(64, pcp=pick.choice([0, 1, 2, 3]), flags=FLAG_DELIVER,
+                            gap=REPLAY_DRAIN_BLOCKS)
+        run.event(resumed, EVENT_ACK_MODE, ACK_NORMAL, lead_blocks=0)
+
+
+# 20 back-to-back frames, the second with a bad FCS. A long cut-through frame
+# taken while stored frames hold most of the staging buffer must not starve
+# the frames behind it of space. The idle time ahead of each repetition is
+# stepped by 7 blocks, which moves the sequence against the marker rounds and
+# the lane clocks.
+STAGING_LENGTHS = [68, 86, 94, 453, 1831, 349, 491, 291, 535, 1987, 1829, 90, 2033, 66, 487,
+                   360, 544, 2016, 441, 443]
+STAGING_PCPS = [4, 2, 0, 1, 2, 5, 3, 3, 5, 5, 2, 7, 3, 3, 6, 0, 4, 6, 5, 1]
+STAGING_REPEATS = 8
+STAGING_STEP_BLOCKS = 7
+
+
+def add_staging_share(run, pcp_flip):
+    """pcp_flip 4 keeps the classes of the sequence under ct_prio_mask 0xF0."""
+    for repeat in range(STAGING_REPEATS):
+        run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS + STAGING_STEP_BLOCKS * repeat
+        for index, (length, pcp) in enumerate(zip(STAGING_LENGTHS, STAGING_PCPS)):
+            run.frame(length, pcp=pcp ^ pcp_flip, good=index != 1, flags=FLAG_DELIVER)
+
+
+# Groups of a stored frame, two to four cut-through frames and three more
+# frames back to back, with a Nak during the first cut-through frame. The Nak
+# waits for that frame, and the stored frames that arrive meanwhile must find
+# space, since they wait only for the east port.
+NAK_WAIT_GROUPS = 4
+
+
+def add_nak_wait(run):
+    pick = random.Random(171)
+    run.frames[-1].gap_blocks = REPLAY_DRAIN_BLOCKS
+    for _ in range(NAK_WAIT_GROUPS):
+        run.frame(pick.randrange(200, 1600), pcp=pick.randrange(4), flags=FLAG_DELIVER)
+        first = None
+        for _ in range(pick.choice([2, 3, 4])):
+            index = run.frame(pick.randrange(300, 2049), pcp=pick.randrange(4, 8),
+                              flags=FLAG_DELIVER)
+            first = index if first is None else first
+        run.event(first, EVENT_NAK | EVENT_DURING, 1)
+        for _ in range(3):
+            run.frame(pick.randrange(64, 1600), pcp=pick.randrange(8), flags=FLAG_DELIVER)
+        run.frames[-1].gap_blocks = REPLAY_DRAIN_BLOCKS
+
+
+def run_link_late():
+    """Stored frames that arrive with the link down keep their space, which
+    counts as free, and leave once lnk_up rises."""
+    run = Run("link_late", 141, am_interval=127)
+    run.frame(1200, cut=False, flags=FLAG_DELIVER, gap=250)
+    run.frame(1200, cut=False, flags=FLAG_DELIVER, gap=250)
+    run.frame(800, cut=False, flags=FLAG_DELIVER, gap=300)
+    rising = run.frame(64, cut=False, flags=FLAG_DELIVER, gap=RESERVATION_GAP_BLOCKS)
+    run.event(rising, EVENT_LINK_UP, lead_blocks=200)
+    for _ in range(10):
+        run.frame(run.random.choice([64, 300, 1024, 2048]), flags=FLAG_DELIVER)
+    run.exact_counters = True
+    return run
+
+
 def all_runs():
     return [
         run_workload(),
@@ -936,6 +1107,10 @@ def all_runs():
         run_nullify_probe(),
         run_sizes(),
         run_neighbours(),
+        run_short_behind_stored(),
+        run_lane_cut(),
+        run_marker_cut(),
+        run_link_late(),
     ]
 
 

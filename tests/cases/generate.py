@@ -478,6 +478,7 @@ def run_fcs():
     run.event(nak_frame, EVENT_NAK | EVENT_DURING, 1)
     for _ in range(4):
         run.frame(65, cut=True, flags=deliver)
+    add_nak_wait(run)
     return run
 
 
@@ -528,6 +529,7 @@ def run_replay():
     # sequence wrap past 1023
     for _ in range(frames_for(150, 18000)):
         run.frame(run.random.choice([64, 128, 256]), flags=deliver)
+    add_window_reserve(run)
     return run
 
 
@@ -873,6 +875,7 @@ def run_nullify_probe():
     add_probe_pairs(run)
     add_nullify_chain(run)
     add_line_rate_mix(run)
+    add_staging_share(run, 4)
     return run
 
 

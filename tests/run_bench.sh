@@ -54,10 +54,6 @@ for model in sim/*.sv; do
   esac
 done
 
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module gandak_epb_tb -Mdir "$build" $design_files $models $bench_files \
-  > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
-
 # Runs
 if [ "${1:-}" = "--list" ]; then
   [ -f "${2:-}" ] || { echo "run list ${2:-} not found"; exit 1; }
@@ -73,6 +69,12 @@ if [ ${#runs[@]} -eq 0 ]; then
         "+test=fcs" "+test=replay" "+test=overflow" "+test=resets" "+test=registers"
         "+test=lanes")
 fi
+
+# Build once
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module gandak_epb_tb -Mdir "$build" $design_files $models $bench_files \
+  > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')

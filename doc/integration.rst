@@ -211,7 +211,8 @@ spare cells add leakage only, 1.6 uW at TT.
 =========================  ==============================  ======================================================
 View                       File                            Content
 =========================  ==============================  ======================================================
-GDS                        ``6_final.gds``                 final layout, standard cells and macros merged
+GDS                        ``6_final.gds``                 final layout, standard cells merged, the 12 SRAM
+                                                           macros as empty cells
 LEF                        ``gandak_epb.lef``              abstract with pins, obstructions and the supply pins
 Liberty                    ``gandak_epb_ss.lib`` and       one timing model per corner, each written in a session
                            ``_tt``, ``_ff``                of its own
@@ -223,6 +224,11 @@ SDC, shift                 ``gandak_epb_shift.sdc``        scan shift constraint
 Pin order                  ``gandak_epb_pins.csv``         side, order, port, direction, layer and centre in um
 Scan order                 ``gandak_epb_scan_order.csv``   every chain's ports, clock domain, length and flops
 =========================  ==============================  ======================================================
+
+The kit has no layout for fakeram_256x128 or fakeregfile_128x64, so the GDS
+holds the 12 SRAM macros as empty cells of those names at their placed
+positions. A chip-level DRC, LVS, density or fill run needs the macro layouts
+merged by the chip team.
 
 The Liberty models are written from the functional SDC without its port
 drivers, so that a top does not count a driver twice. Their setup and hold
@@ -304,6 +310,9 @@ The chip team should note the following.
 * cfg_clk and core_clk must reach the pins within 20 ps of each other
   (section 2).
 * The SRAM macros have typical views only, with a 10% derate.
+* The GDS holds the 12 SRAM macros as empty cells (section 6), so a
+  chip-level DRC, LVS, density or fill run needs the macro layouts merged by
+  the chip team.
 * The FCS-to-nullify bound of 12 cycles is shown by the bench's measurements
   (10 cycles at most over the sign-off runs and random back-to-back
   sequences), not by a proof (Gandak-EPB specification, section 4.7).

@@ -467,11 +467,17 @@ cycle with flit_valid low on the east port.
 A Nak that arrives while a cut-through frame is committed starts its replay
 once the last TLP of every frame committed at its arrival has been sent. Until
 then only the TLPs of those frames start, and no frame is taken as cut-through.
-A second Nak while one is waiting replaces it. A Nak during a replay restarts
-the replay from its N + 1 after the current flit. An Ack during a replay frees
-its flits but does not shorten the running replay, which still resends them,
-and the partner discards them as duplicates. New flits do not start during a
-replay.
+A second Nak while one is waiting replaces it. An Ack while a replay waits
+frees its flits, and the replay starts after the Ack's number, or not at all
+if the Ack covers every sent flit. A Nak or Ack that arrives 5 cycles or
+less before the replay's first word is at the east port counts as one during
+the replay. A Nak during a replay restarts the replay from its N + 1 after the
+first replayed flit whose trailer is at the port at least 5 cycles after the
+Nak, so a Nak in the cycle of word 11 or later of a replayed flit takes effect
+only after the next flit. The restarted replay follows that flit with no idle
+cycle. An Ack during a replay frees its flits but does not shorten the
+running replay, which still resends them, and the partner discards them as
+duplicates. New flits do not start during a replay.
 
 Ack and Nak share one port, so at most one arrives per cycle.
 
@@ -487,7 +493,9 @@ harmless since the partner discards the duplicates.
 ----------------------
 
 At most 64 flits are unacknowledged, and a flit counts from its first word. A
-new flit does not start while 64 are unacknowledged.
+new flit does not start while 64 are unacknowledged. The window is counted in
+TLP slots, 15 a flit, and a TLP starts only when the window has room for all
+its words, so new flits can stop with 63 flits unacknowledged.
 
 Each cycle with lnk_credit_valid high adds lnk_credit_ph header credits and
 lnk_credit_pd data credits, one data credit being 16 bytes. Credits start at 0
@@ -755,8 +763,8 @@ Ring table or CTRL write during traffic         Admitted frames keep their copie
 Ring disabled while its frame is in flight      The frame completes to its slot. The ring's offset goes to 0.
 Nak during a committed cut-through frame        The replay starts after the frame's last TLP has been sent.
                                                 Only TLPs of committed frames start until then.
-Nak during a replay                             The replay restarts from the Nak's N + 1 after the current
-                                                flit.
+Nak during a replay                             The replay restarts from the Nak's N + 1 at the end of a
+                                                replayed flit, as given in section 7.2.
 Ack during a replay                             The flits are freed, and the running replay is not shortened.
                                                 The flits it covers are still resent.
 Nak in the middle of a TLP                      The TLP finishes in consecutive slots, idle words fill the open

@@ -675,7 +675,10 @@ The nullify latency is measured for every cut-through frame whose status DW
 follows its last FCS byte, from the cycle in which the word holding that byte
 leaves deskew to the cycle in which the word carrying the status DW is at the
 east port. Only the first transmission of that word counts, so a replay
-adds no latency. A LANE_MAP field is valid only while the stream's AM_LOCK
+adds no latency. A frame ended by a decode error is measured from the word
+that ends it, which after a loss of alignment or a lane reset is the added end
+word (section 3.3). A frame discarded by a link drop or cut by a core reset is
+not measured. A LANE_MAP field is valid only while the stream's AM_LOCK
 bit is 1.
 
 In revision 1.1, any write to NULLIFY_LAT_MAX clears both of its fields, so
@@ -728,7 +731,9 @@ DECODE_ERRORS, DROP_OVERFLOW and DROP_LINK, which is counted when the frame
 retires, with the precedence of section 4.3. A cut-through frame also
 increments FRAMES_CT. Once no frame is in progress, FRAMES_RX therefore equals
 the sum of those six counters and the two start drops. Every event is counted,
-even when several fall on one counter in one cycle.
+even when several fall on one counter in one cycle. At a link drop, TLPS may
+count one header, and FLITS or FLITS_REPLAY one flit, that was cut off inside
+the block and never reached the east port.
 
 10 Requests That Meet
 =====================

@@ -282,7 +282,7 @@ Port            Dir    Use
 scan_mode       in     high during test, every flop on core_clk, reset synchronizers held
 scan_en         in     high to shift, also the test enable of every clock gate
 scan_in[15:0]   in     chain inputs, one per chain
-scan_out[15:0]  out    chain outputs, one per chain
+scan_out[15:0]  out    chain outputs, one per chain, undefined in functional mode
 core_clk        in     the shift clock, 4 ns (250 MHz)
 ==============  =====  ==================================================================
 
@@ -296,7 +296,8 @@ load takes 6.85 us of shift at 4 ns, and the chip's test time must allow for
 it. The scan ports have 1.0 ns budgets in shift mode and 500 ps in functional
 mode, where the tester holds them. The scan order of every chain is written by
 the stitch at placement. Scan_mode must be low and scan_en low in functional
-operation.
+operation. scan_out is undefined in functional mode (0 in the RTL, the last
+flop of each chain in the netlist) and must be ignored.
 
 8 Known Limits
 ==============

@@ -104,13 +104,15 @@ s_axil_rready       in     1      cfg_clk     read data ready
 scan_mode           in     1      none        test mode, every flop on core_clk
 scan_en             in     1      core_clk    scan shift enable
 scan_in             in     16     core_clk    chain inputs
-scan_out            out    16     core_clk    chain outputs
+scan_out            out    16     core_clk    chain outputs, undefined in functional mode
 ==================  =====  =====  ==========  ===============================================
 
 The pass-through registers have no reset, so pt_out is unknown for the first
 two cycles after power-up and follows pt_in through every reset of the block.
 In shift mode the pass-through flops are part of the scan chains, so pt_out
-carries scan data while scan_en is high.
+carries scan data while scan_en is high. scan_out is undefined in functional
+mode (0 in the RTL, the last flop of each chain in the netlist) and must be
+ignored.
 
 3 West Lanes
 ============
@@ -212,7 +214,8 @@ Type         Block            Use
 0x1E         idle, control    outside a frame
 0x4B         ordered set      treated as idle
 0x78         start            bytes 1 to 7 hold the preamble (0x55 six times) and the
-                              SFD (0xD5), and frame data start in the next block
+                              SFD (0xD5), which are not checked, and frame data start
+                              in the next block
 0x87         terminate, 0     frame ends with no data bytes in this block
 0x99         terminate, 1     1 data byte in payload byte 1
 0xAA         terminate, 2     data bytes in payload bytes 1 to 2

@@ -273,12 +273,22 @@ frame is checked in the following order:
 
 #. If r is not below N_RINGS, ring r is disabled, RING_SIZE_r is 0, or
    CTRL.rx_enable is 0, the frame is dropped and counted in DROP_RING.
-#. If fewer than 2 KB of staging space are free, the frame is dropped and
-   counted in DROP_NOSPACE. Space held by frames that have passed their check
-   and wait only for the east port counts as free.
+#. If 16 admitted frames have not yet retired, or 8 have not yet received
+   their last word, the frame is dropped and counted in DROP_NOSPACE.
+   Back-to-back runts can reach these limits. While the link is not active or
+   a replay runs or waits, the frame is also dropped and counted there if
+   more than 128 of the 256 staging words are held, that is, if fewer than
+   2 KB are free. While the link is active and no replay runs or waits,
+   staging space does not limit admission.
 #. Otherwise the frame is admitted. It copies the ring's base, its current
    offset and REQUESTER_ID into a context of its own, and the ring's offset
    advances.
+
+Staging words are held by every word written and not yet freed, and by every
+admitted frame that has not yet received its last word. Such a frame holds
+129 words (2 KB and a descriptor word) until the look-ahead has seen its
+length L, and ceil(min(L, 2048)/16) + 1 words after that, on top of the words
+it has written.
 
 An admitted frame of the cut-through class is sent as cut-through only if all
 the following hold at its look-ahead start:
@@ -288,10 +298,23 @@ the following hold at its look-ahead start:
 - 8 posted header credits and 128 posted data credits are free of other
   reservations,
 - 12 flits of the replay window are free of other reservations,
+- fewer than 8 cut-through frames are in progress,
+- no stored frame is admitted and not yet sent, or at most 111 staging words
+  are held with the words written of the frame still arriving counted once,
+  so that this frame's 129 words and 16 more fit,
 - the store rule below is not in force.
 
-Otherwise it is stored and forwarded. A cut-through frame keeps its credits and
-window space reserved until its last TLP starts.
+Otherwise it is stored and forwarded. A frame that fails only the staging
+condition is taken as cut-through for the time being. From the cycle in which
+the look-ahead has seen more than 256 of its bytes, the condition is checked
+again for up to 2 more cycles, with its own words counted and 252 words in
+place of 111. The frame stays cut-through if a check passes or its end comes
+first, and is stored and forwarded otherwise.
+
+Each TLP of a cut-through frame takes its header credit, data credits and
+window slots out of the frame's reservation (1, 16 and 17 for a TLP of
+256 bytes), and the rest of the reservation is released when its last TLP
+starts.
 
 Once a stored TLP has been refused by the scheduler for 64 cycles, every new
 frame is stored and forwarded until that frame and every stored frame queued

@@ -445,8 +445,11 @@ path is recorded against this budget.
 A frame is taken as cut-through only when, at its look-ahead start, its class
 is cut-through, the link is active, no replay is running or waiting, posted credits
 for a whole 2,048-byte frame (8 header and 128 data credits) and 12 flits of
-window space are free of other reservations, and the store rule below is not in
-force. The credits and window space stay reserved until its last TLP starts.
+window space are free of other reservations, fewer than 8 cut-through frames
+are in progress, the staging space condition holds or is met again at its
+first chunk (Gandak-EPB interface specification, section 4.2), and the store
+rule below is not in force. The credits and window space stay reserved until
+its last TLP starts.
 Otherwise the frame is stored and forwarded. A Nak that arrives while a frame
 is committed to cut-through starts its replay once that frame's last TLP has
 been sent. The east port has no ready signal, so no stall can arise outside the

@@ -299,17 +299,18 @@ the following hold at its look-ahead start:
   reservations,
 - 12 flits of the replay window are free of other reservations,
 - fewer than 8 cut-through frames are in progress,
-- no stored frame is admitted and not yet sent, or at most 111 staging words
-  are held with the words written of the frame still arriving counted once,
-  so that this frame's 129 words and 16 more fit,
+- no stored frame is admitted and not yet sent or discarded, or at most 111
+  staging words are held with the words written of the frame still arriving
+  counted once, so that this frame's 129 words and 16 more fit,
 - the store rule below is not in force.
 
 Otherwise it is stored and forwarded. A frame that fails only the staging
-condition is taken as cut-through for the time being. From the cycle in which
-the look-ahead has seen more than 256 of its bytes, the condition is checked
-again for up to 2 more cycles, with its own words counted and 252 words in
-place of 111. The frame stays cut-through if a check passes or its end comes
-first, and is stored and forwarded otherwise.
+condition is taken as cut-through for the time being and checked again in the
+cycle in which the look-ahead has seen more than 256 of its bytes and in up to
+2 more cycles, with its own words counted and 252 words in place of 111. The
+check ends early when the frame's end reaches the look-ahead, and the frame is
+stored and forwarded if no cycle of the check found the space. A frame that
+ends within its first 256 bytes is not checked again and stays cut-through.
 
 Each TLP of a cut-through frame takes its header credit, data credits and
 window slots out of the frame's reservation (1, 16 and 17 for a TLP of

@@ -703,9 +703,9 @@ follows its last FCS byte, from the cycle in which the word holding that byte
 leaves deskew to the cycle in which the word carrying the status DW is at the
 east port. Only the first transmission of that word counts, so a replay
 adds no latency. A frame ended by a decode error is measured from the word
-that ends it, which after a loss of alignment or a lane reset is the added end
-word (section 3.3). A frame discarded by a link drop or cut by a core reset is
-not measured. A LANE_MAP field is valid only while the stream's AM_LOCK
+that ends it, also when a loss of alignment or a lane reset ends it
+(section 3.3). A frame discarded by a link drop or cut by a core reset is not
+measured. A LANE_MAP field is valid only while the stream's AM_LOCK
 bit is 1.
 
 In revision 1.1, any write to NULLIFY_LAT_MAX clears both of its fields, so

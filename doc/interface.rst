@@ -104,13 +104,15 @@ s_axil_rready       in     1      cfg_clk     read data ready
 scan_mode           in     1      none        test mode, every flop on core_clk
 scan_en             in     1      core_clk    scan shift enable
 scan_in             in     16     core_clk    chain inputs
-scan_out            out    16     core_clk    chain outputs
+scan_out            out    16     core_clk    chain outputs, undefined in functional mode
 ==================  =====  =====  ==========  ===============================================
 
 The pass-through registers have no reset, so pt_out is unknown for the first
 two cycles after power-up and follows pt_in through every reset of the block.
 In shift mode the pass-through flops are part of the scan chains, so pt_out
-carries scan data while scan_en is high.
+carries scan data while scan_en is high. scan_out is undefined in functional
+mode (0 in the RTL, the last flop of each chain in the netlist) and must be
+ignored.
 
 3 West Lanes
 ============
@@ -212,7 +214,8 @@ Type         Block            Use
 0x1E         idle, control    outside a frame
 0x4B         ordered set      treated as idle
 0x78         start            bytes 1 to 7 hold the preamble (0x55 six times) and the
-                              SFD (0xD5), and frame data start in the next block
+                              SFD (0xD5), which are not checked, and frame data start
+                              in the next block
 0x87         terminate, 0     frame ends with no data bytes in this block
 0x99         terminate, 1     1 data byte in payload byte 1
 0xAA         terminate, 2     data bytes in payload bytes 1 to 2
@@ -270,12 +273,22 @@ frame is checked in the following order:
 
 #. If r is not below N_RINGS, ring r is disabled, RING_SIZE_r is 0, or
    CTRL.rx_enable is 0, the frame is dropped and counted in DROP_RING.
-#. If fewer than 2 KB of staging space are free, the frame is dropped and
-   counted in DROP_NOSPACE. Space held by frames that have passed their check
-   and wait only for the east port counts as free.
+#. If 16 admitted frames have not yet retired, or 8 have not yet received
+   their last word, the frame is dropped and counted in DROP_NOSPACE.
+   Back-to-back runts can reach these limits. While the link is not active or
+   a replay runs or waits, the frame is also dropped and counted there if
+   more than 128 of the 256 staging words are held, that is, if fewer than
+   2 KB are free. While the link is active and no replay runs or waits,
+   staging space does not limit admission.
 #. Otherwise the frame is admitted. It copies the ring's base, its current
    offset and REQUESTER_ID into a context of its own, and the ring's offset
    advances.
+
+Staging words are held by every word written and not yet freed, and by every
+admitted frame that has not yet received its last word. Such a frame holds
+129 words (2 KB and a descriptor word) until the look-ahead has seen its
+length L, and ceil(min(L, 2048)/16) + 1 words after that, on top of the words
+it has written.
 
 An admitted frame of the cut-through class is sent as cut-through only if all
 the following hold at its look-ahead start:
@@ -285,10 +298,24 @@ the following hold at its look-ahead start:
 - 8 posted header credits and 128 posted data credits are free of other
   reservations,
 - 12 flits of the replay window are free of other reservations,
+- fewer than 8 cut-through frames are in progress,
+- no stored frame is admitted and not yet sent or discarded, or at most 111
+  staging words are held with the words written of the frame still arriving
+  counted once, so that this frame's 129 words and 16 more fit,
 - the store rule below is not in force.
 
-Otherwise it is stored and forwarded. A cut-through frame keeps its credits and
-window space reserved until its last TLP starts.
+Otherwise it is stored and forwarded. A frame that fails only the staging
+condition is taken as cut-through for the time being and checked again in the
+cycle in which the look-ahead has seen more than 256 of its bytes and in up to
+2 more cycles, with its own words counted and 252 words in place of 111. The
+check ends early when the frame's end reaches the look-ahead, and the frame is
+stored and forwarded if no cycle of the check found the space. A frame that
+ends within its first 256 bytes is not checked again and stays cut-through.
+
+Each TLP of a cut-through frame takes its header credit, data credits and
+window slots out of the frame's reservation (1, 16 and 17 for a TLP of
+256 bytes), and the rest of the reservation is released when its last TLP
+starts.
 
 Once a stored TLP has been refused by the scheduler for 64 cycles, every new
 frame is stored and forwarded until that frame and every stored frame queued
@@ -467,11 +494,17 @@ cycle with flit_valid low on the east port.
 A Nak that arrives while a cut-through frame is committed starts its replay
 once the last TLP of every frame committed at its arrival has been sent. Until
 then only the TLPs of those frames start, and no frame is taken as cut-through.
-A second Nak while one is waiting replaces it. A Nak during a replay restarts
-the replay from its N + 1 after the current flit. An Ack during a replay frees
-its flits but does not shorten the running replay, which still resends them,
-and the partner discards them as duplicates. New flits do not start during a
-replay.
+A second Nak while one is waiting replaces it. An Ack while a replay waits
+frees its flits, and the replay starts after the Ack's number, or not at all
+if the Ack covers every sent flit. A Nak or Ack that arrives 5 cycles or
+less before the replay's first word is at the east port counts as one during
+the replay. A Nak during a replay restarts the replay from its N + 1 after the
+first replayed flit whose trailer is at the port at least 5 cycles after the
+Nak, so a Nak in the cycle of word 11 or later of a replayed flit takes effect
+only after the next flit. The restarted replay follows that flit with no idle
+cycle. An Ack during a replay frees its flits but does not shorten the
+running replay, which still resends them, and the partner discards them as
+duplicates. New flits do not start during a replay.
 
 Ack and Nak share one port, so at most one arrives per cycle.
 
@@ -487,7 +520,9 @@ harmless since the partner discards the duplicates.
 ----------------------
 
 At most 64 flits are unacknowledged, and a flit counts from its first word. A
-new flit does not start while 64 are unacknowledged.
+new flit does not start while 64 are unacknowledged. The window is counted in
+TLP slots, 15 a flit, and a TLP starts only when the window has room for all
+its words, so new flits can stop with 63 flits unacknowledged.
 
 Each cycle with lnk_credit_valid high adds lnk_credit_ph header credits and
 lnk_credit_pd data credits, one data credit being 16 bytes. Credits start at 0
@@ -667,7 +702,10 @@ The nullify latency is measured for every cut-through frame whose status DW
 follows its last FCS byte, from the cycle in which the word holding that byte
 leaves deskew to the cycle in which the word carrying the status DW is at the
 east port. Only the first transmission of that word counts, so a replay
-adds no latency. A LANE_MAP field is valid only while the stream's AM_LOCK
+adds no latency. A frame ended by a decode error is measured from the word
+that ends it, also when a loss of alignment or a lane reset ends it
+(section 3.3). A frame discarded by a link drop or cut by a core reset is not
+measured. A LANE_MAP field is valid only while the stream's AM_LOCK
 bit is 1.
 
 In revision 1.1, any write to NULLIFY_LAT_MAX clears both of its fields, so
@@ -720,7 +758,9 @@ DECODE_ERRORS, DROP_OVERFLOW and DROP_LINK, which is counted when the frame
 retires, with the precedence of section 4.3. A cut-through frame also
 increments FRAMES_CT. Once no frame is in progress, FRAMES_RX therefore equals
 the sum of those six counters and the two start drops. Every event is counted,
-even when several fall on one counter in one cycle.
+even when several fall on one counter in one cycle. At a link drop, TLPS may
+count one header, and FLITS or FLITS_REPLAY one flit, that was cut off inside
+the block and never reached the east port.
 
 10 Requests That Meet
 =====================
@@ -755,8 +795,8 @@ Ring table or CTRL write during traffic         Admitted frames keep their copie
 Ring disabled while its frame is in flight      The frame completes to its slot. The ring's offset goes to 0.
 Nak during a committed cut-through frame        The replay starts after the frame's last TLP has been sent.
                                                 Only TLPs of committed frames start until then.
-Nak during a replay                             The replay restarts from the Nak's N + 1 after the current
-                                                flit.
+Nak during a replay                             The replay restarts from the Nak's N + 1 at the end of a
+                                                replayed flit, as given in section 7.2.
 Ack during a replay                             The flits are freed, and the running replay is not shortened.
                                                 The flits it covers are still resent.
 Nak in the middle of a TLP                      The TLP finishes in consecutive slots, idle words fill the open

@@ -11,14 +11,16 @@ module deskew_tb;
   // ---------------------------------------------------------------------------
   // Settings
   // ---------------------------------------------------------------------------
-  localparam int AM_INTERVAL = 63;
-  localparam int PERIOD      = AM_INTERVAL + 1;
   localparam int FIRST_POS   = 40;                 // first lane position sent
   localparam int MIN_LEAD    = 20;                 // look-ahead lead in cycles
   localparam int OUT_LEAD    = 24;                 // look-ahead take to output
   localparam int EVENT_LEAD  = 21;                 // descriptor to output
   localparam logic [7:0] PRIO_MASK = 8'b1010_0101;
 
+  int am_interval;
+  int period;
+  int block_ps;                                    // block period of one stream
+  string order_text;                               // logical lane of each stream
   int sim_cycles;
   int skew_max;                                    // cycles, 180 ns at 1 GHz
   int reset_cycle;
@@ -26,6 +28,7 @@ module deskew_tb;
   int flush_from;
   int flush_to;
   int identity_map;
+  int lane_skew;
   int seed;
   int rounds;
 
@@ -56,7 +59,7 @@ module deskew_tb;
     .blk_valid    (blk_valid),
     .blk_data     (blk_data),
     .blk_lock     (blk_lock),
-    .am_interval  (14'(AM_INTERVAL)),
+    .am_interval  (14'(am_interval)),
     .ct_enable    (1'b1),
     .ct_prio_mask (PRIO_MASK),
     .scan_en      (1'b0),
@@ -201,10 +204,10 @@ module deskew_tb;
 
   function automatic logic [65:0] lane_block(int lane, int position);
     int round;
-    if ((position % PERIOD) == 0) begin
+    if ((position % period) == 0) begin
       return marker_block(lane);
     end
-    round = position - (position / PERIOD) - 1;
+    round = position - (position / period) - 1;
     return tx_data[20*round + lane];
   endfunction
 
@@ -507,18 +510,18 @@ module deskew_tb;
 
     // Deliver one block per stream when its time comes
     for (int s = 0; s < 20; s++) begin
-      if (cycle == skew[s] + 8 + (next_count[s] * 64) / 5) begin
+      if (cycle == skew[s] + 8 + int'((longint'(next_count[s]) * block_ps) / 1000)) begin
         position        = FIRST_POS + next_count[s];
         blk_valid[s]   <= 1'b1;
         blk_data[s]    <= lane_block(lane_of[s], position);
         // Stream 7 sends broken markers for six marker periods
-        if (marker_loss_cycle > 0 && s == 7 && (position % PERIOD) == 0
-            && cycle >= marker_loss_cycle && cycle < marker_loss_cycle + 6 * PERIOD * 13) begin
+        if (marker_loss_cycle > 0 && s == 7 && (position % period) == 0
+            && cycle >= marker_loss_cycle && cycle < marker_loss_cycle + 6 * period * 13) begin
           blk_data[s] <= lane_block(lane_of[s], position) ^ 66'h4;
         end
         next_count[s]  <= next_count[s] + 1;
-        if ((position % PERIOD) != 0) begin
-          delivered_round[s] <= position - (position / PERIOD) - 1;
+        if ((position % period) != 0) begin
+          delivered_round[s] <= position - (position / period) - 1;
         end
       end
       else begin
@@ -586,7 +589,7 @@ module deskew_tb;
             $display("ERROR: first output pair is not the start of a round");
             errors++;
           end
-          else if (((segment_first / 20) % AM_INTERVAL) != 0) begin
+          else if (((segment_first / 20) % am_interval) != 0) begin
             $display("ERROR: output starts at round %0d, not after a marker", segment_first / 20);
             errors++;
           end
@@ -684,6 +687,37 @@ module deskew_tb;
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
+  // Lane order as 20 comma-separated logical lanes, streams 0 to 19
+  task automatic parse_order(string text, ref int order [20]);
+    int count;
+    int value;
+    int used [20];
+    count = 0;
+    value = 0;
+    foreach (used[i]) begin
+      used[i] = 0;
+    end
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (count < 20 && value < 20) begin
+          order[count] = value;
+          used[value]++;
+        end
+        count++;
+        value = 0;
+      end
+      else begin
+        value = 10 * value + int'(text.getc(i)) - 48;
+      end
+    end
+    foreach (used[i]) begin
+      if (count != 20 || used[i] != 1) begin
+        $display("ERROR: order %s is not a permutation of 20 lanes", text);
+        $finish;
+      end
+    end
+  endtask
+
   initial begin
     int order [20];
     int swap;
@@ -695,6 +729,9 @@ module deskew_tb;
     end
     if (!$value$plusargs("identity=%d", identity_map)) begin
       identity_map = 0;
+    end
+    if (!$value$plusargs("lane_skew=%d", lane_skew)) begin
+      lane_skew = 0;
     end
     if (!$value$plusargs("reset_cycle=%d", reset_cycle)) begin
       reset_cycle = 0;
@@ -708,13 +745,26 @@ module deskew_tb;
     if (!$value$plusargs("skew=%d", skew_max)) begin
       skew_max = 180;
     end
+    if (!$value$plusargs("am_interval=%d", am_interval)) begin
+      am_interval = 63;
+    end
+    period = am_interval + 1;
+    if (!$value$plusargs("block_ps=%d", block_ps)) begin
+      block_ps = 12800;
+    end
+    if (!$value$plusargs("order=%s", order_text)) begin
+      order_text = "";
+    end
     void'($urandom(seed));
 
     // Lane map and skew
     for (int i = 0; i < 20; i++) begin
       order[i] = i;
     end
-    if (!identity_map) begin
+    if (order_text.len() != 0) begin
+      parse_order(order_text, order);
+    end
+    else if (!identity_map) begin
       for (int i = 19; i > 0; i--) begin
         pick        = $urandom % (i + 1);
         swap        = order[i];
@@ -730,6 +780,16 @@ module deskew_tb;
     end
     skew[$urandom % 20] = 0;
     skew[$urandom % 20] = skew_max;
+
+    // Same skew for the five streams of a physical lane, as from one lane's gearbox
+    if (lane_skew != 0) begin
+      for (int n = 0; n < 4; n++) begin
+        pick = $urandom % (skew_max + 1);
+        for (int s = 5 * n; s < 5 * n + 5; s++) begin
+          skew[s] = pick + ($urandom % 2);
+        end
+      end
+    end
 
     // The reset lane leads, so that it locks again in the middle of a marker round
     if (reset_cycle > 0) begin
@@ -747,8 +807,8 @@ module deskew_tb;
       flush_to   = reset_cycle + 10;
     end
     if (marker_loss_cycle > 0) begin
-      flush_from = marker_loss_cycle + 3 * PERIOD * 12;
-      flush_to   = marker_loss_cycle + 5 * PERIOD * 13;
+      flush_from = marker_loss_cycle + 3 * period * 12;
+      flush_to   = marker_loss_cycle + 5 * period * 13;
     end
 
     rounds = FIRST_POS + sim_cycles / 12 + 40;
@@ -794,8 +854,8 @@ module deskew_tb;
         $display("ERROR: only %0d output pairs timed", pairs_timed);
         errors++;
       end
-      // Line rate without the marker rounds, 1.5625 * 63 / 64 blocks a cycle
-      if (flush_to == 0 && rate_milli < (1562 * AM_INTERVAL) / PERIOD - 10) begin
+      // Line rate without the marker rounds
+      if (flush_to == 0 && rate_milli < ((20000000 / block_ps) * am_interval) / period - 10) begin
         $display("ERROR: output below line rate");
         errors++;
       end

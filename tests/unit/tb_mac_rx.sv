@@ -116,8 +116,27 @@ module tb_mac_rx;
   int          flush_padded = 0;
   int          back_to_back = 0;
   int          last_eof_cycle = -10;
+  int          empty_runts = 0;
+  int          empty_errors = 0;
+  int          restarts = 0;
 
+  // Start block whose frame has no data block and waits for its next block
+  bit          empty_open = 1'b0;
+
+  // A frame with no data block ends at the block after its start. A
+  // terminate 0x87 there gives a runt of 0 bytes and any other block but a
+  // start a decode error of 0 bytes, while a start restarts the frame.
   task automatic push_block(blk_kind_e kind, logic [2:0] count, logic [63:0] data, bit flush);
+    if (empty_open && kind != BLK_START && !flush) begin
+      exp_start.push_back(exp_byte.size());
+      exp_len.push_back(0);
+      exp_err.push_back(!(kind == BLK_TERM && count == 3'd0));
+      exp_flush.push_back(1'b0);
+      exp_last.push_back(blk_kind.size());
+      exp_close.push_back(blk_kind.size());
+    end
+    restarts += int'(empty_open && kind == BLK_START);
+    empty_open = 1'b0;
     blk_kind.push_back(kind);
     blk_bytes.push_back(count);
     blk_data.push_back(data);
@@ -190,8 +209,9 @@ module tb_mac_rx;
       push_block(BLK_DATA, 3'd0, word, 1'b0);
     end
 
-    // A frame with no data byte ends at the block after its start like any
-    // other, unless that block is a start or a flush
+    // A frame closed by the next start with no data block waits for the
+    // block that follows (push_block), and one flushed after its start
+    // block has no word to end it
     if (delivered > 0 || close == 0 || close == 1) begin
       first = exp_byte.size();
       for (int i = 0; i < delivered; i++) begin
@@ -223,6 +243,9 @@ module tb_mac_rx;
         if (delivered > 0) begin
           exp_last.push_back(blk_kind.size() - 1);
           exp_close.push_back(blk_kind.size());
+        end
+        else begin
+          empty_open = 1'b1;
         end
       end
       default: begin
@@ -423,6 +446,10 @@ module tb_mac_rx;
       errors++;
     end
     latency_checked++;
+    if (length == 0) begin
+      empty_errors += int'(exp_err[index]);
+      empty_runts  += int'(!exp_err[index]);
+    end
     frames_out++;
   endtask
 
@@ -549,6 +576,17 @@ module tb_mac_rx;
       add_frame(length, bit'(length % 2), 1'b0, 1'b0, 0, 0, length % 3);
     end
 
+    // No data block after the start: terminate 0x87, error block, a start
+    // at once, and a start after an idle, at both pair phases
+    for (int phase = 0; phase < 2; phase++) begin
+      add_frame(0, bit'(phase), 1'b0, 1'b0, 0, 0, 1);
+      add_frame(200, bit'(phase), 1'b1, 1'b0, 1, 0, 1);
+      add_frame(200, bit'(phase), 1'b1, 1'b0, 2, 0, 0);
+      add_frame(100, bit'(1 - phase), 1'b1, 1'b0, 0, 0, 0);
+      add_frame(200, bit'(phase), 1'b1, 1'b0, 2, 0, 0);
+      add_frame(100, bit'(phase), 1'b1, 1'b0, 0, 0, 1);
+    end
+
     // Decode errors, start inside a frame, flush
     for (int blocks = 0; blocks < 12; blocks++) begin
       add_frame(200, bit'(blocks % 2), 1'b1, 1'b0, 1, blocks, 1);
@@ -607,7 +645,9 @@ module tb_mac_rx;
       $display("ERROR: too few frames closed by the end flags");
       errors++;
     end
-    if (end_start_cycles == 0 || back_to_back == 0) begin
+    $display("frames of no data block: runts %0d, decode errors %0d, restarted by a start %0d",
+             empty_runts, empty_errors, restarts);
+    if (end_start_cycles == 0 || back_to_back == 0 || empty_runts == 0 || empty_errors == 0 || restarts == 0) begin
       $display("ERROR: frame boundary cases not reached");
       errors++;
     end

@@ -20,6 +20,7 @@ module tb_regs;
   logic        awvalid = 1'b0;
   logic        awready;
   logic [31:0] wdata = '0;
+  logic [3:0]  wstrb = 4'hF;
   logic        wvalid = 1'b0;
   logic        wready;
   logic [1:0]  bresp;
@@ -45,6 +46,7 @@ module tb_regs;
   logic [11:0]               credit_pd;
   logic [7:0]                nullify_latency_max;
   logic [15:0]               nullify_samples;
+  logic                      nullify_clear;
   logic [3:0]                counter_index;
   logic [31:0]               counter_value;
   logic [N_RINGS-1:0][31:0]  ring_offset;
@@ -54,6 +56,7 @@ module tb_regs;
   logic                      ct_enable;
   logic [7:0]                ct_prio_mask;
   logic [13:0]               am_interval;
+  logic                      am_interval_write;
   logic [15:0]               requester_id;
   logic [7:0][4:0]           prio_ring;
   logic [N_RINGS-1:0]        ring_enable;
@@ -73,7 +76,7 @@ module tb_regs;
     .s_axil_awvalid      (awvalid),
     .s_axil_awready      (awready),
     .s_axil_wdata        (wdata),
-    .s_axil_wstrb        (4'hF),
+    .s_axil_wstrb        (wstrb),
     .s_axil_wvalid       (wvalid),
     .s_axil_wready       (wready),
     .s_axil_bresp        (bresp),
@@ -100,6 +103,7 @@ module tb_regs;
     .credit_pd           (credit_pd),
     .nullify_latency_max (nullify_latency_max),
     .nullify_samples     (nullify_samples),
+    .nullify_clear       (nullify_clear),
     .counter_index       (counter_index),
     .counter_value       (counter_value),
     .ring_offset         (ring_offset),
@@ -107,6 +111,7 @@ module tb_regs;
     .ct_enable           (ct_enable),
     .ct_prio_mask        (ct_prio_mask),
     .am_interval         (am_interval),
+    .am_interval_write   (am_interval_write),
     .requester_id        (requester_id),
     .prio_ring           (prio_ring),
     .ring_enable         (ring_enable),
@@ -115,6 +120,43 @@ module tb_regs;
   );
 
   int errors = 0;
+
+  // ---------------------------------------------------------------------------
+  // Write strobes to the core side
+  // ---------------------------------------------------------------------------
+  int          edge_count = 0;
+  int          accept_edge = -10;
+  logic [11:0] accept_address;
+  int          clear_pulses = 0;
+  int          interval_pulses = 0;
+  logic [13:0] interval_at_pulse;
+
+  // The clear is high in the cycle after the write's acceptance, and the
+  // interval strobe in the cycle after that, with the new value
+  always @(posedge clk) begin
+    edge_count++;
+    if (nullify_clear) begin
+      clear_pulses++;
+      if (edge_count != accept_edge + 1 || accept_address[11:2] != 10'h00B) begin
+        $display("ERROR: nullify clear at edge %0d, last write %03x accepted at edge %0d", edge_count,
+                 accept_address, accept_edge);
+        errors++;
+      end
+    end
+    if (am_interval_write) begin
+      interval_pulses++;
+      interval_at_pulse = am_interval;
+      if (edge_count != accept_edge + 2 || accept_address[11:2] != 10'h003) begin
+        $display("ERROR: AM_INTERVAL strobe at edge %0d, last write %03x accepted at edge %0d", edge_count,
+                 accept_address, accept_edge);
+        errors++;
+      end
+    end
+    if (rst_n && awvalid && awready && wvalid && wready) begin
+      accept_edge    = edge_count;
+      accept_address = awaddr;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Master
@@ -296,7 +338,7 @@ module tb_regs;
     rst_n = 1'b1;
 
     // Reset values, read in the first cycle after reset
-    expect_read(12'h000, 32'h4550_4201, OKAY);
+    expect_read(12'h000, 32'h4550_4202, OKAY);
     expect_read(12'h004, N_RINGS, OKAY);
     expect_read(12'h008, 32'h0, OKAY);
     expect_read(12'h00C, 32'd16383, OKAY);
@@ -334,10 +376,63 @@ module tb_regs;
       errors++;
     end
 
+    // Byte strobes
+    wstrb = 4'h2;
+    expect_write(12'h010, 32'h5678_1200, OKAY);
+    expect_read(12'h010, 32'h0000_12EF, OKAY);
+    wstrb = 4'h4;
+    expect_write(12'h014, 32'h0909_0909, OKAY);
+    expect_read(12'h014, 32'h1F09_0203, OKAY);
+    wstrb = 4'hF;
+
     // Read-only registers ignore writes
     expect_write(12'h000, 32'h0, OKAY);
-    expect_read(12'h000, 32'h4550_4201, OKAY);
+    expect_read(12'h000, 32'h4550_4202, OKAY);
     expect_write(12'h020, 32'h0, OKAY);
+
+    // NULLIFY_LAT_MAX clear: any write, whatever its data, strobes and byte
+    // offset, and no other register
+    begin
+      int pulses;
+      pulses = clear_pulses;
+      expect_write(12'h02C, 32'h0, OKAY);
+      expect_write(12'h02C, 32'hFFFF_FFFF, OKAY);
+      wstrb = 4'h0;
+      expect_write(12'h02C, 32'h1234_5678, OKAY);
+      wstrb = 4'hF;
+      expect_write(12'h02F, 32'h0, OKAY);
+      if (clear_pulses != pulses + 4) begin
+        $display("ERROR: %0d nullify clears for 4 writes", clear_pulses - pulses);
+        errors++;
+      end
+      pulses = clear_pulses;
+      expect_write(12'h028, 32'hFFFF_FFFF, OKAY);
+      expect_write(12'h000, 32'hFFFF_FFFF, OKAY);
+      expect_write(12'h03C, 32'hFFFF_FFFF, DECERR);
+      expect_write(12'h12C, 32'hFFFF_FFFF, OKAY);
+      expect_write(12'h82C, 32'h0, OKAY);
+      if (clear_pulses != pulses) begin
+        $display("ERROR: nullify clear on a write to another register");
+        errors++;
+      end
+    end
+    expect_read(12'h82C, 32'h0, OKAY);
+
+    // AM_INTERVAL strobe, with the new value, once a write
+    begin
+      int pulses;
+      pulses = interval_pulses;
+      expect_write(12'h00C, 32'h0000_0028, OKAY);
+      if (interval_pulses != pulses + 1 || interval_at_pulse != 14'd40) begin
+        $display("ERROR: AM_INTERVAL strobe count %0d, value %0d", interval_pulses - pulses, interval_at_pulse);
+        errors++;
+      end
+      expect_write(12'h00C, 32'h0000_00FF, OKAY);
+      if (interval_pulses != pulses + 2 || interval_at_pulse != 14'd255) begin
+        $display("ERROR: AM_INTERVAL strobe count %0d, value %0d", interval_pulses - pulses, interval_at_pulse);
+        errors++;
+      end
+    end
 
     // Core-side status
     expect_read(12'h020, {12'd0, block_lock}, OKAY);

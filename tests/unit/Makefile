@@ -27,4 +27,5 @@ all: $(BENCHES)
 $(BENCHES):
 	mkdir -p $(BUILD)/$@
 	verilator $(VERILATOR_FLAGS) --top-module $@ -Mdir $(BUILD)/$@ -o $@ $($@_FILES) $@.sv
-	$(BUILD)/$@/$@ +seed=$(SEED)
+	$(BUILD)/$@/$@ +seed=$(SEED) | tee $(BUILD)/$@/run.log
+	grep -q '^BENCH PASS' $(BUILD)/$@/run.log

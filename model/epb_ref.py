@@ -69,6 +69,7 @@ class Frame:
     group: int = 0xFF
     data: bytes = b""
     sync_error_block: int = -1
+    end_type: int = -1
 
 
 def build_frame(frame, seed=1):
@@ -173,8 +174,13 @@ def encode_frames(frames, lead_blocks):
         for index in range(full):
             blocks.append(make_block(SYNC_DATA, data[8 * index: 8 * index + 8]))
         tail = data[8 * full:]
-        blocks.append(make_block(SYNC_CONTROL, [TYPE_TERMINATE[len(tail)]] + list(tail)
-                                 + [0] * (7 - len(tail))))
+        if frame.end_type >= 0:
+            # ended by another control block, so its last bytes are lost
+            tail = b""
+            blocks.append(make_block(SYNC_CONTROL, [frame.end_type] + [0] * 7))
+        else:
+            blocks.append(make_block(SYNC_CONTROL, [TYPE_TERMINATE[len(tail)]] + list(tail)
+                                     + [0] * (7 - len(tail))))
         end = len(blocks) - 1
         last_fcs = end if tail else end - 1
         spans.append(EncodedFrame(start, last_fcs, end))
@@ -386,7 +392,7 @@ STATUS_NULLIFIED = 0xFFFFFFFF
 
 def frame_verdict_good(frame):
     return frame.fcs_good and MIN_LENGTH <= frame.length <= MAX_WRITTEN \
-        and frame.sync_error_block < 0
+        and frame.sync_error_block < 0 and frame.end_type < 0
 
 
 def tlps(data, slot_address, requester_id):
@@ -482,7 +488,7 @@ def count_frame(counters, frame, cut, admitted):
         return
     if cut:
         counters["FRAMES_CT"] += 1
-    if frame.sync_error_block >= 0:
+    if frame.sync_error_block >= 0 or frame.end_type >= 0:
         counters["DECODE_ERRORS"] += 1
     elif not MIN_LENGTH <= frame.length <= MAX_WRITTEN:
         counters["LENGTH_ERRORS"] += 1

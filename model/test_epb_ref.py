@@ -92,6 +92,26 @@ class RoundTrip(unittest.TestCase):
         skew[lane_map[3]] = 928
         self.round_trip(lane_map, skew, 2)
 
+    def test_frames_without_data(self):
+        frames = [epb_ref.Frame(ident=0, length=0, tagged=False),
+                  epb_ref.Frame(ident=1, length=0, tagged=False, end_type=epb_ref.TYPE_IDLE),
+                  epb_ref.Frame(ident=2, length=64, pcp=4)]
+        epb_ref.build_frame(frames[2], 3)
+        blocks, spans = epb_ref.encode_frames(frames, lead_blocks=800)
+        self.assertEqual(spans[0].end_block, spans[0].start_block + 1)
+        blocks += [epb_ref.idle_block() for _ in range(2000)]
+        scrambled = epb_ref.scramble_blocks(blocks, 0x1234567)
+        aggregate, _ = epb_ref.insert_markers(scrambled, am_interval=31, first_marker_round=20)
+        words = epb_ref.interleave(epb_ref.lane_bit_strings(aggregate, [0] * 20), list(range(20)))
+        received = epb_ref.receive(words)
+        self.assertEqual(received[:2], [(b"", True), (b"", False)])
+        self.assertEqual(received[2], (frames[2].data, True))
+        counters = {name: 0 for name in epb_ref.COUNTER_NAMES}
+        for frame in frames:
+            epb_ref.count_frame(counters, frame, False, True)
+        self.assertEqual((counters["FRAMES_RX"], counters["LENGTH_ERRORS"],
+                          counters["DECODE_ERRORS"], counters["FRAMES_OK"]), (3, 1, 1, 1))
+
 
 class EastSide(unittest.TestCase):
 

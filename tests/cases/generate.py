@@ -46,6 +46,10 @@ EVENT_CHECK_LOCK = 10
 EVENT_READ_WRITE_MEET = 11
 EVENT_POLL_COUNTERS = 12
 EVENT_CORRUPT_FLIT = 13
+EVENT_LINK_STATUS = 60
+EVENT_MARKER_INTERVAL = 61
+EVENT_COUNTER_MARK = 62
+EVENT_COUNTER_STEP = 63
 EVENT_DURING = 0x80
 
 # Arguments of EVENT_CHECK_LOCK
@@ -135,6 +139,7 @@ class Run:
         self.bad_lane = None
         self.missing_marker = None
         self.lock_section = None
+        self.marker_switch = None
 
     def frame(self, length, cut=None, good=True, gap=0, flags=0, group=0xFF, tagged=True,
               pcp=None, sync_error_block=-1):
@@ -242,6 +247,8 @@ def expectations(run):
         written = frame.data
         if frame.sync_error_block >= 0:
             written = written[:8 * frame.sync_error_block]
+        if frame.end_type >= 0:
+            written = written[:8 * (len(written) // 8)]
         tlp_list = epb_ref.tlps(written, address, REQUESTER_ID) if written else []
         records.append((frame, flags | (frame.group << 8) | ((ring & 0x1F) << 16)
                         | (pcp << 21), address, tlp_list))
@@ -272,7 +279,10 @@ def write_run(run, root):
     blocks, spans = epb_ref.encode_frames(run.frames, lead_blocks=lead)
     blocks += [epb_ref.idle_block() for _ in range(20 * 60)]
     scrambled = epb_ref.scramble_blocks(blocks, run.random.getrandbits(64))
-    aggregate, position = epb_ref.insert_markers(scrambled, run.am_interval, FIRST_MARKER_ROUND)
+    if run.marker_switch is not None:
+        aggregate, position = insert_markers_switched(run, scrambled, spans)
+    else:
+        aggregate, position = epb_ref.insert_markers(scrambled, run.am_interval, FIRST_MARKER_ROUND)
     if run.bad_lane is not None:
         lane, frame = run.bad_lane
         first = position[spans[frame].start_block]
@@ -605,8 +615,10 @@ def run_resets():
     run.frames[-1].gap_blocks = relock_blocks
     traffic(8)
 
-    # cfg reset in mid-frame with a read outstanding
-    long_frame = run.frame(1518, cut=True, flags=deliver, gap=2000)
+    # cfg reset in mid-frame with a read outstanding. AM_INTERVAL returns to its
+    # reset value, so the lanes relock and only a frame that has wholly left
+    # deskew can go on from its context.
+    long_frame = run.frame(1518, cut=False, flags=deliver, gap=relock_blocks)
     run.event(long_frame, EVENT_CFG_RESET | EVENT_DURING, 0, 60)
     traffic(8)
 
@@ -617,6 +629,7 @@ def run_resets():
     traffic(4, FLAG_LOSSY | FLAG_PREFIX)
     run.frames[-1].gap_blocks = 200
     traffic(10)
+    add_link_status_check(run)
     return run
 
 
@@ -725,6 +738,7 @@ def run_lanes():
               section_block=LOCK_CHECK_FROM_BLOCK)
     run.event(checked, EVENT_CHECK_LOCK, CHECK_LOCKED, lead_blocks=100)
     traffic(5)
+    add_marker_interval_switch(run)
     return run
 
 
@@ -919,7 +933,111 @@ def run_sizes():
               gap=RESERVATION_GAP_BLOCKS)
     for _ in range(10):
         run.frame(run.random.choice([64, 300, 1518]), flags=FLAG_DELIVER)
+    add_frames_without_data(run)
     return run
+
+
+# -----------------------------------------------------------------------------
+# Repairs: marker interval change, link status, short frames
+# -----------------------------------------------------------------------------
+
+def insert_markers_switched(run, blocks, spans):
+    """Marker rounds as insert_markers, with a new interval from a given block on.
+
+    A marker round goes in ahead of the switch block, and the new interval
+    counts from it.
+    """
+    frame, lead_blocks, new_interval = run.marker_switch
+    switch_block = spans[frame].start_block - lead_blocks
+    interval = run.am_interval
+    aggregate = []
+    position = []
+    round_index = 0
+    data_index = 0
+    next_marker = FIRST_MARKER_ROUND
+    while data_index < len(blocks):
+        if interval != new_interval and data_index >= switch_block:
+            next_marker = round_index
+            interval = new_interval
+        if round_index == next_marker:
+            aggregate.extend(epb_ref.marker_block(lane) for lane in range(epb_ref.STREAMS))
+            next_marker += interval + 1
+        else:
+            for _ in range(epb_ref.STREAMS):
+                block = blocks[data_index] if data_index < len(blocks) else epb_ref.idle_block()
+                position.append(len(aggregate))
+                aggregate.append(block)
+                data_index += 1
+        round_index += 1
+    return aggregate, position
+
+
+# With the receive side disabled, the transmitter moves from the run's marker
+# interval to 40 blocks and AM_INTERVAL is written to match. Marker lock must
+# drop at once and come back at the new interval.
+MARKER_SWITCH_INTERVAL = 40
+MARKER_SWITCH_READ_CYCLES = 32
+
+
+def add_marker_interval_switch(run):
+    rounds = MARKER_SWITCH_INTERVAL + 1
+    locked_lead = 20 * 3 * rounds
+    switch_lead = locked_lead + 20 * 10 * rounds
+    run.frames[-1].gap_blocks = switch_lead + 1000
+    first = run.frame(64, flags=FLAG_DELIVER)
+    run.marker_switch = (first, switch_lead, MARKER_SWITCH_INTERVAL)
+    run.event(first, EVENT_REG_WRITE, 0x008, 0, lead_blocks=switch_lead + 500)
+    run.event(first, EVENT_MARKER_INTERVAL, MARKER_SWITCH_READ_CYCLES, MARKER_SWITCH_INTERVAL,
+              lead_blocks=switch_lead - 100)
+    run.event(first, EVENT_CHECK_LOCK, CHECK_LOCKED, lead_blocks=locked_lead)
+    run.event(first, EVENT_REG_WRITE, 0x008, run.ctrl, lead_blocks=200)
+    for _ in range(8):
+        run.frame(run.random.choice([64, 150, 600, 1518]), flags=FLAG_DELIVER)
+
+
+# The link goes down in an idle gap for 100 cycles, and LINK_STATUS is read
+# once lnk_up has been low for 20 of them
+LINK_STATUS_LOW_CYCLES = 20
+LINK_STATUS_DROP_CYCLES = 100
+
+
+def add_link_status_check(run):
+    run.frames[-1].gap_blocks = 4000
+    first = run.frame(300, flags=FLAG_DELIVER)
+    run.event(first, EVENT_LINK_STATUS, LINK_STATUS_LOW_CYCLES, LINK_STATUS_DROP_CYCLES,
+              lead_blocks=2000)
+    for _ in range(6):
+        run.frame(run.random.choice([64, 200, 700, 1518]), flags=FLAG_DELIVER)
+
+
+# Start blocks followed at once by a terminate with no data (0x87), by an idle
+# block, or by a block with an invalid sync header. Each is a frame, stored as
+# a runt of 1 to 7 bytes is, and must move the counters. Seven of them take
+# seven slots of ring 0, which the frames behind them show, since a ring holds
+# eight slots.
+SHORT_FRAME_GAP_BLOCKS = 100
+COUNTERS_CHECKED = ["FRAMES_RX", "LENGTH_ERRORS", "DECODE_ERRORS", "FRAMES_OK"]
+
+
+def add_frames_without_data(run):
+    run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+    mark = len(run.frames)
+    kinds = [{}] * 4 + [{"end_type": epb_ref.TYPE_IDLE}] * 2 + [{"sync_error_block": 0}]
+    for kind in kinds:
+        frame = epb_ref.Frame(ident=len(run.frames), length=0, tagged=False,
+                              gap_blocks=SHORT_FRAME_GAP_BLOCKS, **kind)
+        run.frames.append(frame)
+    run.frames[-1].gap_blocks = 400
+    step = {name: 0 for name in epb_ref.COUNTER_NAMES}
+    for frame in run.frames[mark:]:
+        epb_ref.count_frame(step, frame, False, True)
+    indexes = [epb_ref.COUNTER_NAMES.index(name) for name in COUNTERS_CHECKED]
+    run.event(mark, EVENT_COUNTER_MARK, sum(1 << index for index in indexes), lead_blocks=60)
+    after = run.frame(64, pcp=0, flags=FLAG_DELIVER)
+    for name, index in zip(COUNTERS_CHECKED, indexes):
+        run.event(after, EVENT_COUNTER_STEP, index, step[name], lead_blocks=200)
+    for _ in range(4):
+        run.frame(run.random.choice([64, 300]), pcp=0, flags=FLAG_DELIVER)
 
 
 def all_runs():

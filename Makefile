@@ -305,9 +305,13 @@ equiv-final: $(FINAL_V)
 # Bench and models
 # -----------------------------------------------------------------------------
 
-.PHONY: bench model occupancy occupancy-self-test
+.PHONY: bench bench-repairs model occupancy occupancy-self-test
 bench:
 	bash tests/run_bench.sh
+
+# Runs beyond the sign-off set, each with a set-up of its own
+bench-repairs:
+	bash tests/run_bench.sh --list tests/cases/repairs.runs
 
 # Deskew queue occupancy over the bench's runs, against the derived need
 occupancy:

@@ -6,11 +6,27 @@
 # Usage, from the repository root:
 #   tests/run_bench.sh                  all runs of design.json's bench entry
 #   tests/run_bench.sh +test=fcs        one run with the given plusargs
+#   tests/run_bench.sh --list FILE      the runs of FILE, plusargs one run a line
 # RTL_FILES overrides the design file list (for example a stub of the top),
 # DESIGN_JSON the description read (default design.json), BENCH_BUILD the
 # build folder (default build/bench).
 
 set -euo pipefail
+
+# Runs from a list file: blank lines and lines starting with # are skipped
+list_runs=()
+if [ "${1:-}" = "--list" ]; then
+  if [ $# -ne 2 ] || [ ! -r "${2:-}" ]; then
+    echo "run_bench.sh: --list needs one readable file" >&2
+    exit 1
+  fi
+  mapfile -t list_runs < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$2")
+  if [ ${#list_runs[@]} -eq 0 ]; then
+    echo "run_bench.sh: $2 lists no runs" >&2
+    exit 1
+  fi
+  shift 2
+fi
 
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
@@ -58,7 +74,9 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
 # Runs
-if [ $# -gt 0 ]; then
+if [ ${#list_runs[@]} -gt 0 ]; then
+  runs=("${list_runs[@]}")
+elif [ $# -gt 0 ]; then
   runs=("$*")
 else
   mapfile -t runs < <(read_design plusargs)

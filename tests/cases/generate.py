@@ -938,8 +938,22 @@ def run_sizes():
 
 
 # -----------------------------------------------------------------------------
-# Repairs: marker interval change, link status, short frames
+# Repairs: PCS lane orders, marker interval change, link status, short frames
 # -----------------------------------------------------------------------------
+
+# Back-to-back stored frames of 64 to 2,048 bytes with no skew. The testbench
+# moves the logical lanes to other PCS streams with +lane_map, so this one case
+# serves the whole sweep of lane orders.
+LANE_SWEEP_FRAMES = 1000
+
+
+def run_lane_sweep():
+    run = Run("lane_sweep", 111, am_interval=293)
+    for _ in range(LANE_SWEEP_FRAMES):
+        run.frame(run.random.randrange(64, 2049), cut=False, flags=FLAG_DELIVER)
+    run.exact_counters = True
+    return run
+
 
 def insert_markers_switched(run, blocks, spans):
     """Marker rounds as insert_markers, with a new interval from a given block on.
@@ -1054,6 +1068,7 @@ def all_runs():
         run_nullify_probe(),
         run_sizes(),
         run_neighbours(),
+        run_lane_sweep(),
     ]
 
 

@@ -309,7 +309,7 @@ equiv-final: $(FINAL_V)
 bench:
 	bash tests/run_bench.sh
 
-# Runs with a set-up of their own, outside the sign-off list
+# Runs beyond the sign-off set, each with a set-up of its own
 bench-repairs:
 	bash tests/run_bench.sh --list tests/cases/repairs.runs
 

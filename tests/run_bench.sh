@@ -6,12 +6,27 @@
 # Usage, from the repository root:
 #   tests/run_bench.sh                  all runs of design.json's bench entry
 #   tests/run_bench.sh +test=fcs        one run with the given plusargs
-#   tests/run_bench.sh --list FILE      the runs of FILE, one line of plusargs each
+#   tests/run_bench.sh --list FILE      the runs of FILE, plusargs one run a line
 # RTL_FILES overrides the design file list (for example a stub of the top),
 # DESIGN_JSON the description read (default design.json), BENCH_BUILD the
 # build folder (default build/bench).
 
 set -euo pipefail
+
+# Runs from a list file: blank lines and lines starting with # are skipped
+list_runs=()
+if [ "${1:-}" = "--list" ]; then
+  if [ $# -ne 2 ] || [ ! -r "${2:-}" ]; then
+    echo "run_bench.sh: --list needs one readable file" >&2
+    exit 1
+  fi
+  mapfile -t list_runs < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$2")
+  if [ ${#list_runs[@]} -eq 0 ]; then
+    echo "run_bench.sh: $2 lists no runs" >&2
+    exit 1
+  fi
+  shift 2
+fi
 
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
@@ -54,11 +69,13 @@ for model in sim/*.sv; do
   esac
 done
 
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module gandak_epb_tb -Mdir "$build" $design_files $models $bench_files \
+  > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+
 # Runs
-if [ "${1:-}" = "--list" ]; then
-  [ -f "${2:-}" ] || { echo "run list ${2:-} not found"; exit 1; }
-  mapfile -t runs < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$2")
-  [ ${#runs[@]} -gt 0 ] || { echo "run list $2 holds no runs"; exit 1; }
+if [ ${#list_runs[@]} -gt 0 ]; then
+  runs=("${list_runs[@]}")
 elif [ $# -gt 0 ]; then
   runs=("$*")
 else
@@ -69,12 +86,6 @@ if [ ${#runs[@]} -eq 0 ]; then
         "+test=fcs" "+test=replay" "+test=overflow" "+test=resets" "+test=registers"
         "+test=lanes")
 fi
-
-# Build once
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module gandak_epb_tb -Mdir "$build" $design_files $models $bench_files \
-  > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
-
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')

@@ -129,6 +129,7 @@ module deskew_tb;
     int          ending;
     logic        started;
     logic [7:0]  term_type [8] = '{8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF};
+    logic [7:0]  error_type [4] = '{8'h00, 8'h2D, 8'h66, 8'hF0};   // not 100GBASE-R types
 
     started = 1'b0;
     while (plain.size() < count) begin
@@ -144,6 +145,7 @@ module deskew_tb;
       case (started ? ($urandom % 2) : ($urandom % 10))
         0:       length = 1 + ($urandom % 20);
         1:       length = 200 + ($urandom % 400);
+        2:       length = 0;
         default: length = 60 + ($urandom % 90);
       endcase
       frame = new[length];
@@ -171,12 +173,23 @@ module deskew_tb;
         plain.push_back(make_block(2'b10, bytes));
       end
 
-      // Good end, idle inside the frame, or a new start
-      ending  = $urandom % 12;
+      // Good end, error end, or a new start
+      ending  = (length == 0) ? ($urandom % 3) : ($urandom % 12);
       started = (ending == 1);
       if (ending == 0) begin
         bytes = '{8'h1E, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
-        plain.push_back(make_block(2'b01, bytes));
+        case ($urandom % 4)
+          0: plain.push_back(make_block(2'b01, bytes));
+          1: begin
+            bytes[0] = 8'h4B;
+            plain.push_back(make_block(2'b01, bytes));
+          end
+          2: begin
+            bytes[0] = error_type[$urandom % 4];
+            plain.push_back(make_block(2'b01, bytes));
+          end
+          default: plain.push_back(make_block(($urandom % 2) ? 2'b11 : 2'b00, bytes));
+        endcase
       end
       else if (ending == 1) begin
         bytes = '{8'h78, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
@@ -324,15 +337,26 @@ module deskew_tb;
           end
           add_fin(length, 1'b0, (rest > 0) ? index : index - 1, (rest > 0) ? index : index - 1, rest == 0);
         end
+        else begin
+          // Start then terminate 0x87, a frame of 0 bytes ended by this block
+          add_start(tci_bytes, 0, index, index);
+          add_fin(0, 1'b0, index, index, 1'b0);
+        end
+        open = 1'b0;
+      end
+      else if (open && length == 0) begin
+        // Start then start restarts the frame, any other block is a decode error
+        if (!(header == 2'b01 && block_type == 8'h78)) begin
+          add_start(tci_bytes, 0, index, index);
+          add_fin(0, 1'b1, index, index, 1'b0);
+        end
         open = 1'b0;
       end
       else if (open) begin
-        if (length > 0) begin
-          if (!sent) begin
-            add_start(tci_bytes, length, index - 1, first_data);
-          end
-          add_fin(length, 1'b1, index - 1, index - 1, 1'b1);
+        if (!sent) begin
+          add_start(tci_bytes, length, index - 1, first_data);
         end
+        add_fin(length, 1'b1, index - 1, index - 1, 1'b1);
         open = 1'b0;
       end
 
@@ -352,8 +376,9 @@ module deskew_tb;
           peek_type[i] = tx_data[index + 1][i + 2] ^ peek_history[19] ^ peek_history[0];
           peek_history = {tx_data[index + 1][i + 2], peek_history[57:1]};
         end
+        // A frame with no data block has no data end to flag
         end_reference[index - 1] = 2'd0;
-        if (open && !(peek_header == 2'b10)
+        if (open && length > 0 && !(peek_header == 2'b10)
             && !(peek_header == 2'b01 && peek_type inside {8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF})) begin
           end_reference[index - 1] = {!(peek_header == 2'b01 && peek_type == 8'h87), 1'b1};
         end
@@ -376,6 +401,7 @@ module deskew_tb;
   int boundary_ends = 0;
   int pair_ends = 0;
   int pair_error_ends = 0;
+  int empty_ends [2][2];                           // by decode error, by start block phase
 
   task automatic check_segment();
     int   covered;
@@ -441,6 +467,9 @@ module deskew_tb;
           end
           if (reference[i].fin && reference[i].boundary) begin
             boundary_ends++;
+          end
+          if (reference[i].fin && reference[i].length == 0) begin
+            empty_ends[reference[i].error][(reference[i].anchor - 1 - segment_first) % 2]++;
           end
           if (reference[i].fin && reference[i].first < segment_next) begin
             fcs_lead_min = (lead < fcs_lead_min) ? lead : fcs_lead_min;
@@ -843,8 +872,14 @@ module deskew_tb;
       $display("pairs timed %0d, start to first data %0d..%0d, fin to last FCS byte %0d..%0d, boundary ends %0d",
                pairs_timed, first_lead_min, first_lead_max, fcs_lead_min, fcs_lead_max, boundary_ends);
       $display("pair end flags %0d, error ends %0d", pair_ends, pair_error_ends);
+      $display("frames of 0 bytes, start in block 0 and 1 of a pair: %0d and %0d ended by 0x87, %0d and %0d by a decode error",
+               empty_ends[0][0], empty_ends[0][1], empty_ends[1][0], empty_ends[1][1]);
       if (pair_ends < 20 || pair_error_ends < 5) begin
         $display("ERROR: too few pairs with end flags");
+        errors++;
+      end
+      if (empty_ends[0][0] < 2 || empty_ends[0][1] < 2 || empty_ends[1][0] < 2 || empty_ends[1][1] < 2) begin
+        $display("ERROR: too few frames of 0 bytes timed");
         errors++;
       end
       if (boundary_ends < 20) begin

@@ -43,12 +43,17 @@ for args in "+seed=1" "+seed=2 +identity=1" "+seed=3 +reset_cycle=6000 +cycles=1
             "+seed=8 $orders +skew=180 +block_ps=12790 +order=$close" \
             "+seed=9 $orders +skew=0 +block_ps=12790 +order=$mixed"; do
   log="$build/run_$(echo "$args" | cut -d' ' -f1-6 | tr -d '+ =,').log"
-  "$build/deskew_tb" $args > "$log" 2>&1 || true
+  # A run passes only with exit status 0 and BENCH PASS as its last verdict
+  code=0
+  "$build/deskew_tb" $args > "$log" 2>&1 || code=$?
   result=$(grep BENCH "$log" | tail -n 1)
-  echo "$args: $result"
-  case "$result" in
-    "BENCH PASS") ;;
-    *) status=1 ;;
-  esac
+  echo "$args: ${result:-no verdict} (exit $code)"
+  if [ "$code" -ne 0 ] || [ "$result" != "BENCH PASS" ]; then
+    status=1
+  fi
 done
+
+if [ "$status" -ne 0 ]; then
+  echo "deskew unit testbench: FAIL"
+fi
 exit $status

@@ -987,6 +987,19 @@ module segmenter_tb;
           end
         end
       end
+      "runt_limit": begin
+        // A runt of the cut-through class close behind a long stored frame
+        // is admitted short of space with its start and end in one event
+        int stored [4] = '{2048, 2048, 2049, 4000};
+        int runt [4] = '{8, 16, 8, 16};
+        foreach (stored[i]) begin
+          sf(stored[i], 1'b0, 300);
+          ct(runt[i], 1'b0, 2);
+          for (int k = 0; k < 10; k++) begin
+            add_frame(64 + (k * 159) % 1437, (k % 2 == 0) ? 5 : 1, k % 2 == 0, 1'b0, EXP_EITHER, 16);
+          end
+        end
+      end
       "r9": begin
         for (int k = 0; k < 3; k++) begin
           sf(2048, 1'b0);

@@ -12,6 +12,10 @@ module segmenter_tb;
   localparam int MAX_CYC   = 200000;
   localparam int LAT_BOUND = 12;
   localparam int LAT_PLAN  = 10;
+  localparam int FLUSH_SEEN = 968;
+
+  // Cycles from a flush to the last header that may leave for a TLP started before it
+  localparam int CUT_SLACK = 8;
 
   // Frame expectations
   localparam int EXP_SF     = 0;
@@ -188,6 +192,8 @@ module segmenter_tb;
 
   // Deskew flush in the middle of a frame's look-ahead, which it voids
   int  flush_at;
+  int  flush_seen;
+  int  f_cut_cyc [MAX_FR];
   bit  fr_open_q;
   int  open_frame_q;
   int  sof_frame_q;
@@ -212,7 +218,7 @@ module segmenter_tb;
     next_la = '0;
     item    = '0;
     flush  <= 1'b0;
-    if (rst_n && (flush_at >= 0) && (gen_frame == flush_at) && (gen_phase == 1) && (gen_seen >= 48)) begin
+    if (rst_n && (flush_at >= 0) && (gen_frame == flush_at) && (gen_phase == 1) && (gen_seen >= flush_seen)) begin
       bit open;
       int open_frame;
       int last_sof;
@@ -249,10 +255,12 @@ module segmenter_tb;
         sched[(cyc + 4) % 64] <= item;
         f_dec_err[open_frame] = 1'b1;
         f_flushed[open_frame] = 1'b1;
+        f_cut_cyc[open_frame] = cyc;
       end
       for (int f = last_sof + 1; f <= gen_frame; f++) begin
         f_dec_err[f] = 1'b1;
         f_flushed[f] = 1'b1;
+        f_cut_cyc[f] = cyc;
       end
       flush     <= 1'b1;
       la        <= '0;
@@ -540,6 +548,7 @@ module segmenter_tb;
   int           first_mark_cyc;
   bit           mark_pending;
   bit           after_link_up;
+  int           tlp_sot_cyc;
 
   // Latency monitor starts waiting for their status words, as cycles
   int           lat_starts [$];
@@ -591,6 +600,12 @@ module segmenter_tb;
     chunk  = int'(addr[10:8]);
     tlps_seen++;
 
+    // A frame cut at the staging input starts no TLP after the cut: its
+    // header leaves within the engine and output delay of an earlier start
+    if (f < n_frames && f_cut_cyc[f] >= 0 && tlp_sot_cyc > f_cut_cyc[f] + CUT_SLACK) begin
+      fail($sformatf("frame %0d TLP %0d started %0d cycles after its cut", f, chunk, tlp_sot_cyc - f_cut_cyc[f]));
+    end
+
     if (dw0[31:29] != 3'b011 || dw0[28:24] != 5'd0 || dw0[23:10] != 14'd0) begin
       fail($sformatf("bad DW0 %h", dw0));
     end
@@ -637,7 +652,12 @@ module segmenter_tb;
       got = tlp_words[1 + j / 16][8 * (j % 16) +: 8];
       if (j < bytes) begin
         if (got != 8'(frame_byte(f, 256 * chunk + j))) begin
-          // Allowed only in a frame that ends nullified, checked at the end
+          // Allowed only in a frame that ends nullified, checked at the end,
+          // and then only as zero filler for words that never arrived
+          if (got != 8'd0) begin
+            fail($sformatf("frame %0d TLP %0d byte %0d is %h, neither its own byte %h nor filler", f, chunk,
+                           j, got, 8'(frame_byte(f, 256 * chunk + j))));
+          end
           if (!f_corrupt[f]) begin
             f_wrong[f] = $sformatf("TLP %0d byte %0d is %h, expected %h", chunk, j, got,
                                    8'(frame_byte(f, 256 * chunk + j)));
@@ -723,7 +743,8 @@ module segmenter_tb;
         end
         after_link_up = 1'b0;
         if (tlp_sot) begin
-          tlp_count = 0;
+          tlp_count   = 0;
+          tlp_sot_cyc = cyc;
         end
         if (tlp_count < 32) begin
           tlp_words[tlp_count] = tlp_data;
@@ -850,6 +871,7 @@ module segmenter_tb;
     link_drop_at  = -1;
     nak_at        = -1;
     flush_at      = -1;
+    flush_seen    = 48;
     n_frames      = 0;
     for (int f = 0; f < MAX_FR; f++) begin
       f_admitted[f] = 1'b0;
@@ -862,6 +884,7 @@ module segmenter_tb;
       f_present[f]  = -1;
       f_corrupt[f]  = 1'b0;
       f_ovf[f]      = 1'b0;
+      f_cut_cyc[f]  = -1;
     end
   endtask
 
@@ -928,6 +951,16 @@ module segmenter_tb;
         add_frame(2048, 5, 1'b1, 1'b0, EXP_EITHER);
         sf(256, 1'b0);
         add_frame(2048, 5, 1'b1, 1'b1, EXP_EITHER);
+      end
+      "cut_flush": begin
+        // A long cut-through frame cut by a flush while its words leave
+        // deskew, the look-ahead a chunk or more ahead of the cut
+        ct(2000, 1'b0, 400);
+        flush_at   = n_frames - 1;
+        flush_seen = FLUSH_SEEN;
+        sf(300, 1'b0, 400);
+        ct(600, 1'b1, 40);
+        sf(1000, 1'b0, 40);
       end
       "r8": begin
         line_rate = 0;
@@ -1225,7 +1258,7 @@ module segmenter_tb;
       end
       if (f_is_ct[f]) begin
         n_ct++;
-        if (f_tlps[f] != tlps_exp) begin
+        if (f_tlps[f] != tlps_exp && !(f_flushed[f] && f_tlps[f] < tlps_exp)) begin
           fail($sformatf("cut-through frame %0d sent %0d of %0d TLPs", f, f_tlps[f], tlps_exp));
         end
         if (f_status[f]) begin

@@ -6,7 +6,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/segmenter}
-tests=${TESTS:-"basic r1 r2 r5 r8 r9 r10 c1 c2 c3 c5 c6 probe oversize stall early ctsf rid flush linerate bypass_tail"}
+tests=${TESTS:-"basic r1 r2 r5 r8 r9 r10 c1 c2 c3 c5 c6 probe oversize stall early ctsf rid flush linerate bypass_tail window held heldsweep heldmix linkdown nakheld"}
 
 mkdir -p "$build"
 cd "$root"

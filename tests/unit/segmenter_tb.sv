@@ -455,6 +455,7 @@ module segmenter_tb;
   int  credit_pd_q;
   int  window_q;
   bit  credit_auto;
+  bit  window_slots;
   bit  link_q;
   bit  nak_pending;
   int  replay_left;
@@ -512,7 +513,8 @@ module segmenter_tb;
           credit_pd_q <= credit_pd_q - (dw + 3) / 4;
         end
       end
-      if (accepted && !credit_auto) begin
+      // Every slot of an open flit, idle or not, when the window counts slots
+      if (!credit_auto && (accepted || (window_slots && open_q && slot_q != 15))) begin
         window_q <= window_q - 1;
       end
 
@@ -839,6 +841,7 @@ module segmenter_tb;
       ring_model[r]  = 0;
     end
     credit_auto   = 1'b1;
+    window_slots  = 1'b0;
     credit_ph_q   = 255;
     credit_pd_q   = 4095;
     window_q      = 2047;
@@ -1018,6 +1021,76 @@ module segmenter_tb;
         add_frame(2048, 5, 1'b1, 1'b1, EXP_SF);
         add_frame(2048, 5, 1'b1, 1'b1, EXP_CT, 600);
       end
+      "window": begin
+        // 10 flits of the window free: stored. Exactly 12 free: cut-through,
+        // and the frame's TLPs and the idle slots between them all fit.
+        // 179 slots free: stored
+        credit_auto  = 1'b0;
+        window_slots = 1'b1;
+        window_q     = 150;
+        add_frame(2048, 5, 1'b1, 1'b0, EXP_SF);
+        add_frame(2048, 5, 1'b1, 1'b1, EXP_CT, 700);
+        add_frame(2048, 5, 1'b1, 1'b0, EXP_SF, 900);
+      end
+      "held": begin
+        // Back-to-back frames at line rate, a cut-through frame admitted
+        // with stored frames still in the staging buffer
+        int lens [20] = '{68, 86, 94, 453, 1831, 349, 491, 291, 535, 1987,
+                          1829, 90, 2033, 66, 487, 360, 544, 2016, 441, 443};
+        int pcps [20] = '{4, 2, 0, 1, 2, 5, 3, 3, 5, 5, 2, 7, 3, 3, 6, 0, 4, 6, 5, 1};
+        line_rate = 2;
+        foreach (lens[i]) begin
+          add_frame(lens[i], pcps[i], pcps[i] < 4, i == 1, (pcps[i] < 4) ? EXP_EITHER : EXP_SF, 0);
+        end
+      end
+      "heldmix": begin
+        // Random back-to-back frames of 64 to 2,048 bytes of both classes at
+        // line rate: nothing may be lost
+        line_rate = 2;
+        for (int k = 0; k < 600; k++) begin
+          int len;
+          int pcp;
+          len = ($urandom % 4 == 0) ? 64 + $urandom % 200 : 64 + $urandom % 1985;
+          pcp = $urandom % 8;
+          add_frame(len, pcp, pcp < 4, $urandom % 8 == 0, (pcp < 4) ? EXP_EITHER : EXP_SF, 0);
+        end
+      end
+      "heldsweep": begin
+        // A stored frame of 1,500 to 2,048 bytes, a 2,048-byte cut-through
+        // frame and 64-byte frames back to back, sweeping the space held
+        // ahead of the cut-through frame across its limit
+        line_rate = 2;
+        for (int len = 1500; len <= 2048; len += 12) begin
+          sf(len, 1'b0, 0);
+          add_frame(2048, 5, 1'b1, 1'b0, EXP_EITHER, 0);
+          for (int k = 0; k < 12; k++) begin
+            add_frame(64, (k % 2 == 0) ? 5 : 1, k % 2 == 0, 1'b0, (k % 2 == 0) ? EXP_EITHER : EXP_SF, 0);
+          end
+          f_gap[n_frames - 1] = 900;
+        end
+      end
+      "linkdown": begin
+        // Stored frames with the link down: frames that have passed their
+        // check count as free, so all three are admitted and later sent
+        link_q = 1'b0;
+        sf(1200, 1'b0, 1);
+        sf(1200, 1'b0, 160);
+        sf(800, 1'b0, 160);
+      end
+      "nakheld": begin
+        // A Nak waits behind committed cut-through frames while frames
+        // arrive back to back; none is dropped at its start for space that
+        // checked stored frames hold
+        nak_at     = 150;
+        replay_len = 300;
+        sf(1000, 1'b0);
+        ct(1500, 1'b0, 0);
+        add_frame(700, 5, 1'b1, 1'b1, EXP_EITHER, 0);
+        add_frame(1200, 5, 1'b1, 1'b0, EXP_EITHER, 0);
+        for (int k = 0; k < 4; k++) begin
+          sf(600, 1'b0, 0);
+        end
+      end
       "c2": begin
         ct(64, 1'b1);
         ct(64, 1'b0);
@@ -1145,6 +1218,16 @@ module segmenter_tb;
       if (test_name == "c1" && cyc == 500) begin
         window_q <= 2047;
       end
+      if (test_name == "window" && cyc == 800) begin
+        window_q <= 180;
+      end
+      if (test_name == "window" && cyc == 1800) begin
+        window_q <= 179;
+      end
+      if (test_name == "linkdown" && cyc == 1400) begin
+        link_q        <= 1'b1;
+        after_link_up = 1'b1;
+      end
       if (test_name == "r5" && cyc == 150) begin
         ring_base[5] <= 64'h0000_7777_0000_0000;
       end
@@ -1187,7 +1270,8 @@ module segmenter_tb;
     n_len  = 0;
     n_dec  = 0;
     n_ovf  = 0;
-    drops_allowed = test_name == "stall" || test_name == "oversize" || test_name == "r5";
+    drops_allowed = test_name == "stall" || test_name == "oversize" || test_name == "r5" ||
+                    test_name == "nakheld";
     for (int f = 0; f < n_frames; f++) begin
       int  eff_len;
       int  tlps_exp;
@@ -1317,6 +1401,12 @@ module segmenter_tb;
     end
     if (test_name == "c5" && n_ct >= 60) begin
       fail("no cut-through frame was stored behind the refused stored frame");
+    end
+    if (test_name == "nakheld" && ev_count[CNT_DROP_NOSPACE] != 0) begin
+      fail($sformatf("%0d frames dropped for space while a Nak waited", ev_count[CNT_DROP_NOSPACE]));
+    end
+    if (test_name == "nakheld" && hold_cycles == 0) begin
+      fail("no Nak was held back by a committed cut-through frame");
     end
     if (test_name == "r10" && hold_cycles == 0) begin
       fail("no Nak was held back by a committed cut-through frame");

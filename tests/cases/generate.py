@@ -427,9 +427,11 @@ def run_fcs():
         run.frame(64, cut=False, flags=deliver)
         run.frame(64, cut=True, good=False, flags=bad_ct, gap=20)
 
-    # stored TLP ahead of a longer cut-through frame (R2); the stored frames
-    # leave before the two long frames, which would otherwise find one refused
-    # for 64 cycles and be stored (C5)
+    # stored TLP ahead of a longer cut-through frame (R2); the frames before
+    # leave the staging buffer first, so that the 512-byte frame passes its
+    # space check, and the stored frames leave before the two long frames,
+    # which would otherwise find one refused for 64 cycles and be stored (C5)
+    run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
     run.frame(256, cut=False, flags=deliver)
     run.frame(512, cut=True, good=False, flags=bad_ct, gap=STORED_DRAIN_BLOCKS)
     run.frame(2048, cut=True, good=False, flags=bad_ct)
@@ -1075,25 +1077,34 @@ def add_staging_share(run, pcp_flip):
 
 # Groups of a stored frame, two to four cut-through frames and three more
 # frames back to back, with a Nak during the first cut-through frame. The Nak
-# waits for that frame, and the stored frames that arrive meanwhile must find
-# space, since they wait only for the east port.
+# waits for that frame, and the frames that arrive meanwhile must be admitted,
+# since the frames ahead of them wait only for the east port. The replay is a
+# stall, so a frame behind the first cut-through frame may still end as an
+# overflow drop, but none may be dropped for space at its start.
 NAK_WAIT_GROUPS = 4
 
 
 def add_nak_wait(run):
     pick = random.Random(171)
     run.frames[-1].gap_blocks = REPLAY_DRAIN_BLOCKS
+    behind = FLAG_DELIVER | FLAG_LOSSY
+    nospace = epb_ref.COUNTER_NAMES.index("DROP_NOSPACE")
+    mark = None
     for _ in range(NAK_WAIT_GROUPS):
-        run.frame(pick.randrange(200, 1600), pcp=pick.randrange(4), flags=FLAG_DELIVER)
+        stored = run.frame(pick.randrange(200, 1600), pcp=pick.randrange(4), flags=FLAG_DELIVER)
+        mark = stored if mark is None else mark
         first = None
         for _ in range(pick.choice([2, 3, 4])):
             index = run.frame(pick.randrange(300, 2049), pcp=pick.randrange(4, 8),
-                              flags=FLAG_DELIVER)
+                              flags=FLAG_DELIVER if first is None else behind)
             first = index if first is None else first
         run.event(first, EVENT_NAK | EVENT_DURING, 1)
         for _ in range(3):
-            run.frame(pick.randrange(64, 1600), pcp=pick.randrange(8), flags=FLAG_DELIVER)
+            run.frame(pick.randrange(64, 1600), pcp=pick.randrange(8), flags=behind)
         run.frames[-1].gap_blocks = REPLAY_DRAIN_BLOCKS
+    run.event(mark, EVENT_COUNTER_MARK, 1 << nospace, lead_blocks=60)
+    after = run.frame(64, pcp=0, flags=FLAG_DELIVER)
+    run.event(after, EVENT_COUNTER_STEP, nospace, 0, lead_blocks=200)
 
 
 def run_link_late():

@@ -487,6 +487,7 @@ own-checks:
 	$(CI_STEP) --key pin_map -- $(MAKE) pin-map-check || status=1; \
 	$(CI_STEP) --key band_paths -- $(MAKE) band-paths || status=1; \
 	$(CI_STEP) --key clock_pair_paths -- $(MAKE) clock-pair-paths || status=1; \
+	$(CI_STEP) --key bench_repairs -- $(MAKE) bench-repairs || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -525,6 +526,7 @@ CI_STEP       = python3 scripts/ci_step.py
 .PHONY: ci
 ci:
 	$(MAKE) -j 2 ci-sources ci-layout
+	$(CI_STEP) --key bench_repairs -- $(MAKE) bench-repairs
 	python3 scripts/check_layout.py --self-test
 	$(MAKE) occupancy-self-test
 	@echo "ci: every step passed or failed as listed in signoff/pending"

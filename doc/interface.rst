@@ -233,6 +233,13 @@ starts a new one. Frame bytes run from the destination address through the
 FCS, and the frame length L counts them. The main decoder and the deskew
 look-ahead delimit frames by the same rules.
 
+A frame with no data block ends at the block after its start block like any
+other frame. A terminate 0x87 there gives a frame of 0 bytes, which is a
+length error, and any other non-data block, or a block with an invalid sync
+header, gives a decode error. A start block that follows a start block at
+once restarts the frame, so the first start makes no frame. A frame whose
+start block is followed at once by a loss of alignment makes no frame either.
+
 4 Frames
 ========
 
@@ -273,22 +280,26 @@ frame is checked in the following order:
 
 #. If r is not below N_RINGS, ring r is disabled, RING_SIZE_r is 0, or
    CTRL.rx_enable is 0, the frame is dropped and counted in DROP_RING.
-#. If 16 admitted frames have not yet retired, or 8 have not yet received
-   their last word, the frame is dropped and counted in DROP_NOSPACE.
-   Back-to-back runts can reach these limits. While the link is not active or
-   a replay runs or waits, the frame is also dropped and counted there if
-   more than 128 of the 256 staging words are held, that is, if fewer than
-   2 KB are free. While the link is active and no replay runs or waits,
-   staging space does not limit admission.
+#. If 16 admitted frames are held, or 8 have not yet received their last
+   word, the frame is dropped and counted in DROP_NOSPACE. Back-to-back runts
+   can reach these limits. While the link is not active, or a replay is
+   running or a Nak is waiting, the frame is also dropped and counted there
+   if more than 128 of the 256 staging words are held. While the link is
+   active and no replay runs or waits, staging space does not limit
+   admission.
 #. Otherwise the frame is admitted. It copies the ring's base, its current
    offset and REQUESTER_ID into a context of its own, and the ring's offset
    advances.
 
-Staging words are held by every word written and not yet freed, and by every
-admitted frame that has not yet received its last word. Such a frame holds
-129 words (2 KB and a descriptor word) until the look-ahead has seen its
-length L, and ceil(min(L, 2048)/16) + 1 words after that, on top of the words
-it has written.
+A staging word is in use from its write until it is freed, which for a stored
+frame is when it has been read for sending. An admitted frame that has not
+yet received its last word counts as 129 words (2 KB and a descriptor word)
+until the look-ahead has seen its length L, and as ceil(min(L, 2048)/16) + 1
+words after that, in place of the words it has written. An admitted frame is
+held until it has received its last word and, if it is cut-through, sent its
+last TLP, and until no earlier frame is held. The words held are the words in
+use by held frames. A stored frame that is no longer held has passed its
+check and waits only for the east port, and its space counts as free.
 
 An admitted frame of the cut-through class is sent as cut-through only if all
 the following hold at its look-ahead start:
@@ -297,25 +308,27 @@ the following hold at its look-ahead start:
 - no replay is running and no Nak is waiting,
 - 8 posted header credits and 128 posted data credits are free of other
   reservations,
-- 12 flits of the replay window are free of other reservations,
+- 12 flits of the replay window (180 TLP slots) are free of other
+  reservations,
 - fewer than 8 cut-through frames are in progress,
 - no stored frame is admitted and not yet sent or discarded, or at most 111
-  staging words are held with the words written of the frame still arriving
-  counted once, so that this frame's 129 words and 16 more fit,
+  staging words are in use, so that this frame's 129 words and 16 more fit,
 - the store rule below is not in force.
 
 Otherwise it is stored and forwarded. A frame that fails only the staging
-condition is taken as cut-through for the time being and checked again in the
-cycle in which the look-ahead has seen more than 256 of its bytes and in up to
-2 more cycles, with its own words counted and 252 words in place of 111. The
-check ends early when the frame's end reaches the look-ahead, and the frame is
-stored and forwarded if no cycle of the check found the space. A frame that
-ends within its first 256 bytes is not checked again and stays cut-through.
+condition is taken as cut-through, but its first TLP waits for a second check,
+made in the cycle in which the look-ahead has seen its byte 257 and in up to
+2 more cycles until the space is found. The frame is stored and forwarded if
+every cycle of the check finds more than 240 staging words in use, its own
+129 included. A frame whose end reaches the look-ahead before the last cycle
+of the check is not checked further and stays cut-through, and in that last
+cycle its own length is counted in place of 129. A frame whose end is seen
+together with its start, so that it occupies one staging word, is therefore
+never held back for lack of staging space.
 
-Each TLP of a cut-through frame takes its header credit, data credits and
-window slots out of the frame's reservation (1, 16 and 17 for a TLP of
-256 bytes), and the rest of the reservation is released when its last TLP
-starts.
+Each TLP but the last of a cut-through frame takes 1 header credit,
+16 data credits and 17 window slots out of the frame's reservation as it
+starts, and the last TLP releases the rest.
 
 Once a stored TLP has been refused by the scheduler for 64 cycles, every new
 frame is stored and forwarded until that frame and every stored frame queued
@@ -348,7 +361,8 @@ Link drop before its end           the frame is discarded               DROP_LIN
 
 Where several causes apply, the outcome is the first in the order link drop,
 staging overflow, decode error, length error, FCS error. Bytes past the
-2,048th are never written to memory.
+2,048th are never written to memory. A TLP carries only bytes of its own
+frame or zero filler.
 
 5 TLPs
 ======
@@ -364,7 +378,9 @@ reduced, is taken as 0. While a ring is disabled its offset is held at 0.
 
 A frame of L bytes is cut into ceil(min(L, 2048)/256) memory writes. TLP i
 writes frame bytes 256i to min(256i + 255, L - 1) to the address slot + 256i.
-No TLP crosses a 4 KB boundary, and every TLP address is 256-byte aligned.
+No TLP crosses a 4 KB boundary, and every TLP address is 256-byte aligned. A
+cut-through frame of 0 bytes is sent as one TLP of 1 byte, with the status DW
+0xFFFFFFFF.
 
 5.2 Header
 ----------
@@ -399,7 +415,8 @@ n mod 4 of 0, 1, 2 or 3.
 
 The payload follows the header word. Payload byte b of a TLP is in bits
 [8(b mod 16)+7 : 8(b mod 16)] of payload word b/16. After the TLP's last DW,
-the rest of its last word is zero, except for the status DW.
+the rest of its last word is zero, except for the status DW. Payload words of
+a nullified frame that never reached the staging buffer are sent as zero.
 
 The last TLP of every cut-through frame is followed by one status DW, which is
 0x00000000 when the frame is good and 0xFFFFFFFF when it is nullified. It is
@@ -587,9 +604,10 @@ cfg_rst_n      Every AXI ready is low, and no BVALID  Readies may rise. A reques
 =============  =====================================  ================================================
 
 cfg_rst_n is the AXI interface reset and also resets the master, so no
-transfer is left outstanding by it. A register reset also returns AM_INTERVAL to
-16383, and the lanes then relock at that interval. The pass-through bus has no
-reset.
+transfer is left outstanding by it. A register reset returns AM_INTERVAL to
+16383 without a loss of lock. The lanes take 16383 at their next marker
+position unless the interval in use is written again first. The pass-through
+bus has no reset.
 
 9 Registers
 ===========
@@ -683,7 +701,8 @@ Register          Bits     Field
 BLOCK_LOCK        19:0     bit 5N+s is the block lock of stream s of lane N
 AM_LOCK           19:0     bit 5N+s is the marker lock of stream s of lane N
 AM_LOCK           31       deskew is aligned, up to one marker interval before data pass
-LINK_STATUS       0        lnk_up has been seen high since the core reset
+LINK_STATUS       0        lnk_up has been seen high since the core reset, which alone
+                           clears it
 LINK_STATUS       1        the link is active
 LINK_STATUS       2        a replay is running
 LINK_STATUS       3        flit_link_reset is high
@@ -826,7 +845,9 @@ reset (revision 1.1)                            reset in the cycle in which it t
                                                 accepted within that delay. Both fields read 0 afterwards in
                                                 either case.
 AXI request and cfg_rst_n                       The reset wins, and the request is not accepted.
-AM_INTERVAL write while the lanes are locked    The new interval applies at once. The lanes lose marker lock
-                                                and relock at the new interval. It is written with
+AM_INTERVAL write while the lanes are locked    A write that changes the interval applies at once. Every
+                                                AM_LOCK bit, AM_LOCK[31] included, drops within a few
+                                                cycles, and the lanes relock at the new interval. A write
+                                                of the interval in use has no effect. It is written with
                                                 CTRL.rx_enable at 0.
 ==============================================  ===============================================================

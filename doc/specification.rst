@@ -103,9 +103,9 @@ of the same RTL gave 78,425 cells at N_RINGS = 8 and 90,088 at 32 (run record
 rings).
 
 The excess over the estimate is registers that this specification calls for:
-the deskew read-ahead buffers and input registers (about 7,800 flops), the four
+the deskew read-ahead buffers and input registers (about 9,100 flops), the four
 elastic buffers (about 2,300) and the 1,152 pass-through flops. The planned
-size is therefore about 80,600 cells and 22,100 registers at N_RINGS = 8. No
+size is therefore about 23,500 registers at N_RINGS = 8. No
 function is cut and no logic is added to meet the estimate. The RTL of commit
 d629e77 synthesizes to 80,409 cells with 22,134 registers, and the routed design
 holds 94,438 cells after the clock trees, repair and port buffers (run
@@ -201,14 +201,50 @@ each entry is kept in flops beside the SRAM (250 flops per lane).
 
 Measured over the 12 bench runs with a monitor of every queue, the largest
 occupancy is 16 blocks, in the skew runs at 180 ns, and the look-ahead leads
-the output reader by 2 entries at most (run occupancy-1, ``make occupancy``).
+the output reader by 3 entries at most (``make occupancy``).
 
-With the identity lane map, one SRAM holds five consecutive logical lanes, and
-its single read port cannot deliver two of them in one cycle. Each SRAM
-therefore feeds a read-ahead buffer of one round (5 blocks) for each of its two
-readers, the output path and the look-ahead. Each read port is then busy
-2 x 5 x 0.078 = 0.78 times a cycle at line rate, and the output reorders from
-the buffers at up to two blocks a cycle.
+Each SRAM has one read port and feeds a read-ahead buffer for each of its two
+readers. The output buffer holds one entry per queue, and the look-ahead
+buffer holds two. The output reader has the port first, the look-ahead reader
+takes the free cycles, and each reader takes its lowest queue. Each reader
+reads every queue once a round of 10 pairs, so each port carries 10 reads a
+round for any lane order, as given in the following table.
+
+===================================  ==============  ============  ================  =========
+Condition                            Round (cycles)  Output reads  Look-ahead reads  Port load
+===================================  ==============  ============  ================  =========
+Line rate                            12.79           5             5                 0.78
+Look-ahead at 6 pairs in 7 cycles    11              5             5                 0.91
+===================================  ==============  ============  ================  =========
+
+The lane order sets only when the reads of a round are requested. The order
+taken here places five consecutive logical lanes on one SRAM, with the lane
+needed first on the highest queue (streams 0 to 19 carrying lanes 4, 3, 2, 1, 0, 9,
+..., 15). Because the look-ahead also peeks at the first block of the next
+pair, it needs all five entries within two takes. It requests five refetches
+within 3 cycles, and the output requests its five refetches 22 cycles later,
+0 to 3.6 cycles before the look-ahead's burst two rounds on. Up to 10 reads
+are then requested within about 6 cycles. The time that each refetch has is
+given in the following table.
+
+==========  =======  ====================  ============  ============  ===================
+Reader      Entries  Next need after a     Read latency  Wait allowed  Worst wait
+                     take
+==========  =======  ====================  ============  ============  ===================
+Output      1        10 pairs, 11 cycles   4 cycles      6 cycles      4 cycles (4 other
+                                                                       queues)
+Look-ahead  2        19 pairs, 22 cycles   4 cycles      17 cycles     7 cycles (measured)
+==========  =======  ====================  ============  ============  ===================
+
+A take leaves the next round's entry in the look-ahead buffer, so a refetch
+has two rounds to complete instead of one. With one entry, the wait allowed
+would be 5 cycles against 9 measured, and the look-ahead would fall below the
+line rate. The second entry is read from blocks already in the queue, so the
+occupancy between the writer and the output reader and the depth table above
+are unchanged. The testbench sweeps lane orders at line rate (section 10.2),
+this order among them. With one entry this order has no margin, and the worst
+order that the sweep found, 8, 11, 17, 2, 13 / 4, 6, 5, 19, 18 / 7, 0, 12,
+10, 9 / 1, 16, 14, 15, 3, fails. Both are carried with two entries.
 
 The look-ahead reads the queues ahead of the output, and the output replays the
 look-ahead's read schedule exactly 24 cycles later. Each look-ahead event (a
@@ -277,16 +313,27 @@ bytes.
 -----------
 
 The staging buffer is 256 words of 128 bits (4 KB), so it holds one whole
-2,048-byte frame (128 words) and the frame behind it. A frame is admitted at
-its start only if 2 KB are free. Space held by frames that have passed their
-FCS check and wait only for the east port counts as free, because such frames
-drain faster than a new frame arrives. With 256-byte TLPs the east port moves
-16 x 15/16 x 256/272 = 14.1 bytes of payload a cycle, against 12.5 bytes a
-cycle of arrival.
-Over short spans the paced deskew output (section 4.3) delivers at most
-6 words in 7 cycles, or 13.7 bytes a cycle, which is still below the drain
-rate. In the nullify_probe run, 2,000 random back-to-back frames of both
+2,048-byte frame (128 words) and the frame behind it. While the link is active
+and no replay runs or waits, a frame is admitted at its start while the frame
+table has room, because the east port drains the buffer faster than frames
+arrive. With 256-byte TLPs the east port moves 16 x 15/16 x 256/272 =
+14.1 bytes of payload a cycle, against 12.5 bytes a cycle of arrival. Over
+short spans the paced deskew output (section 4.3) delivers at most 6 words in
+7 cycles, or 13.7 bytes a cycle, which is still below the drain rate. In the nullify_probe run, 2,000 random back-to-back frames of both
 classes at line rate are all admitted and delivered.
+
+While the link is down or a replay runs or waits, nothing drains, so a frame
+is admitted only if at most 128 words are held by frames that have not passed
+their check. Space held by checked stored frames counts as free. If the stall
+lasts, the buffer fills and the frames then arriving end as overflow drops.
+
+A cut-through frame holds back the stored frames queued ahead of it until its
+last TLP starts, because a stored TLP of 256 bytes does not fit within its
+deadlines (section 4.7). With stored frames in the buffer, it is therefore
+taken as cut-through only if its own 129 words and 16 words for the frame
+behind it fit on top of every word in use. This allows at most 111 words at
+its look-ahead start (256 - 129 - 16), or at most 240 with its own words at
+the check past its first chunk (256 - 16).
 
 A frame that does not find space is dropped at its start and counted. If a
 stall later fills the buffer, a store-and-forward frame (none of it sent yet)
@@ -306,7 +353,7 @@ one access per bank per cycle. New flits do not start during a replay.
 
 A replay of the full window of 64 flits lasts 1,024 cycles. This is longer than
 the staging buffer can absorb at line rate, so frames that arrive during a long
-replay and find no space are dropped at their start and counted. The 1,024
+replay are dropped and counted, at their start or as overflow drops. The 1,024
 sequence numbers are 16 times the window, so sequence comparisons are never
 ambiguous.
 
@@ -320,7 +367,12 @@ A cut-through frame reserves window space before it is taken as cut-through.
 While its data arrive at line rate, the flits that carry it are filled with
 idle words between its TLPs, so the reservation must count flits rather than
 TLP words. A 2,048-byte frame arrives over 165.4 cycles and can touch
-12 flits, so 12 flits (180 TLP slots) are reserved for it.
+12 flits, so 12 flits (180 TLP slots) are reserved for it. The reservation is
+given back as the frame's TLPs start, 17 slots with each TLP but the last and
+the rest with the last. All 180 slots are given back if the frame is stored at
+its space check or voided by a flush. A committed frame therefore never waits
+for window space, and a timer replay waits at most until the committed
+frame's last TLP has been sent.
 
 4.7 Nullify Budget
 ------------------
@@ -409,13 +461,16 @@ the data, and the chain no longer grows with the frame's length.
 
 A frame taken as cut-through while stored frames hold most of the staging
 buffer needs its space to be checked again when the look-ahead passes its first
-chunk, and it is stored and forwarded if the space is still short. Its first TLP
-cannot start before the check ends, and every later TLP of the frame waits with
-it. The check ends in the first cycle in which the space is found, when the
-frame's end reaches the look-ahead, or after 2 cycles. Free space only grows
-during the check, so ending it early never changes the class. A check of
-4 cycles made frames of 334 and 336 bytes wait for their own length and gave
-13 cycles.
+chunk, and it is stored and forwarded if the space is still short (more than
+240 words in use, its own 129 projected words included). Its first TLP cannot
+start before the check ends, and every later TLP of the frame waits with it.
+The check ends in the first cycle in which the space is found, when the
+frame's end reaches the look-ahead, or after 2 more cycles. Free space only
+grows during the check, so ending it once the space is found never changes the
+class. A frame whose end reaches the look-ahead together with its start is
+not checked again and is sent as cut-through, because it takes a single
+staging word. A check of 4 cycles made frames of 334 and 336 bytes wait for
+their own length and gave 13 cycles.
 
 The largest latencies measured are given in the following table.
 
@@ -448,8 +503,8 @@ for a whole 2,048-byte frame (8 header and 128 data credits) and 12 flits of
 window space are free of other reservations, fewer than 8 cut-through frames
 are in progress, the staging space condition holds or is met again at its
 first chunk (Gandak-EPB interface specification, section 4.2), and the store
-rule below is not in force. The credits and window space stay reserved until
-its last TLP starts.
+rule below is not in force. The reservation is given back as its TLPs start
+(section 4.6).
 Otherwise the frame is stored and forwarded. A Nak that arrives while a frame
 is committed to cut-through starts its replay once that frame's last TLP has
 been sent. The east port has no ready signal, so no stall can arise outside the
@@ -536,8 +591,9 @@ core_rst_n     all core_clk logic, including the flit        flit_valid, flit_so
 cfg_rst_n      registers, ring table and base shadows        The AXI port is not ready. Frames in progress complete
                                                              from their ring contexts. Later frames are dropped at
                                                              their start and counted, since rx_enable is 0.
-                                                             AM_INTERVAL returns to 16383, so the lanes relock at that
-                                                             interval.
+                                                             AM_INTERVAL returns to 16383 without a loss of lock. The
+                                                             lanes take 16383 at their next marker position unless
+                                                             the interval in use is written again first.
 =============  ============================================  ==========================================================
 
 The flit layer's link state is valid only while lnk_up is high and restarts at
@@ -897,8 +953,8 @@ are tied low in the RTL.
 
 The chains are stitched per functional domain: one for each lane clock, one
 for cfg_clk and eleven for core_clk. The core_clk chains are balanced within
-2% of each other. At the planned 22,100 registers a core_clk chain holds about
-1,710 flops, and a load takes about 6.9 us of shift at 4 ns, which the chip's
+2% of each other. At the planned 23,500 registers a core_clk chain holds about
+1,840 flops, and a load takes about 7.4 us of shift at 4 ns, which the chip's
 test time allows for.
 
 The chains of the routed design are given in the following table (run
@@ -979,30 +1035,42 @@ skew_reordered  the same with a reordered lane map
 fcs             bad FCS on both classes, a short cut-through frame behind long stored ones, a
                 cut-through frame behind stored 256-byte TLPs, back-to-back short frames with
                 bad FCS, frames with a full last word, credit starvation and a Nak during a
-                committed frame, printing nullify_latency_cycles
+                committed frame, groups of stored and cut-through frames with a Nak waiting
+                behind the first cut-through frame, with no drop for space, printing
+                nullify_latency_cycles
 replay          Nak, an invalid Ack or Nak, window full with Acks withheld past the replay timer,
                 credit starvation, a Nak with 60 flits outstanding during a cut-through frame,
-                sequence wrap
+                sequence wrap, a 2,048-byte cut-through-class frame with 10 or 11 flits of the
+                window free, which must be stored, and a timer replay within 4,096 cycles
 overflow        long stall, drops at frame start, frames of 2,049 and 9,000 bytes behind a waiting
                 frame during a replay, recovery
 resets          each reset alone in mid-traffic and an access in the first cycle after each reset
                 ends, a register reset with a read outstanding, a link drop in mid-TLP, with a
-                link model that keeps its state unless the link retrains
+                link model that keeps its state unless the link retrains, and a LINK_STATUS
+                read after lnk_up has been low for 20 cycles
 registers       register map, a read and a write on one register, a counter increment meeting a
                 read, a ring disabled and a base rewritten in mid-frame, ring index, ring size
                 and rx_enable drops
-lanes           sync-header errors, block lock and marker lock loss and recovery, and windows
-                of invalid and short runs of valid sync headers on all 20 PCS lanes
+lanes           sync-header errors, block lock and marker lock loss and recovery, windows of
+                invalid and short runs of valid sync headers on all 20 PCS lanes, and an
+                AM_INTERVAL write while aligned
 nullify_probe   a bad 847-byte and a bad 336-byte cut-through frame back to back after a long idle;
                 840 pairs of a stored frame of 128 to 200 bytes, 0 to 20 idle blocks and a bad
                 cut-through frame of 180 to 250 bytes; 760 back-to-back frames with bad
                 cut-through frames of 1 to 7 TLPs; 2,000 random back-to-back frames at line
-                rate, none of which may be dropped
+                rate, none of which may be dropped; a 20-frame sequence with long stored frames
+                ahead of a 2,033-byte cut-through frame at 8 idle offsets
 sizes           every length from 64 to 330 bytes, last TLPs of 1 to 15 bytes, sync-header errors
-                in a frame's last six blocks, and 16,400-byte frames ahead of a measured bad frame
+                in a frame's last six blocks, 16,400-byte frames ahead of a measured bad frame,
+                and start blocks followed at once by a terminate 0x87, an idle block and a block
+                with an invalid sync header
 neighbours      a stored TLP admitted during a long cut-through frame ahead of a must-be-cut-through
                 frame, and runts between cut-through frames in every frame-table entry
 ==============  =================================================================================
+
+Runs that need a set-up of their own (ct_prio_mask, lnk_up low at the start,
+lane faults, PCS lane orders) are listed in ``tests/cases/repairs.runs`` and
+are run by ``make bench-repairs``.
 
 line_rate_pct is the lowest share of offered frames delivered over the sizes of
 the sweep at full line rate, and its target is 100. nullify_latency_cycles is

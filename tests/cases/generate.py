@@ -591,6 +591,37 @@ def run_overflow():
     return run
 
 
+# A cfg reset longer than a marker interval returns AM_INTERVAL to 16383, and
+# the testbench then writes the interval in use again. The lanes must keep
+# counting that interval, so back-to-back frames behind it, which meet a marker
+# round every 64 rounds, are all delivered and DECODE_ERRORS does not rise.
+CFG_RESET_LONG_NS = 3000
+CFG_RESET_SETTLE_NS = 1500
+CFG_RESET_BURST = 24
+CFG_RESET_COUNTERS = ["FRAMES_RX", "FRAMES_OK", "DECODE_ERRORS"]
+
+
+def add_long_cfg_reset(run):
+    bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
+    run.frames[-1].gap_blocks = RESERVATION_GAP_BLOCKS
+    for _ in range(2):
+        run.frame(300, cut=True, good=False, flags=bad_ct, gap=RESERVATION_GAP_BLOCKS)
+    settle_blocks = int((CFG_RESET_LONG_NS + CFG_RESET_SETTLE_NS) * 20 / BLOCK_NS)
+    long_frame = run.frame(1518, cut=False, flags=FLAG_DELIVER, gap=settle_blocks)
+    indexes = [epb_ref.COUNTER_NAMES.index(name) for name in CFG_RESET_COUNTERS]
+    run.event(long_frame, EVENT_COUNTER_MARK, sum(1 << index for index in indexes),
+              lead_blocks=60)
+    run.event(long_frame, EVENT_CFG_RESET | EVENT_DURING, 0, CFG_RESET_LONG_NS)
+    for _ in range(CFG_RESET_BURST):
+        run.frame(1518, cut=False, flags=FLAG_DELIVER)
+    run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+    after = run.frame(64, cut=False, flags=FLAG_DELIVER)
+    steps = {"FRAMES_RX": CFG_RESET_BURST + 1, "FRAMES_OK": CFG_RESET_BURST + 1,
+             "DECODE_ERRORS": 0}
+    for name, index in zip(CFG_RESET_COUNTERS, indexes):
+        run.event(after, EVENT_COUNTER_STEP, index, steps[name], lead_blocks=200)
+
+
 def run_resets():
     run = Run("resets", 51, am_interval=63)
     deliver = FLAG_DELIVER
@@ -619,12 +650,12 @@ def run_resets():
     run.frames[-1].gap_blocks = relock_blocks
     traffic(8)
 
-    # cfg reset in mid-frame with a read outstanding. AM_INTERVAL returns to its
-    # reset value, so the lanes relock and only a frame that has wholly left
-    # deskew can go on from its context.
+    # cfg reset in mid-frame with a read outstanding, shorter than a marker
+    # interval, and one longer than it
     long_frame = run.frame(1518, cut=False, flags=deliver, gap=relock_blocks)
     run.event(long_frame, EVENT_CFG_RESET | EVENT_DURING, 0, 60)
     traffic(8)
+    add_long_cfg_reset(run)
 
     # link drop in mid-TLP (C3)
     run.frames[-1].gap_blocks = 1600

@@ -63,6 +63,9 @@ module tb_am_lock;
   int cycle = 0;
   int period = 151;
   int position [5] = '{0, 37, 74, 111, 148};
+  bit marker_check = 1'b0;
+  string marker_label = "";
+  int markers_seen [5] = '{default: 0};
 
   function automatic logic [65:0] marker_block(int logical);
     logic [63:0] payload;
@@ -71,11 +74,28 @@ module tb_am_lock;
     return {payload, 2'b01};
   endfunction
 
+  // With marker_check set, every block leaving as a stream's own marker must
+  // be flagged out_marker
+  task automatic check_output();
+    int k;
+    k = int'(out_stream);
+    if (!marker_check || k > 4 || out_block != marker_block(LANE_OF[k])) begin
+      return;
+    end
+    markers_seen[k]++;
+    if (!out_marker || out_data) begin
+      $display("ERROR: %s: stream %0d marker %0d left with out_marker %0b out_data %0b",
+               marker_label, k, markers_seen[k], out_marker, out_data);
+      errors++;
+    end
+  endtask
+
   task automatic send_blocks(int count);
     for (int index = 0; index < count; index++) begin
       int stream;
       stream = cycle % 5;
       @(negedge clk);
+      check_output();
       in_valid  = 1'b1;
       in_stream = 3'(stream);
       if (position[stream] % period == 0) begin
@@ -121,12 +141,26 @@ module tb_am_lock;
     end
   endtask
 
+  // Lock held and markers flagged, at least one per stream and period
+  task automatic expect_markers(string label, int count);
+    int at_start [5];
+    at_start     = markers_seen;
+    marker_label = label;
+    expect_held(label, count);
+    for (int k = 0; k < 5; k++) begin
+      if (markers_seen[k] - at_start[k] < count / (5 * period)) begin
+        $display("ERROR: %s: %0d markers of stream %0d seen in %0d blocks", label,
+                 markers_seen[k] - at_start[k], k, count);
+        errors++;
+      end
+    end
+  endtask
+
   // Transmitter and register change together, then every lock bit drops.
   // Block positions run on, so that a period that divides the old one puts
   // a new marker at every position that the old count expects.
   task automatic change_interval(string label, int interval);
     period = interval + 1;
-    @(negedge clk);
     am_interval       = 14'(interval);
     am_interval_write = 1'b1;
     send_blocks(2);
@@ -154,16 +188,18 @@ module tb_am_lock;
     change_interval("40 to 81", 81);
     change_interval("81 to 40", 40);
 
-    // A cfg reset returns the register to 16383 with no write, and a write
-    // of the interval in use follows before the next marker: lock is kept
-    @(negedge clk);
-    am_interval = 14'd16383;
-    send_blocks(40);
+    // A cfg reset returns the register to 16383 with no write, here for two
+    // marker periods, and the interval in use is then written again. Lock
+    // holds and every marker leaves as a marker throughout.
+    marker_check = 1'b1;
+    am_interval  = 14'd16383;
+    expect_markers("cfg reset", 5 * 2 * period);
     am_interval       = 14'd40;
     am_interval_write = 1'b1;
     send_blocks(2);
     am_interval_write = 1'b0;
-    expect_held("cfg reset and rewrite", 5 * 4 * period);
+    expect_markers("cfg reset and rewrite", 5 * 4 * period);
+    marker_check = 1'b0;
 
     // A write of the interval in use changes nothing
     am_interval_write = 1'b1;

@@ -395,9 +395,25 @@ def frame_verdict_good(frame):
         and frame.sync_error_block < 0 and frame.end_type < 0
 
 
+def received_bytes(frame):
+    """Frame bytes that reach the staging buffer: those ahead of a sync-header
+    error or of a control block other than a terminate, else all of them."""
+    data = frame.data
+    if frame.sync_error_block >= 0:
+        data = data[:8 * frame.sync_error_block]
+    if frame.end_type >= 0:
+        data = data[:8 * (len(data) // 8)]
+    return data
+
+
 def tlps(data, slot_address, requester_id):
-    """Memory writes of a frame: a list of (header DWs, payload DWs)."""
-    written = data[:MAX_WRITTEN]
+    """Memory writes of a frame: a list of (header DWs, payload DWs).
+
+    A frame of 0 bytes gives one write of 1 byte, which only a cut-through
+    frame sends. The byte is zero filler, since a TLP carries only bytes of
+    its own frame or zero filler.
+    """
+    written = data[:MAX_WRITTEN] or bytes(1)
     out = []
     for first in range(0, len(written), 256):
         chunk = written[first: first + 256]
@@ -500,4 +516,4 @@ def count_frame(counters, frame, cut, admitted):
     if cut and not good:
         counters["NULLIFIED"] += 1
     if cut or good:
-        counters["TLPS"] += (min(frame.length, MAX_WRITTEN) + 255) // 256
+        counters["TLPS"] += len(tlps(received_bytes(frame), 0, 0))

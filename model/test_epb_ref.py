@@ -145,6 +145,23 @@ class EastSide(unittest.TestCase):
         self.assertEqual(len(words), 6)
         self.assertEqual(words[-1] >> 32, 0xFFFFFFFF)
 
+    def test_cut_through_frame_of_no_bytes(self):
+        kinds = [{}, {"end_type": epb_ref.TYPE_IDLE}, {"sync_error_block": 0}]
+        frames = [epb_ref.Frame(ident=k, length=0, pcp=0, **kind) for k, kind in enumerate(kinds)]
+        counters = {name: 0 for name in epb_ref.COUNTER_NAMES}
+        for frame in frames:
+            tlp_list = epb_ref.tlps(epb_ref.received_bytes(frame), 0x4800, 0x0A5C)
+            self.assertEqual(tlp_list, [([0x6000_0001, 0x0A5C_0001, 0, 0x4800], [0])])
+            words = epb_ref.tlp_words(tlp_list, epb_ref.STATUS_NULLIFIED)
+            self.assertEqual(words[1], 0xFFFFFFFF << 32)
+            epb_ref.count_frame(counters, frame, True, True)
+        self.assertEqual([counters[name] for name in epb_ref.COUNTER_NAMES[:12]],
+                         [3, 0, 3, 3, 0, 1, 2, 0, 0, 0, 0, 3])
+        stored = {name: 0 for name in epb_ref.COUNTER_NAMES}
+        for frame in frames:
+            epb_ref.count_frame(stored, frame, False, True)
+        self.assertEqual((stored["FRAMES_CT"], stored["NULLIFIED"], stored["TLPS"]), (0, 0, 0))
+
     def test_flit_crc_detects_flip(self):
         words = [random.Random(5).getrandbits(128) for _ in range(15)]
         good = epb_ref.flit_crc(words, 1023)

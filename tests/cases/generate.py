@@ -244,12 +244,7 @@ def expectations(run):
         elif not good:
             flags |= FLAG_NULLIFY
         epb_ref.count_frame(counters, frame, cut, address != 0 or not flags & FLAG_RING_DROP)
-        written = frame.data
-        if frame.sync_error_block >= 0:
-            written = written[:8 * frame.sync_error_block]
-        if frame.end_type >= 0:
-            written = written[:8 * (len(written) // 8)]
-        tlp_list = epb_ref.tlps(written, address, REQUESTER_ID) if written else []
+        tlp_list = epb_ref.tlps(epb_ref.received_bytes(frame), address, REQUESTER_ID)
         records.append((frame, flags | (frame.group << 8) | ((ring & 0x1F) << 16)
                         | (pcp << 21), address, tlp_list))
     return records, counters
@@ -970,6 +965,7 @@ def run_sizes():
     for _ in range(10):
         run.frame(run.random.choice([64, 300, 1518]), flags=FLAG_DELIVER)
     add_frames_without_data(run)
+    add_cut_frames_without_data(run)
     return run
 
 
@@ -1247,14 +1243,21 @@ SHORT_FRAME_GAP_BLOCKS = 100
 COUNTERS_CHECKED = ["FRAMES_RX", "LENGTH_ERRORS", "DECODE_ERRORS", "FRAMES_OK"]
 
 
+NO_DATA_KINDS = [{}] * 4 + [{"end_type": epb_ref.TYPE_IDLE}] * 2 + [{"sync_error_block": 0}]
+
+
+def frame_without_data(run, kind, gap, flags=0):
+    frame = epb_ref.Frame(ident=len(run.frames), length=0, tagged=False, gap_blocks=gap,
+                          flags=flags, **kind)
+    run.frames.append(frame)
+    return frame.ident
+
+
 def add_frames_without_data(run):
     run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
     mark = len(run.frames)
-    kinds = [{}] * 4 + [{"end_type": epb_ref.TYPE_IDLE}] * 2 + [{"sync_error_block": 0}]
-    for kind in kinds:
-        frame = epb_ref.Frame(ident=len(run.frames), length=0, tagged=False,
-                              gap_blocks=SHORT_FRAME_GAP_BLOCKS, **kind)
-        run.frames.append(frame)
+    for kind in NO_DATA_KINDS:
+        frame_without_data(run, kind, SHORT_FRAME_GAP_BLOCKS)
     run.frames[-1].gap_blocks = 400
     step = {name: 0 for name in epb_ref.COUNTER_NAMES}
     for frame in run.frames[mark:]:
@@ -1263,6 +1266,36 @@ def add_frames_without_data(run):
     run.event(mark, EVENT_COUNTER_MARK, sum(1 << index for index in indexes), lead_blocks=60)
     after = run.frame(64, pcp=0, flags=FLAG_DELIVER)
     for name, index in zip(COUNTERS_CHECKED, indexes):
+        run.event(after, EVENT_COUNTER_STEP, index, step[name], lead_blocks=200)
+    for _ in range(4):
+        run.frame(run.random.choice([64, 300]), pcp=0, flags=FLAG_DELIVER)
+
+
+# The same frames in the cut-through class, with ct_prio_mask bit 0 set for
+# PCP 0: each is sent as one TLP of one zero byte with the nullified status.
+# They come alone, then each 16 bytes behind a stored frame of 2,048 bytes.
+COUNTERS_CHECKED_CT = COUNTERS_CHECKED + ["FRAMES_CT", "NULLIFIED", "TLPS"]
+STORED_AHEAD_LENGTH = 2048
+
+
+def add_cut_frames_without_data(run):
+    run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+    mark = len(run.frames)
+    must = FLAG_DELIVER | FLAG_MUST_CT
+    cut = []
+    for kind in NO_DATA_KINDS:
+        cut.append(frame_without_data(run, kind, RESERVATION_GAP_BLOCKS, must))
+    for kind in NO_DATA_KINDS:
+        run.frame(STORED_AHEAD_LENGTH, pcp=1, flags=FLAG_DELIVER, gap=2)
+        cut.append(frame_without_data(run, kind, STORED_DRAIN_BLOCKS, must))
+    step = {name: 0 for name in epb_ref.COUNTER_NAMES}
+    for frame in run.frames[mark:]:
+        epb_ref.count_frame(step, frame, frame.ident in cut, True)
+    indexes = [epb_ref.COUNTER_NAMES.index(name) for name in COUNTERS_CHECKED_CT]
+    run.event(mark, EVENT_REG_WRITE, 0x008, run.ctrl | (0x01 << 8), lead_blocks=600)
+    run.event(mark, EVENT_COUNTER_MARK, sum(1 << index for index in indexes), lead_blocks=60)
+    after = run.frame(64, pcp=1, flags=FLAG_DELIVER)
+    for name, index in zip(COUNTERS_CHECKED_CT, indexes):
         run.event(after, EVENT_COUNTER_STEP, index, step[name], lead_blocks=200)
     for _ in range(4):
         run.frame(run.random.choice([64, 300]), pcp=0, flags=FLAG_DELIVER)

@@ -1045,9 +1045,11 @@ replay          Nak, an invalid Ack or Nak, window full with Acks withheld past 
 overflow        long stall, drops at frame start, frames of 2,049 and 9,000 bytes behind a waiting
                 frame during a replay, recovery
 resets          each reset alone in mid-traffic and an access in the first cycle after each reset
-                ends, a register reset with a read outstanding, a link drop in mid-TLP, with a
-                link model that keeps its state unless the link retrains, and a LINK_STATUS
-                read after lnk_up has been low for 20 cycles
+                ends, a register reset with a read outstanding, a register reset of 3,000 ns,
+                longer than a marker interval, followed by back-to-back frames that must all be
+                delivered with no decode error, a link drop in mid-TLP, with a link model that
+                keeps its state unless the link retrains, and a LINK_STATUS read after lnk_up
+                has been low for 20 cycles
 registers       register map, a read and a write on one register, a counter increment meeting a
                 read, a ring disabled and a base rewritten in mid-frame, ring index, ring size
                 and rx_enable drops
@@ -1063,7 +1065,8 @@ nullify_probe   a bad 847-byte and a bad 336-byte cut-through frame back to back
 sizes           every length from 64 to 330 bytes, last TLPs of 1 to 15 bytes, sync-header errors
                 in a frame's last six blocks, 16,400-byte frames ahead of a measured bad frame,
                 and start blocks followed at once by a terminate 0x87, an idle block and a block
-                with an invalid sync header
+                with an invalid sync header, in the stored and in the cut-through class, alone
+                and 16 bytes behind a stored 2,048-byte frame
 neighbours      a stored TLP admitted during a long cut-through frame ahead of a must-be-cut-through
                 frame, and runts between cut-through frames in every frame-table entry
 ==============  =================================================================================

@@ -128,9 +128,9 @@ unacknowledged flits, which is harmless because the link layer discards the
 duplicates.
 
 A register reset alone returns AM_INTERVAL to 16383 and clears CTRL, so
-software must program the registers again after it. The lanes keep their
-marker lock until their next marker position, where they take the interval
-then in AM_INTERVAL (Gandak-EPB interface specification, section 8).
+software must program the registers again after it. The lanes keep the
+interval of the last write and their marker lock until AM_INTERVAL is written
+again (Gandak-EPB interface specification, section 8).
 
 4 Pass-Through Bus
 ==================

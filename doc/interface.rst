@@ -172,7 +172,8 @@ Lane  M0    M1    M2        Lane  M0    M1    M2
 
 On each PCS lane a marker is followed by AM_INTERVAL data-stream blocks and
 then by the next marker. AM_INTERVAL is a register with the reset value 16383,
-and it must be at least 40. All 20 lanes carry their markers in the same round
+and it must be at least 40. The lanes count the interval of the last write to
+AM_INTERVAL, or its value at the core reset. All 20 lanes carry their markers in the same round
 of the transmit order.
 
 A stream gains marker lock when two markers of the same lane value are
@@ -605,9 +606,8 @@ cfg_rst_n      Every AXI ready is low, and no BVALID  Readies may rise. A reques
 
 cfg_rst_n is the AXI interface reset and also resets the master, so no
 transfer is left outstanding by it. A register reset returns AM_INTERVAL to
-16383 without a loss of lock. The lanes take 16383 at their next marker
-position unless the interval in use is written again first. The pass-through
-bus has no reset.
+16383, but the lanes keep the interval of the last write, and their marker
+lock, until AM_INTERVAL is written again. The pass-through bus has no reset.
 
 9 Registers
 ===========

@@ -591,9 +591,9 @@ core_rst_n     all core_clk logic, including the flit        flit_valid, flit_so
 cfg_rst_n      registers, ring table and base shadows        The AXI port is not ready. Frames in progress complete
                                                              from their ring contexts. Later frames are dropped at
                                                              their start and counted, since rx_enable is 0.
-                                                             AM_INTERVAL returns to 16383 without a loss of lock. The
-                                                             lanes take 16383 at their next marker position unless
-                                                             the interval in use is written again first.
+                                                             AM_INTERVAL returns to 16383, but the lanes keep the
+                                                             interval of the last write, and their lock, until
+                                                             AM_INTERVAL is written again.
 =============  ============================================  ==========================================================
 
 The flit layer's link state is valid only while lnk_up is high and restarts at

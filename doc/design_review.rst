@@ -34,10 +34,10 @@ R2    high      A 256-byte stored frame, then a 512-byte        A TLP of n slots
                 frame's first TLP then pushed the last one
                 back, to 17 to 19 cycles (over 100 for two
                 2,048-byte frames).
-R3    medium    With the identity lane map one SRAM holds five  A read-ahead buffer of one round per SRAM for   skew_identity and skew_reordered runs, and
-                consecutive logical lanes, so a round took 18   each reader, and a queue budget of 20.1 of 25   the deskew bench
-                cycles of its read port against 12.8, which is  blocks.
-                71% of line rate.
+R3    medium    With the identity lane map one SRAM holds five  A read-ahead buffer per SRAM for each reader,   skew_identity and skew_reordered runs, the
+                consecutive logical lanes, so a round took 18   with two entries a queue for the look-ahead     lane_sweep runs over 10 lane orders, and
+                cycles of its read port against 12.8, which is  reader, and a queue budget of 20.1 of 25        the deskew bench
+                71% of line rate.                               blocks.
 R4    high      A core reset with flits 261 to 300 outstanding  Link state is valid only while lnk_up is high.  resets run (core reset in mid-traffic, with
                 and a TLP half sent. The first flit after it    After a core reset the block requests a link    a link model that keeps its state unless the
                 was out of sequence, a Nak named flits no       reset and restarts at the next link-up.         link retrains) and flit layer bench test
@@ -298,3 +298,43 @@ insertion, and that a tie cell driving 39 inputs (about 22 fF) meets its
 Liberty limits. A metal-only ECO rehearsed on the release 2.0 database, which
 would show a change made with the planned spares alone, was not run.
 
+7 Review of the Repairs
+=======================
+
+The repairs of the RTL carried by release 3.0 (the deskew read port, the
+staging admission and space check, the cut-through reservation, frames with
+no data block, the AM_INTERVAL write and LINK_STATUS bit 0) were read against
+the requirements and the amended specification by a reviewer with no part in
+them, who worked concrete cases through the documented rules and the RTL and
+ran them on the top-level testbench. The findings are listed in the
+following table.
+
+====  ========  ==============================================  ==============================================  ============================================
+ID    Severity  Failing case                                    Fix                                             Covered by
+====  ========  ==============================================  ==============================================  ============================================
+V1    high      AM_INTERVAL 127 and a register reset of 3 us    The lanes count the interval of the last        resets run (a register reset of 3,000 ns,
+                in mid-frame, longer than a marker interval,    write to AM_INTERVAL, never the register, so a  then 24 frames that must all be delivered
+                then the interval written again: the lanes      register reset keeps the interval in use.       with no decode error) and the marker lock
+                counted 16383 blocks, markers passed as data,                                                   bench
+                and 41 decode errors came over 690 frames
+                while AM_LOCK read locked.
+V2    medium    A frame of 0 bytes in the cut-through class:    The model sends such a frame as one 1-byte      sizes run (frames with no data block in both
+                the reference model gave it no TLP, against     TLP with a zero byte, counted in TLPS,          classes, alone and behind a stored frame)
+                the interface specification's one nullified     FRAMES_CT and NULLIFIED.
+                TLP of 1 byte, and no run put such a frame in
+                the cut-through class.
+V3    low       A comment of the case generator said that a     The comment states the rule as it is.           none needed
+                register reset makes the lanes relock.
+====  ========  ==============================================  ==============================================  ============================================
+
+The reviewer recomputed the staging limits (111 = 256 - 129 - 16 and
+240 = 256 - 16 words), the reservation of 12 flits (a 2,048-byte frame spans
+up to about 177 slots from its first TLP to its status word, against 180),
+the read port loads (0.78 at line rate, 0.91 in a burst of 6 pairs in 7
+cycles, 0.86 on average) and the read-ahead waits, and found them sound. Ten
+runs of the worst lane orders with up to 180 ns of skew and random short
+cut-through frames behind the case of the space check passed. A stored TLP
+let in between a frame's cut-through decision and its first TLP, whose flit
+could then pad idle slots that no reservation pays for, was raised but not
+simulated. The repair of frames cut at the staging input was not part of this
+review.

@@ -1147,6 +1147,38 @@ def run_link_late():
         run.frame(run.random.choice([64, 300, 1024, 2048]), flags=FLAG_DELIVER)
     run.exact_counters = True
     return run
+# Random back-to-back frames of 64 to 2,048 bytes of both classes at line
+# rate under ct_prio_mask 0x0F, with credits and Acks plentiful. Half of the
+# cut-through frames fall in 257 to 420 bytes, where a frame taken while
+# stored frames hold most of the staging buffer has its space checked again
+# and its last TLP follows the first one closely. The link never stalls, so
+# no frame is lossy.
+MIXED_FRAMES = 3000
+MIXED_BAND = (257, 420)
+
+
+def run_mixed_line_rate():
+    run = Run("mixed_line_rate", 181, am_interval=127)
+    run.ctrl = 0x1 | 0x2 | (CT_MASK_LOW << 8)
+    pick = run.random
+    for _ in range(MIXED_FRAMES):
+        cut = pick.random() < 0.5
+        if cut and pick.random() < 0.5:
+            length = pick.randint(*MIXED_BAND)
+        else:
+            length = pick.randint(64, 2048)
+        good = pick.random() < 0.8
+        if good:
+            flags = FLAG_DELIVER
+        elif cut:
+            flags = FLAG_LATENCY
+        else:
+            flags = 0
+        pcp = pick.randrange(4) if cut else pick.randrange(4, 8)
+        run.frame(length, pcp=pcp, good=good, flags=flags)
+    return run
+
+
 # -----------------------------------------------------------------------------
 # Repairs: PCS lane orders, marker interval change, link status, short frames
 # -----------------------------------------------------------------------------
@@ -1320,6 +1352,7 @@ def all_runs():
         run_marker_cut(),
         run_link_late(),
         run_lane_sweep(),
+        run_mixed_line_rate(),
     ]
 
 

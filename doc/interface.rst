@@ -186,7 +186,8 @@ Deskew starts to pass data at the marker round after the one that completes
 marker lock. AM_LOCK[31] can therefore read 1 up to one marker interval before
 any frame is received, and software must not take it as a sign that frames
 are flowing. When deskew loses alignment, the frame in progress ends as a
-decode error, and one end-of-frame word of 8 zero bytes may be added to it.
+decode error, and one end-of-frame word of 8 zero bytes may be added to it. A
+cut-through frame in progress is then cut at the staging input (section 4.3).
 
 3.4 Transmit Order and Scrambler
 --------------------------------
@@ -317,19 +318,20 @@ the following hold at its look-ahead start:
 - the store rule below is not in force.
 
 Otherwise it is stored and forwarded. A frame that fails only the staging
-condition is taken as cut-through, but its first TLP waits for a second check,
-made in the cycle in which the look-ahead has seen its byte 257 and in up to
-2 more cycles until the space is found. The frame is stored and forwarded if
-every cycle of the check finds more than 240 staging words in use, its own
-129 included. A frame whose end reaches the look-ahead before the last cycle
-of the check is not checked further and stays cut-through, and in that last
-cycle its own length is counted in place of 129. A frame whose end is seen
-together with its start, so that it occupies one staging word, is therefore
-never held back for lack of staging space.
+condition is taken as cut-through for the time being and checked again, with
+its own words counted and 240 words in place of 111, in every cycle from the
+one in which the look-ahead has seen more than 224 of its bytes to the one in
+which it has seen more than 256. It stays cut-through from the first cycle
+that finds the space, and it is stored and forwarded if no cycle did, also
+when its end is among those bytes. A frame that ends within its first
+256 bytes is not checked again and stays cut-through.
 
 Each TLP but the last of a cut-through frame takes 1 header credit,
 16 data credits and 17 window slots out of the frame's reservation as it
-starts, and the last TLP releases the rest.
+starts, and the last TLP releases the rest. A frame cut at the staging input
+(section 4.3) releases the rest when its TLP in progress takes the nullified
+status or its closing TLP of 4 bytes starts, and its whole reservation at
+once if it has started no TLP.
 
 Once a stored TLP has been refused by the scheduler for 64 cycles, every new
 frame is stored and forwarded until that frame and every stored frame queued
@@ -354,8 +356,12 @@ Cut-through, bad verdict           all TLPs, status DW 0xFFFFFFFF       FCS, LEN
                                                                         FRAMES_CT, NULLIFIED
 Cut-through, over 2,048 bytes      TLPs of bytes 0 to 2,047, status     LENGTH_ERRORS, FRAMES_CT,
                                    DW 0xFFFFFFFF                        NULLIFIED
-Cut-through, staging full          TLPs sent so far, the last with      DROP_OVERFLOW, FRAMES_CT,
-                                   status DW 0xFFFFFFFF                 NULLIFIED
+Cut-through, staging full          TLPs sent so far, the last with      DROP_OVERFLOW, and FRAMES_CT
+                                   status DW 0xFFFFFFFF, or nothing     and NULLIFIED if a TLP was
+                                   if none was started                  started
+Cut-through, cut by a deskew       TLPs sent so far, the last with      DECODE_ERRORS, and FRAMES_CT
+flush                              status DW 0xFFFFFFFF, or nothing     and NULLIFIED if a TLP was
+                                   if none was started                  started
 Link drop before its end           the frame is discarded               DROP_LINK, and FRAMES_CT if
                                                                         cut-through
 =================================  ===================================  ===================================
@@ -364,6 +370,17 @@ Where several causes apply, the outcome is the first in the order link drop,
 staging overflow, decode error, length error, FCS error. Bytes past the
 2,048th are never written to memory. A TLP carries only bytes of its own
 frame or zero filler.
+
+A cut-through frame is cut at the staging input by its first word that finds
+the staging buffer full, or by a deskew flush before its end word has left
+deskew. No TLP of it starts once the cut is known. A TLP already started keeps
+the length in its header, its words that never arrived are sent as zero
+filler, and one more word carries the status DW 0xFFFFFFFF. If the cut falls
+after the last payload word of one TLP was fetched and before the next TLP
+started, the frame ends with a TLP of 4 bytes (frame bytes 256i to 256i + 3,
+or zero filler) that carries the status DW 0xFFFFFFFF. A TLP of a frame can
+start up to 4 cycles before the frame's first word leaves deskew, so a flush
+in that window still sends it, with zero filler and the status DW 0xFFFFFFFF.
 
 5 TLPs
 ======
@@ -381,7 +398,8 @@ A frame of L bytes is cut into ceil(min(L, 2048)/256) memory writes. TLP i
 writes frame bytes 256i to min(256i + 255, L - 1) to the address slot + 256i.
 No TLP crosses a 4 KB boundary, and every TLP address is 256-byte aligned. A
 cut-through frame of 0 bytes is sent as one TLP of 1 byte, with the status DW
-0xFFFFFFFF.
+0xFFFFFFFF. The last TLP of a cut-through frame cut at the staging input can
+be shorter (section 4.3).
 
 5.2 Header
 ----------
@@ -591,8 +609,9 @@ Reset          During the reset                       First cycle after the rese
 rx_rst_nN      Lane N words are discarded, and its    The next valid word on lane N starts the bit
                5 BLOCK_LOCK bits and AM_LOCK[31]      count at bit 0. Reception resumes after block
                read 0. The frame in progress ends     lock, marker lock and alignment of all 20 PCS
-               as an error. Stored frames still       lanes.
-               leave east.
+               as a decode error, and a cut-through   lanes.
+               frame in progress ends as in section
+               4.3. Stored frames still leave east.
 core_rst_n     Flit outputs are low, lnk\_ inputs     flit_link_reset rises. Core-side registers read
                and west words are ignored, and        OKAY with their reset values (counters 0).
                core-side registers answer SLVERR
@@ -717,14 +736,16 @@ LANE_MAP_N        19:15    logical lane of stream 5N+3
 LANE_MAP_N        24:20    logical lane of stream 5N+4
 ================  =======  ==================================================================
 
-The nullify latency is measured for every cut-through frame whose status DW
-follows its last FCS byte, from the cycle in which the word holding that byte
-leaves deskew to the cycle in which the word carrying the status DW is at the
-east port. Only the first transmission of that word counts, so a replay
-adds no latency. A frame ended by a decode error is measured from the word
-that ends it, also when a loss of alignment or a lane reset ends it
-(section 3.3). A frame discarded by a link drop or cut by a core reset is not
-measured. A LANE_MAP field is valid only while the stream's AM_LOCK
+A nullify latency is measured for each cut-through frame whose end word
+reaches the segmenter before its status DW has left it, from the cycle in
+which the word holding its last FCS byte leaves deskew to the cycle in which
+the word carrying its status DW is at the east port. Only the first
+transmission of that word counts, so a replay adds no latency. A frame ended
+by a decode error in its own blocks is measured from the word that ends it.
+Frames cut at the staging input (section 4.3), including every frame ended by
+a loss of alignment or a lane reset, have no FCS and are not measured.
+Neither are frames whose status DW leaves before their end word (a frame cut
+at byte 2,048) or frames discarded by a link drop or cut by a core reset. A LANE_MAP field is valid only while the stream's AM_LOCK
 bit is 1.
 
 In revision 1.1, any write to NULLIFY_LAT_MAX clears both of its fields, so
@@ -775,7 +796,8 @@ at its start increments only its drop counter besides, at the same time. An
 admitted frame ends in exactly one of FRAMES_OK, FCS_ERRORS, LENGTH_ERRORS,
 DECODE_ERRORS, DROP_OVERFLOW and DROP_LINK, which is counted when the frame
 retires, with the precedence of section 4.3. A cut-through frame also
-increments FRAMES_CT. Once no frame is in progress, FRAMES_RX therefore equals
+increments FRAMES_CT, unless it was cut at the staging input before it started
+a TLP. Once no frame is in progress, FRAMES_RX therefore equals
 the sum of those six counters and the two start drops. Every event is counted,
 even when several fall on one counter in one cycle. At a link drop, TLPS may
 count one header, and FLITS or FLITS_REPLAY one flit, that was cut off inside

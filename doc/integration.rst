@@ -316,9 +316,11 @@ The chip team should note the following.
 * The GDS holds the 12 SRAM macros as empty cells (section 6), so a
   chip-level DRC, LVS, density or fill run needs the macro layouts merged by
   the chip team.
-* The FCS-to-nullify bound of 12 cycles is shown by the bench's measurements
-  (10 cycles at most over the sign-off runs and random back-to-back
-  sequences), not by a proof (Gandak-EPB specification, section 4.7).
+* The FCS-to-nullify bound of 12 cycles is shown by measurement and by a
+  derivation that does not cover every sequence, not by a proof (Gandak-EPB
+  specification, section 4.7). The largest latency measured is 11 cycles, in
+  the segmenter unit testbench's heldmix run, and 10 cycles over the sign-off
+  runs and the random back-to-back sequences of the testbench.
 * Macro power is an estimate from the figures above, and IR drop was
   analysed with the bump model of section 5.
 

@@ -271,8 +271,14 @@ of the depth table covers within its spare.
 
 A deskew flush (loss of alignment or a lane reset) ends the frame in progress
 as a decode error. The MAC may add one end-of-frame word of 8 zero bytes to
-it. Look-ahead descriptors of frames that had not completely left deskew are
-discarded.
+it. Frames whose start the look-ahead had seen but of which no word had left
+deskew end as decode errors with no word written. A cut-through frame whose
+end word had not left deskew at the flush is cut at the staging input
+(Gandak-EPB interface specification, section 4.3). The segmenter knows this at
+the flush, because the look-ahead saw the frame's end less than 19 cycles
+before, or not at all. The end word reaches the segmenter 21 cycles after the
+segmenter sees the end event, and words that left deskew before the flush
+arrive within 2 cycles of it.
 
 Deskew starts to pass data at the marker round after the one that completes
 marker lock on all 20 PCS lanes. The aligned bit (AM_LOCK[31]) can therefore
@@ -337,8 +343,9 @@ the check past its first chunk (256 - 16).
 
 A frame that does not find space is dropped at its start and counted. If a
 stall later fills the buffer, a store-and-forward frame (none of it sent yet)
-is dropped and counted, and a cut-through frame ends as an error with its last
-TLP nullified. No frame writes past its 2,048th byte. A longer
+is dropped and counted, and a cut-through frame is cut at its first word that
+finds the buffer full (Gandak-EPB interface specification, section 4.3). No
+frame writes past its 2,048th byte. A longer
 store-and-forward frame is dropped as oversize, and a longer cut-through frame
 ends at byte 2,048 with its last TLP nullified.
 
@@ -370,7 +377,7 @@ TLP words. A 2,048-byte frame arrives over 165.4 cycles and can touch
 12 flits, so 12 flits (180 TLP slots) are reserved for it. The reservation is
 given back as the frame's TLPs start, 17 slots with each TLP but the last and
 the rest with the last. All 180 slots are given back if the frame is stored at
-its space check or voided by a flush. A committed frame therefore never waits
+its space check or cut at the staging input before its first TLP. A committed frame therefore never waits
 for window space, and a timer replay waits at most until the committed
 frame's last TLP has been sent.
 
@@ -440,7 +447,7 @@ frame's verdict, so no wait behind a previous status word occurs with the
 header case.
 
 The stages above assume that all of the frame except the held tail has left
-the segmenter by the verdict. Two effects can leave more, and both are bounded
+the segmenter by the verdict. Three effects can leave more, and each is bounded
 by design.
 
 A TLP of 256 bytes is fetched only once the look-ahead has seen the first byte
@@ -459,29 +466,64 @@ output paced to 6 pairs in 7 cycles (section 4.3), 16 data words take at least
 1.1 trailer slots for them. The engine therefore keeps within about one slot of
 the data, and the chain no longer grows with the frame's length.
 
+The chain also decides when a frame's last TLP starts. Let T be the cycle in
+which the segmenter sees the look-ahead pass byte 256(n - 1) of a frame of n
+TLPs, and F the cycle of its end event, so that F >= T and the end word
+reaches the segmenter in cycle F + 21. The TLP of the last full chunk starts
+at T + 2 at the earliest, and the engine takes its 17 slots until T + 19. The
+deadline rule alone would start the last TLP, of p payload words, at
+F + 18 - p, so that its last payload word is fetched two cycles before the end
+word arrives and is taken from the word bypass. The last TLP therefore starts
+d = 1 + p - (F - T) cycles late where d is positive, and its status word
+leaves d cycles late. The look-ahead takes at least one cycle for each pair,
+and the last p payload words lie in at least p - 1 pairs after the one that
+passes byte 256(n - 1), so F - T is at least p - 1 and d is at most 2. With
+d = 2 the status DW is fetched one cycle after the end word arrives. The word
+that carries it leaves the segmenter 5 cycles later when both trailer slots
+that fall among the 17 + p + 2 slots from the start of the last full TLP
+delay it, and is at the east port 2 cycles after that, which gives 11 cycles.
+A frame of more than 256 bytes meets no wait behind a previous status word
+(above). The segmenter unit testbench reaches 11 cycles with frames whose last
+TLP follows a full one with d = 2 and whose status DW needs a word of its own
+(L mod 16 of 0 or 13 to 15), for example a 1,054-byte frame (p = 2,
+F - T = 1) in its heldmix run.
+
+The argument does not cover a word that an earlier trailer slot left in the
+engine's output queue when the last full TLP starts, which would add one
+cycle. At line rate the engine idles for 2 to 3 cycles between chunks, which
+empties the queue, and no run has shown such a word, but the argument is not a
+proof for every sequence.
+
 A frame taken as cut-through while stored frames hold most of the staging
-buffer needs its space to be checked again when the look-ahead passes its first
-chunk, and it is stored and forwarded if the space is still short (more than
-240 words in use, its own 129 projected words included). Its first TLP cannot
-start before the check ends, and every later TLP of the frame waits with it.
-The check ends in the first cycle in which the space is found, when the
-frame's end reaches the look-ahead, or after 2 more cycles. Free space only
-grows during the check, so ending it once the space is found never changes the
-class. A frame whose end reaches the look-ahead together with its start is
-not checked again and is sent as cut-through, because it takes a single
-staging word. A check of 4 cycles made frames of 334 and 336 bytes wait for
-their own length and gave 13 cycles.
+buffer has its space checked again before its first TLP can start, and it is
+stored and forwarded if the space is still short (Gandak-EPB interface
+specification, section 4.2). The check runs from the cycle in which the
+look-ahead has seen more than 224 of its bytes to the cycle in which it passes
+byte 256, the earliest cycle in which the first TLP can be ready. Free space
+only grows during the check, so the frame goes on in the first cycle that
+finds the space. The check must end by that crossing, because a first TLP
+delayed by c cycles delays every later TLP of the frame by c, and while the
+chain decides the last TLP's start each cycle of c adds one cycle to the
+latency. Ending at the crossing, the check never delays the first TLP, and a
+checked frame has the latency of an unchecked one. A frame that ends within
+its first 256 bytes is not checked again. Its only TLP is its last and starts
+by its deadline rule.
 
 The largest latencies measured are given in the following table.
 
-=====================================  ======  ===============
-Run                                    Frames  NULLIFY_LAT_MAX
-=====================================  ======  ===============
-nullify_probe (four sequences)         4,443   10
-neighbours                             256     10
-sizes                                  346     9
-fcs                                    2,370   9
-=====================================  ======  ===============
+=========================================  =========  ===============
+Run                                        Latencies  NULLIFY_LAT_MAX
+=========================================  =========  ===============
+nullify_probe                              2,372      10
+neighbours                                 998        10
+replay                                     594        10
+fcs                                        433        9
+sizes                                      138        9
+mixed_line_rate                            714        10
+segmenter unit testbench, heldmix          164        11
+=========================================  =========  ===============
+
+Frames cut at the staging input are not measured.
 
 The nullify_probe run holds the sequences that passed the bound before the
 output was paced: a bad 847-byte and a bad 336-byte frame back to back
@@ -491,9 +533,12 @@ back-to-back frames. On the RTL before pacing the whole run gave 15 cycles,
 and 4 frames lost a tail word that the next frame's first words had replaced
 in the word bypass, which were nullified and counted as overflow drops.
 
-Twenty-two further random sequences of 2,000 back-to-back frames, about
-23,800 measured frames, gave no more than 10 cycles. The argument above bounds
-the chain but is not a proof for every sequence, so every bench run prints the
+Sixteen further random sequences of 1,800 to 2,200 back-to-back frames of
+both classes under ct_prio_mask 0x0F, with cut-through frames of 257 to 420,
+280 to 340, 513 to 700 or 64 to 2,048 bytes, gave no more than 10 cycles in
+the testbench. The largest latency measured is 11 cycles, in the segmenter
+unit testbench's heldmix run, against the bound of 12. The argument above is
+not a proof for every sequence, so every bench run prints the
 largest latency measured and fails above the bound. Any stage added to this
 path is recorded against this budget.
 
@@ -579,9 +624,11 @@ port accepts a transfer while the logic behind it is in reset.
 Reset          Clears                                        Seen at the ports
 =============  ============================================  ==========================================================
 rx_rst_nN      lane N on both sides of its elastic buffer,   Words on lane N are discarded. Deskew loses alignment, so
-               and the block and marker lock of its 5 PCS    the frame in progress ends as an error, a cut-through frame
-               lanes                                         with its last TLP nullified. Reception resumes once all 20
-                                                             PCS lanes are locked again. Stored frames still leave east.
+               and the block and marker lock of its 5 PCS    the frame in progress ends as a decode error, and a
+               lanes                                         cut-through frame is cut at the staging input (Gandak-EPB
+                                                             interface specification, section 4.3). Reception resumes
+                                                             once all 20 PCS lanes are locked again. Stored frames
+                                                             still leave east.
 core_rst_n     all core_clk logic, including the flit        flit_valid, flit_sof and flit_eof are low, lnk\_ inputs are
                layer's sequence number, replay window and    ignored and west words are discarded. After the reset,
                credits, the counters, the ring offsets and   flit_link_reset is high until lnk_up is low, and no flit is

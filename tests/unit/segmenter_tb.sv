@@ -11,7 +11,10 @@ module segmenter_tb;
   localparam int MAX_FR    = 1024;
   localparam int MAX_CYC   = 200000;
   localparam int LAT_BOUND = 12;
-  localparam int LAT_PLAN  = 10;
+  // A frame's last TLP can start 2 cycles late behind its last full TLP, so
+  // its status DW is fetched a cycle after the end word and then meets two
+  // trailer slots (specification, section 4.7)
+  localparam int LAT_PLAN  = 11;
   localparam int FLUSH_SEEN = 968;
 
   // Cycles from a flush to the last header that may leave for a TLP started before it
@@ -593,6 +596,7 @@ module segmenter_tb;
     int          words_exp;
     bit          last;
     bit          has_mark;
+    bit          cut_in;
     logic [3:0]  be;
     dw0    = tlp_words[0][31:0];
     dw1    = tlp_words[0][63:32];
@@ -624,6 +628,14 @@ module segmenter_tb;
     eff_len = min_int(f_len[f], 2048);
     bytes   = min_int(eff_len - 256 * chunk, 256);
     last    = (256 * chunk + bytes) >= eff_len;
+
+    // A frame cut at the staging input ends with its TLP in progress, whose
+    // length is kept and whose status takes one more word, or with a TLP of
+    // 4 bytes when no TLP was in progress
+    cut_in = f_flushed[f] || f_ovf[f];
+    if (cut_in && len_dw == 1 && bytes > 4) begin
+      bytes = 4;
+    end
     if (addr != f_slot[f] + 256 * chunk) begin
       fail($sformatf("frame %0d TLP %0d address %h expected %h", f, chunk, addr, f_slot[f] + 256 * chunk));
     end
@@ -679,8 +691,12 @@ module segmenter_tb;
     end
     if (has_mark) begin
       f_is_ct[f] = 1'b1;
-      if (!last) begin
+      if (!last && !cut_in) begin
         fail($sformatf("frame %0d TLP %0d status on a TLP that is not the last", f, chunk));
+      end
+      if (!last && tlp_marks[1 + payload_dw / 4] &&
+          tlp_words[1 + payload_dw / 4][32 * (payload_dw % 4) +: 32] != 32'hFFFF_FFFF) begin
+        fail($sformatf("frame %0d TLP %0d closes a cut frame without the nullified status", f, chunk));
       end
       words_exp = 1 + (payload_dw + 1 + 3) / 4;
       if (n_words != words_exp) begin
@@ -790,7 +806,8 @@ module segmenter_tb;
           if (f >= 0) begin
             f_lat[f]     = cyc + 2 - (f_eof_cyc[f] - 3);
             f_present[f] = first_mark_cyc - f_eof_cyc[f] + 3;
-            if (!f_lat_free[f]) begin
+            // Frames cut at the staging input have no FCS and are not measured
+            if (!f_lat_free[f] && !f_flushed[f] && !f_ovf[f]) begin
               if (f_lat[f] > lat_max) begin
                 lat_max = f_lat[f];
               end
@@ -1342,7 +1359,7 @@ module segmenter_tb;
       end
       if (f_is_ct[f]) begin
         n_ct++;
-        if (f_tlps[f] != tlps_exp && !(f_flushed[f] && f_tlps[f] < tlps_exp)) begin
+        if (f_tlps[f] != tlps_exp && !((f_flushed[f] || f_ovf[f]) && f_tlps[f] < tlps_exp)) begin
           fail($sformatf("cut-through frame %0d sent %0d of %0d TLPs", f, f_tlps[f], tlps_exp));
         end
         if (f_status[f]) begin

@@ -339,7 +339,7 @@ deadlines (section 4.7). With stored frames in the buffer, it is therefore
 taken as cut-through only if its own 129 words and 16 words for the frame
 behind it fit on top of every word in use. This allows at most 111 words at
 its look-ahead start (256 - 129 - 16), or at most 240 with its own words at
-the check past its first chunk (256 - 16).
+the check that ends at its first chunk (256 - 16).
 
 A frame that does not find space is dropped at its start and counted. If a
 stall later fills the buffer, a store-and-forward frame (none of it sent yet)

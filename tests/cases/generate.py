@@ -1043,6 +1043,34 @@ def run_lane_cut():
     return run
 
 
+# The same reset at offsets of 76 to 160 cycles, with the frame start stepped
+# through the block positions of a round, so that the cut moves back 8 bytes a
+# step. The first cut of each run puts the flush-added end word on the last
+# word of a TLP's payload. After a relock the deskew delay differs, so later
+# cuts land at other points of the frame.
+LANE_CUT_SWEEP = {
+    600: [(86, 5), (76, 0), (77, 0), (87, 0), (86, 3), (86, 7)],
+    2000: [(160, 3), (87, 0), (150, 0), (160, 1), (160, 5)],
+}
+
+
+def run_lane_cut_sweep(length):
+    """Cut-through frames of one length, each behind two short frames, cut by
+    a lane reset at each offset of the sweep and followed by the relock."""
+    run = Run("lane_cut_sweep_{}".format(length), 131 + length % 7, am_interval=300)
+    run.ctrl = 0x1 | 0x2 | (0xFF << 8)
+    for cycles, shift in LANE_CUT_SWEEP[length]:
+        for _ in range(2):
+            run.frame(run.random.choice([64, 300, 1024]), flags=FLAG_DELIVER)
+        run.frames[-1].gap_blocks = RESERVATION_GAP_BLOCKS + shift
+        cut = run.frame(length, cut=True, flags=FLAG_LOSSY | FLAG_PREFIX | FLAG_MUST_CT)
+        run.event(cut, EVENT_RX_RESET, 0, 30, lead_blocks=-int(cycles * BLOCKS_PER_CYCLE))
+        run.frames[-1].gap_blocks = run.relock_blocks
+    for _ in range(2):
+        run.frame(run.random.choice([64, 300, 1024]), flags=FLAG_DELIVER)
+    return run
+
+
 def run_marker_cut():
     """Back-to-back cut-through frames of 1,000 to 2,048 bytes while five
     markers of logical lane 12 are missing, so that deskew loses alignment
@@ -1317,6 +1345,8 @@ def all_runs():
         run_neighbours(),
         run_short_behind_stored(),
         run_lane_cut(),
+        run_lane_cut_sweep(600),
+        run_lane_cut_sweep(2000),
         run_marker_cut(),
         run_link_late(),
         run_lane_sweep(),

@@ -105,13 +105,15 @@ def ring_register(ring, field):
 
 
 class Event:
-    def __init__(self, frame, code, arg=0, data=0, lead_blocks=0, section_block=None):
+    def __init__(self, frame, code, arg=0, data=0, lead_blocks=0, section_block=None,
+                 marker_round=None):
         self.frame = frame
         self.code = code
         self.arg = arg
         self.data = data
         self.lead_blocks = lead_blocks
         self.section_block = section_block
+        self.marker_round = marker_round
 
 
 class Run:
@@ -164,8 +166,12 @@ class Run:
         self.frames.append(frame)
         return frame.ident
 
-    def event(self, frame, code, arg=0, data=0, lead_blocks=40, section_block=None):
-        self.events.append(Event(frame, code, arg, data, lead_blocks, section_block))
+    def event(self, frame, code, arg=0, data=0, lead_blocks=40, section_block=None,
+              marker_round=None):
+        """marker_round (k, rounds) times the event that many marker rounds
+        after the k-th missing marker."""
+        self.events.append(Event(frame, code, arg, data, lead_blocks, section_block,
+                                 marker_round))
 
 
 # -----------------------------------------------------------------------------
@@ -284,14 +290,18 @@ def write_run(run, root):
         first += (lane - first) % 20
         for index in range(40):
             aggregate[first + 20 * index] |= 0b11
+    missing_rounds = []
     if run.missing_marker is not None:
-        lane, frame = run.missing_marker
+        lanes, frame = run.missing_marker
         first = position[spans[frame].start_block]
-        missing = 0
-        for index in range(first + (lane - first) % 20, len(aggregate), 20):
-            if missing < 5 and epb_ref.find_marker(aggregate[index]) == lane:
-                aggregate[index] = epb_ref.make_block(epb_ref.SYNC_CONTROL, [0] * 8)
-                missing += 1
+        for lane in ([lanes] if isinstance(lanes, int) else lanes):
+            missing_rounds = []
+            for index in range(first + (lane - first) % 20, len(aggregate), 20):
+                if len(missing_rounds) == 5:
+                    break
+                if epb_ref.find_marker(aggregate[index]) == lane:
+                    aggregate[index] = epb_ref.make_block(epb_ref.SYNC_CONTROL, [0] * 8)
+                    missing_rounds.append(index - index % 20)
     section_start = None
     if run.lock_section is not None:
         frame, offset = run.lock_section
@@ -342,6 +352,10 @@ def write_run(run, root):
         word = word_of(start - event.lead_blocks)[1]
         if event.section_block is not None:
             word = epb_ref.block_position(section_start + 20 * event.section_block, run.skew_bits,
+                                          run.lane_map)[1]
+        if event.marker_round is not None:
+            missed, rounds = event.marker_round
+            word = epb_ref.block_position(missing_rounds[missed] + 20 * rounds, run.skew_bits,
                                           run.lane_map)[1]
         config += [word, event.code | (event.frame << 8), event.arg, event.data]
     config += [0xFFFFFFFF] * 4
@@ -745,17 +759,23 @@ def run_lanes():
     run.event(checked, EVENT_CHECK_LOCK, 0, lead_blocks=100)
     traffic(10)
 
-    # marker lock loss: five markers of logical lane 12 missing
+    # marker lock loss: five markers missing on stream 3 of every lane, whose
+    # blocks stay valid. The streams lose marker lock at the fourth missing
+    # marker and regain it at the second marker after the fifth, and AM_LOCK
+    # is read halfway between the fifth and the next.
     mark = run.frame(300, flags=FLAG_LOSSY | FLAG_PREFIX)
-    run.missing_marker = (12, mark)
+    streams = [5 * lane + 3 for lane in range(4)]
+    run.missing_marker = ([run.lane_map[stream] for stream in streams], mark)
     traffic(4, FLAG_LOSSY | FLAG_PREFIX)
     run.frames[-1].gap_blocks = 20 * 6 * (run.am_interval + 1)
     lost = run.frame(64, flags=FLAG_LOSSY | FLAG_PREFIX)
-    run.event(lost, EVENT_CHECK_LOCK, 1, lead_blocks=20 * (run.am_interval + 1))
+    run.event(lost, EVENT_CHECK_LOCK, CHECK_UNALIGNED, sum(1 << stream for stream in streams),
+              marker_round=(4, (run.am_interval + 1) // 2))
     run.frames[-1].gap_blocks = relock_blocks
     checked = run.frame(64, flags=deliver)
     run.event(checked, EVENT_CHECK_LOCK, 0, lead_blocks=100)
     traffic(10)
+    add_lane_cuts(run)
 
     # every stream loses block lock in runs of invalid sync headers, and
     # gains none in runs of at most 63 valid ones
@@ -770,6 +790,29 @@ def run_lanes():
     traffic(5)
     add_marker_interval_switch(run)
     return run
+
+
+# Cut-through frames cut at the staging input by a lane reset, this many core
+# cycles after the start block reaches the pins, each behind stored frames and
+# followed after the relock by two bad cut-through frames. A cut frame that has
+# started a TLP queues a latency start that must not be measured, and with the
+# two measured starts behind each one, the cut frames' starts take each of the
+# monitor's four queue places in turn.
+LANES_CUT_CYCLES = [80, 100, 120, 90]
+LANES_CUT_MEASURED = 2
+
+
+def add_lane_cuts(run):
+    bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
+    for lane, cycles in enumerate(LANES_CUT_CYCLES):
+        for _ in range(3):
+            run.frame(run.random.choice([64, 300, 1024]), cut=False, flags=FLAG_DELIVER)
+        run.frames[-1].gap_blocks = RESERVATION_GAP_BLOCKS
+        cut = run.frame(2000, cut=True, flags=FLAG_LOSSY | FLAG_PREFIX | FLAG_MUST_CT)
+        run.event(cut, EVENT_RX_RESET, lane, 30, lead_blocks=-int(cycles * BLOCKS_PER_CYCLE))
+        run.frames[-1].gap_blocks = run.relock_blocks
+        for _ in range(LANES_CUT_MEASURED):
+            run.frame(300, cut=True, good=False, flags=bad_ct, gap=RESERVATION_GAP_BLOCKS)
 
 
 # A stored frame, then a short gap, then a cut-through frame with a bad FCS,

@@ -891,7 +891,31 @@ def run_neighbours():
                     run.frame(stored, cut=False, flags=deliver, gap=gap)
                     run.frame(leader, cut=True, good=False, flags=bad_ct)
                     run.frame(cut, cut=True, good=False, flags=bad_ct, gap=OPEN_SEPARATION_BLOCKS)
+    add_space_checks(run)
     return run
+
+
+# A frame of the cut-through class right behind a stored frame of 2,048 bytes
+# is admitted with its staging space short. At its space check the stored
+# frame has not yet had its verdict, so the stored frame's 129 words and the
+# frame's own 129 exceed 240, and a frame of 400 bytes must be stored and
+# forwarded. Frames of 260 to 268 bytes fail the first cycles of the check
+# and end in its last one, in which their own length counts in place of 129,
+# so they pass late and stay cut-through.
+SPACE_CHECK_STORED = [400, 400]
+SPACE_CHECK_LATE = [260, 264, 268]
+
+
+def add_space_checks(run):
+    bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
+    run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+    for length in SPACE_CHECK_STORED + SPACE_CHECK_LATE:
+        run.frame(2048, cut=False, flags=FLAG_DELIVER)
+        if length in SPACE_CHECK_LATE:
+            run.frame(length, cut=True, good=False, flags=bad_ct, gap=STORED_DRAIN_BLOCKS)
+        else:
+            run.frame(length, cut=True, flags=FLAG_DELIVER | FLAG_MUST_STORE,
+                      gap=STORED_DRAIN_BLOCKS)
 
 
 # Back-to-back frames of both classes at line rate. A cut-through frame whose

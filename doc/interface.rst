@@ -375,10 +375,15 @@ A cut-through frame is cut at the staging input by its first word that finds
 the staging buffer full, or by a deskew flush before its end word has left
 deskew. No TLP of it starts once the cut is known. A TLP already started keeps
 the length in its header, its words that never arrived are sent as zero
-filler, and one more word carries the status DW 0xFFFFFFFF. If the cut falls
-after the last payload word of one TLP was fetched and before the next TLP
-started, the frame ends with a TLP of 4 bytes (frame bytes 256i to 256i + 3,
-or zero filler) that carries the status DW 0xFFFFFFFF. A TLP of a frame can
+filler, and one more word carries the status DW 0xFFFFFFFF, also when its last
+payload word is fetched in the cycle in which the cut is known. If the cut is
+known after the last payload word of one TLP was fetched and before the next
+TLP started, the frame ends with a TLP of 4 bytes (frame bytes 256i to
+256i + 3, or zero filler) that carries the status DW 0xFFFFFFFF. A cut by a
+full staging buffer is known one cycle after the word that found the buffer
+full, so a TLP whose last payload word was fetched up to 2 cycles before that
+word reached the staging input can end without the status, followed by the
+TLP of 4 bytes. A TLP of a frame can
 start up to 4 cycles before the frame's first word leaves deskew, so a flush
 in that window still sends it, with zero filler and the status DW 0xFFFFFFFF.
 

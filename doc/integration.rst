@@ -27,10 +27,11 @@ Core        260.064 x 162.540   42,270.8
 ==========  ==================  ==========
 
 Every release keeps this outline and release 1.0's pins and pin order, so a
-chip floorplan made for release 1.0 takes release 2.0's LEF unchanged.
-Release 2.0's layout (route-11, run signoff-8) holds 100,140 placed standard
+chip floorplan made for release 1.0 takes release 3.0's LEF unchanged.
+Release 3.0's layout (route-12, run signoff-9) holds 105,405 placed standard
 cells as its SLVT count counts them, 1,351 of them spare cells, and 12 SRAM
-macros; release 1.0's held 94,438 (run signoff-7).
+macros. Release 2.0's held 100,140 (route-11, run signoff-8) and release
+1.0's 94,438 (run signoff-7).
 
 2 Clocks
 ========
@@ -52,11 +53,24 @@ core_clk period and has no synchronizer between them. The divided clock itself
 is brought to the cfg_clk port, and the block's constraints define it there as
 a generated clock of core_clk. The chip must therefore balance the cfg_clk and
 core_clk trees to the block's pins as one clock, with their rising edges within
-20 ps of each other at the pins. From release 2.0 on, the block's constraints
-keep that 20 ps as hold margin on every path between the two clocks (30 ps of
-hold uncertainty between them, against 10 ps within each), so an offset of up
-to 20 ps in either direction breaks no hold check inside the block. The offset
-also counts against the setup uncertainty of 30 ps.
+20 ps of each other at the pins. The block's constraints keep that 20 ps as
+margin on every path between the two clocks, on setup as on hold: 50 ps of
+setup uncertainty between them against 30 ps within each, and 30 ps of hold
+uncertainty against 10 ps. An offset of up to 20 ps in either direction
+therefore breaks no setup or hold check inside the block. Hold carries this
+margin from release 2.0 on, and setup from release 3.0 on.
+
+The worst slacks between the two clocks in release 3.0 (route-12, make
+clock-pair-paths, run signoff-9) are given in the following table.
+
+===========================  ===========  ===========  ===========
+Path and check               SS           TT           FF
+===========================  ===========  ===========  ===========
+core_clk to cfg_clk, setup   +355.10 ps   +521.81 ps   +611.08 ps
+core_clk to cfg_clk, hold    +82.97 ps    +45.72 ps    +24.59 ps
+cfg_clk to core_clk, setup   +160.28 ps   +382.41 ps   +501.75 ps
+cfg_clk to core_clk, hold    +68.27 ps    +39.06 ps    +21.53 ps
+===========================  ===========  ===========  ===========
 
 The core_clk and cfg_clk pins sit at the middle of the south edge. Each
 rx_lclkN pin sits with its lane's data on the west edge.
@@ -67,20 +81,22 @@ the periods of core_clk and cfg_clk, so the timer finds a common period of
 31 ns and 62 ns instead of searching 1,241 ns. Every lane path is asynchronous
 to the core, so the shorter period only tightens the lane domain's own paths.
 
-The block's clock trees at its pins are given in the following table, from
-run signoff-7 at the slow and fast corners. A top that balances its own
-trees to the block uses these insertion delays.
+The block's clock trees in release 3.0 (route-12, run signoff-9) are given
+in the following table at the slow and fast corners. Insertion is the latest
+arrival from the clock pin at a clock sink, with the late derate, and skew is
+the spread of those arrivals over the clock's sinks. A top that balances its
+own trees to the block balances them to these insertion delays.
 
-=============  ====================  ====================  ==========
-Clock          Insertion, SS (ps)    Insertion, FF (ps)    Skew, SS
-=============  ====================  ====================  ==========
-core_clk       309.4                 192.9                 37.2
-cfg_clk        307.3                 195.2                 17.6
-rx_lclk0       170.2                 103.8                 11.7
-rx_lclk1       150.0                 92.4                  8.1
-rx_lclk2       152.6                 94.5                  8.9
-rx_lclk3       156.7                 96.0                  7.9
-=============  ====================  ====================  ==========
+=============  =============  =============  ==========  ==========
+Clock          Insertion, SS  Insertion, FF  Skew, SS    Skew, FF
+=============  =============  =============  ==========  ==========
+core_clk       291.0 ps       181.0 ps       31.4 ps     25.3 ps
+cfg_clk        279.1 ps       172.8 ps       18.3 ps     12.5 ps
+rx_lclk0       177.3 ps       106.1 ps       16.5 ps     10.9 ps
+rx_lclk1       157.8 ps       94.2 ps        14.2 ps     9.2 ps
+rx_lclk2       143.0 ps       87.0 ps        6.5 ps      3.8 ps
+rx_lclk3       149.3 ps       92.3 ps        5.5 ps      6.5 ps
+=============  =============  =============  ==========  ==========
 
 3 Resets
 ========
@@ -260,8 +276,8 @@ through such gates up to about 10 ps more pessimistically than sign-off does.
 From release 2.0 on, the block holds 0 ps of hold or more at every corner in
 both modes with such inputs timed either way, on its final layout with its
 own uncertainty and derates (make hold-report, section 6 of run record
-signoff-8), so a top that times it flat in either way finds no hold
-violation inside the block.
+signoff-8 for release 2.0 and run signoff-9 for release 3.0), so a top that
+times it flat in either way finds no hold violation inside the block.
 In run signoff-7 the readback passes: every setup, hold and clock-to-output
 arc of the three models agrees with the block's own timing within 0.57 ps
 (hold at rx_data3[40], SS).
@@ -290,11 +306,11 @@ core_clk        in     the shift clock, 4 ns (250 MHz)
 
 No chain mixes functional clock domains, so no lockup latch is needed. The 16
 chains are stitched per domain: one for each lane clock, one for cfg_clk and
-eleven for core_clk, which are balanced within 2% of each other. Runs
-signoff-7 and signoff-8 both have 22,134 registers on their chains; the 146
-spare flops of release 2.0 are on none. The core_clk chains hold
-1,711 to 1,712 flops, the cfg_clk chain 924 and each lane chain 595, so a
-load takes 6.85 us of shift at 4 ns, and the chip's test time must allow for
+eleven for core_clk, which are balanced within 2% of each other. Release 3.0
+(route-12, run signoff-9) has 23,597 registers on its chains, against 22,134 in
+releases 1.0 and 2.0, and its 146 spare flops are on none. Its core_clk chains
+hold 1,844 to 1,845 flops, the cfg_clk chain 925 and each lane chain 595, so a
+load takes 7.38 us of shift at 4 ns, and the chip's test time must allow for
 it. The scan ports have 1.0 ns budgets in shift mode and 500 ps in functional
 mode, where the tester holds them. The scan order of every chain is written by
 the stitch at placement. Scan_mode must be low and scan_en low in functional
@@ -306,7 +322,7 @@ flop of each chain in the netlist) and must be ignored.
 
 The chip team should note the following.
 
-* The block's smallest hold margin is +8.65 ps at FF in both modes (route-11,
+* The block's smallest hold margin is +6.98 ps at FF in both modes (route-12,
   make hold-report), on scan paths, with joined gate inputs timed either way.
   Flat timing at the top was seen to read a few picoseconds worse than the
   block alone.
@@ -327,18 +343,22 @@ The chip team should note the following.
 9 Releases and Spare Cells
 ==========================
 
-Release 1.1 was release 1.0 with functional ECO 1, and release 2.0 is a new
-base layout of the same function (Gandak-EPB specification, section 11).
-Software sees ID 0x45504202 in both and can clear NULLIFY_LAT_MAX by a write
-(Gandak-EPB interface specification, section 9.3). Release 2.0's ports, pins,
-pin order and outline equal release 1.0's, pin by pin in layer and rectangle;
-its clock trees, scan chains and placement are new. Releases 1.0 and 1.1 are
-rebuilt with their views by make signoff at commit 9ddb988.
+Release 1.1 was release 1.0 with functional ECO 1, and release 2.0 a new
+base layout of the same function. Release 3.0, commit 4cdecbb, is a new base
+layout of that function with repairs of the RTL and 50 ps of setup
+uncertainty between core_clk and cfg_clk (Gandak-EPB specification, section
+11). Software sees ID 0x45504202 in releases 1.1 to 3.0 and can clear
+NULLIFY_LAT_MAX by a write (Gandak-EPB interface specification, section 9.3).
+The ports, pins, pin order and outline of releases 2.0 and 3.0 equal release
+1.0's, pin by pin in layer and rectangle, and each base layout has clock
+trees, scan chains and placement of its own. Releases 1.0 and 1.1 are rebuilt
+with their views by make signoff at commit 9ddb988, and release 2.0 at
+3044e04.
 
-Release 2.0 carries 73 clusters of spare cells for a metal-only change
-(Gandak-EPB specification, section 7.5). Their instances are named
-spare_CLUSTER_KIND_N, each cluster's inputs are on the net spare_CLUSTER_tie
-driven by its own tie-low cell, and their outputs are open. The spare flops
-are clocked by core_clk, or by cfg_clk in the clusters over the register
-block, are on no scan chain, and stand in the netlist of the views. A top
-that checks for unloaded cells will find them, and should leave them.
+Release 3.0 carries 73 clusters of spare cells for a metal-only change, as
+release 2.0 does (Gandak-EPB specification, section 7.5). Their instances are
+named spare_CLUSTER_KIND_N, each cluster's inputs are on the net
+spare_CLUSTER_tie driven by its own tie-low cell, and their outputs are open.
+The spare flops are clocked by core_clk, or by cfg_clk in the clusters over the
+register block, are on no scan chain, and stand in the netlist of the views. A
+top that checks for unloaded cells will find them, and should leave them.

@@ -26,14 +26,14 @@ A 576-bit fabric bus passes north to south through the block in exactly two
 core_clk register stages.
 
 The block is built flat in ASAP7 at a 1.0 GHz core clock. It holds 12 SRAM
-macros and, at its first synthesis, 80,820 cells (section 2). Release 2.0,
-described here, is revision 1.1's function (section 11) on a new layout with
-release 1.0's pins and outline, spare cells for metal-only changes, and the
-pass-through stages in bands under their pins. One hardened
-level is planned, because a block of this size places, routes and signs off in
-well under an hour, and a partition would only add views, budgets and a second
-clock tree. Since there is no hierarchy, flat timing across levels does not
-apply.
+macros and, at its first synthesis, 80,820 cells (section 2). Release 3.0,
+described here, is revision 1.1's function with repairs of the RTL (section
+11) on a new layout with release 1.0's pins and outline, spare cells for
+metal-only changes, and the pass-through stages in bands under their pins.
+One hardened level is planned, because a block of this size places, routes
+and signs off in well under an hour, and a partition would only add views,
+budgets and a second clock tree. Since there is no hierarchy, flat timing
+across levels does not apply.
 
 The data flow runs from west to east:
 
@@ -106,10 +106,12 @@ The excess over the estimate is registers that this specification calls for:
 the deskew read-ahead buffers and input registers (about 9,100 flops), the four
 elastic buffers (about 2,300) and the 1,152 pass-through flops. The planned
 size is therefore about 23,500 registers at N_RINGS = 8. No
-function is cut and no logic is added to meet the estimate. The RTL of commit
-d629e77 synthesizes to 80,409 cells with 22,134 registers, and the routed design
-holds 94,438 cells after the clock trees, repair and port buffers (run
-signoff-7).
+function is cut and no logic is added to meet the estimate. The RTL of
+release 3.0 (commit 4cdecbb) synthesizes to 84,730 cells with 23,597
+registers, and its routed design holds 105,405 cells after the clock trees,
+repair, port buffers and 1,351 spare cells (route-12, run signoff-9). Release
+1.0's RTL (commit d629e77) gave 80,409 cells with 22,134 registers and 94,438
+routed cells (run signoff-7).
 
 A frame copies its ring's base address and current offset into a context of
 its own when it is admitted, and builds every TLP from that copy. Register
@@ -660,35 +662,37 @@ fixed at RTL freeze (commit 9048262) from the synthesized area of 13,983 um2
 of cells and 7,865 um2 of macros, rounded up to whole row pairs and sites.
 The die area, 44,115 um2, is a sign-off goal.
 
-Release 2.0 keeps this outline by setting the core's size in the flow's
-settings, since its own synthesis (80,726 cells, revision 1.1's RTL) would
+Releases 2.0 and 3.0 keep this outline by setting the core's size in the
+flow's settings, since their own synthesis (80,726 and 84,730 cells) would
 round to another row count. The planned size of section 2 and the outline are
-compared with release 1.0 and release 2.0 in the following table.
+compared with releases 1.0, 2.0 and 3.0 in the following table.
 
-=========================  ====================  ======================  ======================
-Quantity                   Planned               Release 1.0             Release 2.0
-                                                 (signoff-7)             (route-11)
-=========================  ====================  ======================  ======================
-Cells, synthesis           about 80,600          80,409                  80,726
-Registers                  about 22,100          22,134                  22,134, and 146 spare
-Cells, placed              not planned           94,438                  100,140
-Core                       1.6:1                 260.064 x 162.540 um    the same
-Die                        44,115 um2            264.384 x 166.860 um    the same
-Starting utilization       52%                   52%                     51.7%
-Utilization, routed        not planned           55.5%                   56.7%
-=========================  ====================  ======================  ======================
+=========================  ============  ======================  ======================  ======================
+Quantity                   Planned       Release 1.0             Release 2.0             Release 3.0
+                                         (signoff-7)             (route-11)              (route-12)
+=========================  ============  ======================  ======================  ======================
+Cells, synthesis           about 80,600  80,409                  80,726                  84,730
+Registers                  about 22,100  22,134                  22,134, and 146 spare   23,597, and 146 spare
+Cells, placed              not planned   94,438                  100,140                 105,405
+SLVT share                 28% at most   4.1%                    2.9%                    5.3%
+Core                       1.6:1         260.064 x 162.540 um    the same                the same
+Die                        44,115 um2    264.384 x 166.860 um    the same                the same
+Starting utilization       52%           52%                     51.7%                   53.7%
+Utilization, routed        not planned   55.5%                   56.7%                   59.0%
+=========================  ============  ======================  ======================  ======================
 
 7.2 Pins
 --------
 
 Pins were placed by side in release 1.0 as given in the following table.
-Release 2.0 places every signal pin exactly where release 1.0 had it, from a
-frozen pin map written from release 1.0's LEF (flow/pin_map.csv, written by
-scripts/pin_map.py), so that the chip's top takes release 2.0's LEF as it
-is. The pin placer, given the new netlist, had moved 502 of the 1,736 signal
-pins within their sides. make pin-map-check compares each new LEF with the
-map, pin by pin, by layer and rectangle, and the outline. Edge pins are on M4
-on the west and east edges and on M5 on the north and south edges.
+Releases 2.0 and 3.0 place every signal pin exactly where release 1.0 had
+it, from a frozen pin map written from release 1.0's LEF (flow/pin_map.csv,
+written by scripts/pin_map.py), so that the chip's top takes their LEF as it
+is. The pin placer, given release 2.0's netlist, had moved 502 of the 1,736
+signal pins within their sides. make pin-map-check compares each new LEF with
+the map, pin by pin, by layer and rectangle, and the outline. In route-12 all
+1,736 signal pins and the outline equal the map. Edge pins are on M4 on the
+west and east edges and on M5 on the north and south edges.
 
 =======  ==========================================================================  =====
 Side     Ports                                                                       Pins
@@ -741,24 +745,25 @@ allowance keeps room for them all the same. The stage-to-stage path is about
 uncertainty and the clock skew between the bands. The floorplan check holds
 every stage flop inside its band, in CI on the placed layout.
 
-In route-11, the layout of release 2.0, each band spans x 35.586 to 169.182
+In route-12, the layout of release 3.0, each band spans x 35.586 to 169.182
 um, less the clock gap from 125.712 to 138.696 um, the north band y 160.380 to
 164.700 um and the south band y 2.160 to 6.480 um. Every stage flop lies in
-its band, and 3 repair buffers joined the south band. The worst slacks of the
-three path groups, timed one corner a session on the final layout with each
-joined gate input on its own arc (make band-paths), are given in the
-following table.
+its band. No repair buffer joined the north band, and 310 joined the south
+band at the clock-tree repair and 9 at the repair after routing. The worst
+slacks of the three path groups, timed one corner a session on the final
+layout with each joined gate input on its own arc (make band-paths), are
+given in the following table.
 
 =============================  ============  ==========  ============  ==========
 Path group                     Setup, SS     Hold, SS    Setup, FF     Hold, FF
 =============================  ============  ==========  ============  ==========
-pt_in to stage_north           +314.9 ps     +518.8 ps   +369.6 ps     +518.4 ps
-stage_north to stage_south     +622.7 ps     +109.4 ps   +791.7 ps     +50.4 ps
-stage_south to pt_out          +221.0 ps     +46.5 ps    +318.4 ps     +22.4 ps
+pt_in to stage_north           +325.6 ps     +512.8 ps   +365.9 ps     +521.4 ps
+stage_north to stage_south     +628.2 ps     +113.1 ps   +787.8 ps     +55.7 ps
+stage_south to pt_out          +191.6 ps     +59.6 ps    +306.2 ps     +22.6 ps
 =============================  ============  ==========  ============  ==========
 
 The long run now lies in the full cycle between the stages, where it keeps
-over 600 ps of slack at SS, and the pt_out budget gains over 70 ps against
+over 600 ps of slack at SS, and the pt_out budget gains over 40 ps against
 release 1.0, whose pt_out[193] kept +149.1 ps at SS (run eco1).
 
 The staging SRAMs form a two-by-two group east of the centre, with their pins
@@ -891,20 +896,20 @@ spare report of the final layout (make spare-report, and on the placed
 layout in CI) counts the clusters by kind, gives their area and leakage, and
 the largest distance from any placed cell to the nearest spare of each kind,
 and fails when a bound is missed or a spare is not tied or not open. Its
-figures for route-11, the layout of release 2.0, are given in the following
+figures for route-12, the layout of release 3.0, are given in the following
 table.
 
 ==================================  ================================================
-Quantity                            route-11
+Quantity                            route-12
 ==================================  ================================================
 Clusters                            73: 51 on the grid, 14 over the register
                                     block, 8 over the counters
 Spare cells                         1,351, of them 146 flops
-Area                                167.6 um2, 1.05% of the standard cells
-Leakage, TT                         1.62 uW, 0.67% of the standard cells
-Largest distance, any placed cell   29.8 um (limit 40 um)
-Largest distance, register block    13.4 um (limit 20 um)
-Largest distance, counters          12.5 um (limit 20 um)
+Area                                167.6 um2, 0.99% of the standard cells
+Leakage, TT                         1.62 uW, 0.57% of the standard cells
+Largest distance, any placed cell   29.9 um (limit 40 um)
+Largest distance, register block    13.5 um (limit 20 um)
+Largest distance, counters          12.8 um (limit 20 um)
 ==================================  ================================================
 
 8 Constraints
@@ -928,10 +933,12 @@ In shift mode every input and output is timed against core_clk at 4 ns with
 1.0 ns budgets. Every input is driven by a BUFx4 cell and every output drives
 4 fF.
 
-Setup uncertainty is 30 ps on core_clk and cfg_clk and 75 ps on each rx_lclk.
-Hold uncertainty is 10 ps. Timing uses 5% on-chip variation, early and late, on
-cells and nets at every corner, and 10% on the SRAM macros. Setup is checked at
-the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners.
+Setup uncertainty is 30 ps within core_clk and within cfg_clk, 50 ps between
+the two, and 75 ps on each rx_lclk. Hold uncertainty is 10 ps within a clock
+and 30 ps between core_clk and cfg_clk. Timing uses 5% on-chip variation,
+early and late, on cells and nets at every corner, and 10% on the SRAM macros.
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners.
 
 Each Gray pointer bus gets a maximum delay of 0.8 ns with clock latency left
 out and no hold check, so that its bits settle within one period of the
@@ -957,16 +964,30 @@ pessimistic reading. In shift mode the lane and register clocks come from
 core_clk, so paths that are crossings in func mode, a Gray pointer into its
 synchronizer among them, have a hold check that func repair does not see. A
 hold repair under the shift constraints follows the ECO on the routed design,
-with the same 5 ps margin. In route-11 the shift-mode hold before that repair
-was -3.83 ps, and +8.65 ps after it.
+with the same 5 ps margin. In route-12 the shift-mode hold before that repair
+was -3.99 ps, and +6.98 ps after it.
 
 The chip balances cfg_clk and core_clk to the block's pins as one clock, but
-their edges may arrive a few picoseconds apart. Paths between the two clocks
-therefore carry 30 ps of hold uncertainty, 20 ps more than within a clock,
-so that an offset of up to 20 ps at the pins breaks no hold check inside the
-block (Gandak-EPB integration notes, section 2).
+their edges may arrive up to 20 ps apart. Paths between the two clocks
+therefore carry 20 ps more uncertainty than paths within a clock, on setup
+as on hold, so that an offset of up to 20 ps at the pins in
+either direction breaks no setup or hold check inside the block (Gandak-EPB
+integration notes, section 2). make clock-pair-paths times the worst setup
+and hold path in each direction between the two clocks at SS, TT and FF on
+the final layout and fails on a negative slack, and its self-test shows a
+negative slack failing. Its figures for route-12 are given in the following
+table.
 
-The worst hold of route-11 at each corner, with joined inputs timed together
+===========================  ===========  ===========  ===========
+Path and check               SS           TT           FF
+===========================  ===========  ===========  ===========
+core_clk to cfg_clk, setup   +355.10 ps   +521.81 ps   +611.08 ps
+core_clk to cfg_clk, hold    +82.97 ps    +45.72 ps    +24.59 ps
+cfg_clk to core_clk, setup   +160.28 ps   +382.41 ps   +501.75 ps
+cfg_clk to core_clk, hold    +68.27 ps    +39.06 ps    +21.53 ps
+===========================  ===========  ===========  ===========
+
+The worst hold of route-12 at each corner, with joined inputs timed together
 and apart, is given in the following table, with the count of endpoints
 within 20 ps of a miss. The worst paths run into a scan input and pass
 through no gate with joined inputs, so both ways give the same worst figure;
@@ -975,12 +996,12 @@ the counts show the few endpoints that the joined reading brings nearer.
 ======  ======  =============  ==========  ===============================
 Mode    Corner  Together       Apart       Endpoints under 20 ps
 ======  ======  =============  ==========  ===============================
-func    SS      +28.43 ps      +28.43 ps   0 and 0
-func    TT      +15.96 ps      +15.96 ps   345 and 345
-func    FF      +8.65 ps       +8.65 ps    15,278 and 15,247
-shift   SS      +28.43 ps      +28.43 ps   0 and 0
-shift   TT      +15.96 ps      +15.96 ps   345 and 345
-shift   FF      +8.65 ps       +8.65 ps    15,320 and 15,271
+func    SS      +27.39 ps      +27.39 ps   0 and 0
+func    TT      +14.63 ps      +14.63 ps   577 and 577
+func    FF      +6.98 ps       +6.98 ps    16,224 and 16,167
+shift   SS      +27.39 ps      +27.39 ps   0 and 0
+shift   TT      +14.63 ps      +14.63 ps   576 and 576
+shift   FF      +6.98 ps       +6.98 ps    16,248 and 16,188
 ======  ======  =============  ==========  ===============================
 
 Cells of the SLVT threshold are limited to 28% of all cells, and LVT is
@@ -1004,19 +1025,21 @@ for cfg_clk and eleven for core_clk. The core_clk chains are balanced within
 1,840 flops, and a load takes about 7.4 us of shift at 4 ns, which the chip's
 test time allows for.
 
-The chains of the routed design are given in the following table (run
-signoff-7 for release 1.0, route-11 for release 2.0, the same in both).
+The chains of the routed designs are given in the following table in flops
+per chain (run signoff-7 for release 1.0 and route-11 for release 2.0, the
+same in both, and route-12 for release 3.0).
 
-==================  ======  ===============
-Domain              Chains  Flops per chain
-==================  ======  ===============
-core_clk            11      1,711 to 1,712
-cfg_clk             1       924
-rx_lclk0 to 3       4       595
-All                 16      22,134 (sum)
-==================  ======  ===============
+==================  ======  ====================  ====================
+Domain              Chains  Releases 1.0 and 2.0  Release 3.0
+==================  ======  ====================  ====================
+core_clk            11      1,711 to 1,712        1,844 to 1,845
+cfg_clk             1       924                   925
+rx_lclk0 to 3       4       595                   595
+All                 16      22,134 (sum)          23,597 (sum)
+==================  ======  ====================  ====================
 
-The longest chain, 1,712 flops, takes 6.85 us of shift per load.
+The longest chain of release 3.0, 1,845 flops, takes 7.38 us of shift per
+load, against 1,712 flops and 6.85 us in releases 1.0 and 2.0.
 
 10 Verification
 ===============
@@ -1173,6 +1196,8 @@ Hold both ways                      0 ps or more in both modes at every corner,
 Pin map                             LEF pins and outline equal to release 1.0's
 Band paths                          no negative slack in the three pass-through
                                     groups at SS and FF
+Clock pair paths                    no negative setup or hold slack between
+                                    core_clk and cfg_clk at SS, TT and FF
 ==================================  ==============================================
 
 Run signoff-7, on a clean checkout of commit d629e77 (release 1.0), passes
@@ -1201,6 +1226,13 @@ Release  Commit    Build
 2.0      3044e04   revision 1.1's RTL, new base layout with spare cells, the
                    pass-through bands and hold held at a chip's top, with
                    release 1.0's pins and outline
+3.0      4cdecbb   revision 1.1's function with repairs of the RTL (deskew
+                   read port, staging admission and space check, 12-flit
+                   reservation, cut frames, AM_INTERVAL write, LINK_STATUS
+                   bit 0, frames with no data block) and 50 ps of setup
+                   uncertainty between core_clk and cfg_clk, new base layout
+                   (route-12) with release 1.0's pins and outline and spare
+                   cells and bands as in release 2.0
 =======  ========  =============================================================
 
 11.2 Revision 1.1
@@ -1230,7 +1262,7 @@ commit 9ddb988.
 
 The router of ECO 1 rerouted 349 nets, against the 251 nets whose pins the ECO
 touched, since it moved neighbours of the touched nets to make room. A
-metal-only ECO on release 2.0's spares must leave every untouched net's wires
+metal-only ECO on release 3.0's spares must leave every untouched net's wires
 as they are, so that only the changed metal has to be made again. The next
 ECO stage must therefore hold the wires of untouched nets, for example by
 making them special nets in a scratch session and routing only the changed

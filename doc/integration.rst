@@ -187,7 +187,7 @@ Block    3% (21 mV at 0.70 V)    feed points to every cell and macro pin
 Chip     the total less 3%       bumps to the block's feed points
 =======  ======================  ======================================
 
-Runs signoff-7 and signoff-8 measured the figures in the following table at the
+Runs signoff-7, signoff-8 and signoff-9 measured the figures in the following table at the
 workload's activity, in func mode at the typical corner. The macros' Liberty
 views do carry power: 1.345 pJ for each edge of a clock pin, small pin
 energies and a leakage of 128.9 uW. At the workload's activity the sign-off
@@ -199,25 +199,24 @@ adds the fixed figures of the block's limits, 3.0 mW for each replay SRAM and
 leave out. The 79.5 mW of the table is that sum, and the IR analysis draws it
 at the macros' supply pins (run record eco1, section 6).
 
-=============================  ===================  ===================
-Quantity                       Run signoff-7        Run signoff-8
-                               (release 1.0)        (release 2.0)
-=============================  ===================  ===================
-Block power, TT, workload      120.9 mW             123.9 mW
-Macros (fixed figures)         79.5 mW              79.5 mW
-Clock network                  9.7 mW               9.9 mW
-Sequential cells               22.8 mW              23.2 mW
-Combinational cells            8.9 mW               11.4 mW
-Leakage, TT                    1.74 mW              1.74 mW
-Worst static drop, VDD         1.45% (10.2 mV),     1.49% (10.4 mV),
-                               deskew SRAM, lane 3  deskew SRAM, lane 3
-Worst static drop, VSS         1.59% (11.1 mV),     1.61% (11.3 mV),
-                               deskew SRAM, lane 0  deskew SRAM, lane 0
-=============================  ===================  ===================
+=============================  ===================  ===================  ===================
+Quantity                       Run signoff-7        Run signoff-8        Run signoff-9
+                               (release 1.0)        (release 2.0)        (release 3.0)
+=============================  ===================  ===================  ===================
+Block power, TT, workload      120.9 mW             123.9 mW             124.7 mW
+Macros (fixed figures)         79.5 mW              79.5 mW              79.5 mW
+Clock network                  9.7 mW               9.9 mW               10.0 mW
+Sequential cells               22.8 mW              23.2 mW              23.9 mW
+Combinational cells            8.9 mW               11.4 mW              11.3 mW
+Leakage, TT                    1.74 mW              1.74 mW              1.78 mW
+Worst static drop, VDD         1.45% (10.2 mV),     1.49% (10.4 mV),     1.49% (10.4 mV),
+                               deskew SRAM, lane 3  deskew SRAM, lane 3  deskew SRAM, lane 3
+Worst static drop, VSS         1.59% (11.1 mV),     1.61% (11.3 mV),     1.61% (11.3 mV),
+                               deskew SRAM, lane 0  deskew SRAM, lane 0  deskew SRAM, lane 0
+=============================  ===================  ===================  ===================
 
 The macro figure is what the sign-off command counts for the macros at this
-activity. Release 2.0's figures come from its sign-off run signoff-8; the
-spare cells add leakage only, 1.6 uW at TT.
+activity. The spare cells add leakage only, 1.6 uW at TT.
 
 6 Hand-Off Views
 ================
@@ -278,9 +277,9 @@ both modes with such inputs timed either way, on its final layout with its
 own uncertainty and derates (make hold-report, section 6 of run record
 signoff-8 for release 2.0 and run signoff-9 for release 3.0), so a top that
 times it flat in either way finds no hold violation inside the block.
-In run signoff-7 the readback passes: every setup, hold and clock-to-output
-arc of the three models agrees with the block's own timing within 0.57 ps
-(hold at rx_data3[40], SS).
+In run signoff-9 the readback of release 3.0's views passes: every setup,
+hold and clock-to-output arc of the three models agrees with the block's own
+timing within 0.72 ps (hold at s_axil_arvalid, SS).
 
 ``make views-readback-self-test`` shows a removed Liberty pin, a setup arc
 shifted by 20 ps and a removed LEF pin each failing.

@@ -813,9 +813,9 @@ fakeregfile_128x64     8      1.5             12.0
 All macros             12                     24.0
 =====================  =====  ==============  ===========
 
-Run signoff-7 measured 120.9 mW at the workload in func mode at TT, of
-which the sign-off command counts 79.5 mW in the macros, and a worst static
-drop of 1.45% on VDD and 1.59% on VSS, both at deskew SRAMs. The feed points model
+Run signoff-9 (release 3.0) measured 124.7 mW at the workload in func mode
+at TT, of which the sign-off command counts 79.5 mW in the macros, and a
+worst static drop of 1.49% on VDD and 1.61% on VSS, both at deskew SRAMs. The feed points model
 the chip's flip-chip bumps over the block: four rows 40 um apart, the first
 23.4 um from the south die edge, with a bump every 20 um along a row, centred
 on the die and at least 10 um from its edges (13 bumps a row, the first at
@@ -1200,10 +1200,9 @@ Clock pair paths                    no negative setup or hold slack between
                                     core_clk and cfg_clk at SS, TT and FF
 ==================================  ==============================================
 
-Run signoff-7, on a clean checkout of commit d629e77 (release 1.0), passes
-every check of the sign-off command and every own check: the layout, scan
-shift and four-state checks and the views readback (Gandak-EPB integration
-notes, section 6). Its figures stand in the Gandak-EPB run records; figures
+Run signoff-9, on a clean checkout of commit 4cdecbb (release 3.0), passes
+every check of the sign-off command and every own check listed above
+(Gandak-EPB integration notes, section 6). Its figures stand in the Gandak-EPB run records; figures
 that involve the SRAMs are estimates from their typical views and the macro
 power of section 7.4.
 

@@ -38,6 +38,7 @@ route-10   d629e77   ECO, GDS   +79.5     0        +5.9 ps   0         0      94
 eco1 (11)  9ddb988   ECO 1      +79.5     0        +5.9 ps   0         0      94,459      23,464 (routed, 4)
 route-11a  77b255a   GDS (12)   +59.0     0        +9.1 ps   0 (13)    0      98,271      n/r (14)
 route-11   ef8f5ae   GDS (12)   +78.7     0        +8.7 ps   0 (13)    0      98,789      23,983 (routed, 4)
+route-12   4cdecbb   GDS (15)   +72.5     0        +7.0 ps   0 (16)    0      104,054     24,933 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -95,6 +96,14 @@ Notes:
     tracks left; detailed routing ended with 0 markers.
 14. Not recorded: the build folder was rebuilt by route-11 before the
     figure was read.
+15. Release 3.0's layout, revision 1.1's function with the repairs of the
+    RTL and 50 ps of setup uncertainty between core_clk and cfg_clk, built
+    as route-11 was; synthesis gave 84,730 cells, and the cells include the
+    1,351 spares. It is the layout of run signoff-9, a clean clone of
+    commit 4cdecbb.
+16. The global route kept 372 gcell edges over their adjusted capacity after
+    its repair, by 405 tracks in all, each with free tracks left, near the
+    deskew read-ahead buffers; detailed routing ended with 0 markers.
 
 2 Records
 =========
@@ -128,3 +137,6 @@ The runs that decided something have a record each:
 * route-11a, route-11 and signoff-8: release 2.0, its review, bands, spare
   cells, hold both ways, the frozen pin map, and the release run, a clean
   clone of its commit (``signoff-8.rst``).
+* route-12 and signoff-9: release 3.0, the repairs of the RTL with their
+  tests and reviews, the setup between core_clk and cfg_clk, and the
+  clean-checkout sign-off run of commit 4cdecbb (``signoff-9.rst``).

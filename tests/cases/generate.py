@@ -759,12 +759,12 @@ def run_lanes():
     run.event(checked, EVENT_CHECK_LOCK, 0, lead_blocks=100)
     traffic(10)
 
-    # marker lock loss: five markers missing on stream 3 of every lane, whose
-    # blocks stay valid. The streams lose marker lock at the fourth missing
-    # marker and regain it at the second marker after the fifth, and AM_LOCK
-    # is read halfway between the fifth and the next.
+    # marker lock loss: five markers missing on every PCS lane, whose blocks
+    # stay valid. The streams lose marker lock at the fourth missing marker
+    # and regain it at the second marker after the fifth, and AM_LOCK is read
+    # halfway between the fifth and the next.
     mark = run.frame(300, flags=FLAG_LOSSY | FLAG_PREFIX)
-    streams = [5 * lane + 3 for lane in range(4)]
+    streams = list(range(20))
     run.missing_marker = ([run.lane_map[stream] for stream in streams], mark)
     traffic(4, FLAG_LOSSY | FLAG_PREFIX)
     run.frames[-1].gap_blocks = 20 * 6 * (run.am_interval + 1)
@@ -776,6 +776,7 @@ def run_lanes():
     run.event(checked, EVENT_CHECK_LOCK, 0, lead_blocks=100)
     traffic(10)
     add_lane_cuts(run)
+    add_flush_cuts(run)
 
     # every stream loses block lock in runs of invalid sync headers, and
     # gains none in runs of at most 63 valid ones
@@ -813,6 +814,24 @@ def add_lane_cuts(run):
         run.frames[-1].gap_blocks = run.relock_blocks
         for _ in range(LANES_CUT_MEASURED):
             run.frame(300, cut=True, good=False, flags=bad_ct, gap=RESERVATION_GAP_BLOCKS)
+
+
+# 2,000-byte cut-through frames cut by a lane reset this many cycles after the
+# start block, with the frame start moved this many blocks against the rounds.
+# The last flush comes before the frame's end word has left deskew while TLP 4
+# is fetching its last payload words, so that TLP must end with the status.
+FLUSH_CUTS = [(164, 2), (164, 4), (164, 6), (164, 7)]
+
+
+def add_flush_cuts(run):
+    for index, (cycles, shift) in enumerate(FLUSH_CUTS):
+        for _ in range(2):
+            run.frame(run.random.choice([64, 300, 1024]), cut=False, flags=FLAG_DELIVER)
+        run.frames[-1].gap_blocks = RESERVATION_GAP_BLOCKS + shift
+        cut = run.frame(2000, cut=True, flags=FLAG_LOSSY | FLAG_PREFIX | FLAG_MUST_CT)
+        run.event(cut, EVENT_RX_RESET, index % 4, 30,
+                  lead_blocks=-int(cycles * BLOCKS_PER_CYCLE))
+        run.frames[-1].gap_blocks = run.relock_blocks
 
 
 # A stored frame, then a short gap, then a cut-through frame with a bad FCS,

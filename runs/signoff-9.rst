@@ -95,17 +95,33 @@ TLP engine; the runs lane_cut_sweep_600 and lane_cut_sweep_2000 fail on the
 RTL before that change ("frame 2 TLP 1 was cut but carries no nullified
 status") and pass now.
 
-The sign-off command's mutant check on the RTL before the last tests left
-survivors 21 (a quiet latency slot), 95 (a limit in the head's readiness)
-and 105 (the marker miss counter). The lanes run now cuts four cut-through
-frames and holds NULLIFY_LAT_MAX to the bound after every cut, which fails
-with 21 in each of the four slots ("NULLIFY_LAT_MAX 23 cycles, above the
-bound of 12"), and removes five markers on stream 3 of every lane, which
-fails with 105 ("streams 0x40000 still marker-locked"). Mutant 95 changes
-no output: the space check ends in the cycle in which the frame's first chunk
-becomes known, so no entry with a limit has a chunk known, and head_ready is
-0 with or without it. The neighbours run holds a must-store frame and late
-passing frames of the check all the same.
+The sign-off command's mutant check of run signoff-9 caught 27 of 30 in all
+modules and 17 of 20 in control logic, with survivors 12, 26 and 28 (of the
+kinds argued in run record bench-5, section 4), 95, 96 and 105. An earlier
+check on the RTL before the last tests had also left survivor 21 (a quiet
+latency slot), which the lanes run now catches: it cuts cut-through frames by
+lane resets and holds NULLIFY_LAT_MAX to the bound after every cut, and the
+mutant fails it in each of the four slots ("NULLIFY_LAT_MAX 23 cycles, above
+the bound of 12"). After commit 4cdecbb the lanes run gained the tests of 96
+and 105, built against the sign-off command's own mutated netlist: five
+markers missing on every PCS lane, which fails with 105 ("AM_LOCK 0x00080000,
+streams 0x80000 still marker-locked"), and four more cut-through frames cut
+by lane resets, of which frame 87's cut falls while TLP 4 fetches its last
+payload words, which fails with 96 ("frame 87 TLP 4 was cut but carries no
+nullified status"). The catch of 96 depends on where that cut falls, so a
+change of the lanes case must be checked against it again. CI of commit
+78e2146 then caught 27 of 30 and 19 of 20, with survivors 12, 26, 28 and 95.
+Mutant 95 changes no output: the space check ends in the cycle in which the
+frame's first chunk becomes known, so no entry with a limit has a chunk
+known, and head_ready is 0 with or without it. The neighbours run holds a
+must-store frame and late passing frames of the check all the same.
+
+On route-12 with the testbench of commit b979d62, which holds those tests,
+``signoff run signoff/gandak_epb.toml --only bench,gatesim,coverage,mutants``
+gave PASS for all four checks: the 12 runs on the RTL, the same runs on the
+synthesized and the final netlist from three random starts and from all
+ones (24 items), coverage, and 27 of 30 and 19 of 20 mutants caught. The
+layout does not read the testbench, so route-12 is the head's layout too.
 
 4 Layout
 ========

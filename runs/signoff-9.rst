@@ -192,6 +192,13 @@ on release 3.0::
     SIGNOFF PASS gandak_epb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The record check wrote 15 figures to ``runs/signoff.csv`` and compared none.
+The release bars were then applied to route-12 in the same clone at commit
+f5e2ba0, whose later commits change only the lanes case and documents
+(``signoff run signoff/gandak_epb.toml -j 14 --release``, 38 minutes)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gandak_epb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The bench's 12 runs took 22.6 s of simulation within the 40 s allowed, with no
 layout or views run beside them.
 
@@ -327,8 +334,6 @@ The clock trees (``runs/signoff-9-clock.png``), all three made by
 10 Not Checked
 ==============
 
-* The release bars (``--release``) were not applied to run signoff-9; its
-  record check wrote the figures and compared none.
 * A cut by a full staging buffer in the 2 cycles before its TLP's last
   payload fetch can leave that TLP without the status DW (interface
   specification, section 4.3); no run reached it.

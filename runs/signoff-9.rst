@@ -194,7 +194,7 @@ on release 3.0::
 The record check wrote 15 figures to ``runs/signoff.csv`` and compared none.
 The release bars were then applied to route-12 in the same clone at commit
 f5e2ba0, whose later commits change only the lanes case and documents
-(``signoff run signoff/gandak_epb.toml -j 14 --release``, 38 minutes)::
+(``signoff run signoff/gandak_epb.toml -j 14 --release``, 34 minutes)::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS gandak_epb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -85,6 +85,11 @@ REPLAY_DRAIN_BLOCKS = 4000
 RESERVATION_GAP_BLOCKS = 200
 STORED_DRAIN_BLOCKS = 1000
 ALIGN_MARKER_ROUNDS = 3
+
+# idle blocks that put a frame's space check behind the verdict of a long
+# stored frame ahead of it; taken from a later gap of the same run, so that
+# the frames after keep their places against the marker rounds
+CHECK_GAP_BLOCKS = 20
 LOCK_MARGIN_ROUNDS = 60
 
 # Block lock section: zero bits give an invalid sync header at every
@@ -424,9 +429,11 @@ def run_fcs():
     deliver = FLAG_DELIVER
     bad_ct = FLAG_DELIVER | FLAG_MUST_CT | FLAG_LATENCY
 
-    # bad FCS on both classes
+    # bad FCS on both classes; a 2,048-byte stored frame and the one behind
+    # it exceed 240 staging words, so a gap lets the stored frame's verdict
+    # free its words before the cut-through frame's space check
     for length in [64, 300, 1518, 2048]:
-        run.frame(length, cut=False, good=False)
+        run.frame(length, cut=False, good=False, gap=CHECK_GAP_BLOCKS if length == 2048 else 0)
         run.frame(length, cut=True, good=False, flags=bad_ct)
         run.frame(length, cut=True, flags=deliver)
 
@@ -440,7 +447,7 @@ def run_fcs():
     # leave the staging buffer first, so that the 512-byte frame passes its
     # space check, and the stored frames leave before the two long frames,
     # which would otherwise find one refused for 64 cycles and be stored (C5)
-    run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+    run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS - CHECK_GAP_BLOCKS
     run.frame(256, cut=False, flags=deliver)
     run.frame(512, cut=True, good=False, flags=bad_ct, gap=STORED_DRAIN_BLOCKS)
     run.frame(2048, cut=True, good=False, flags=bad_ct)

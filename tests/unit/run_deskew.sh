@@ -30,7 +30,8 @@ verilator --binary --timing -j 4 -Wno-fatal --top-module deskew_tb --Mdir "$buil
 status=0
 # Lane orders at line rate and above it: one that overran the look-ahead with
 # one read-ahead entry, the order that needs one SRAM's queues closest
-# together (at 6.7% over the line rate) and the order of the lanes run
+# together (at 1.9% over the line rate, just below the reader's pace of
+# 4 pairs in 5 cycles) and the order of the lanes run
 orders="+am_interval=293 +cycles=40000 +lane_skew=1"
 slow=8,11,17,2,13,4,6,5,19,18,7,0,12,10,9,1,16,14,15,3
 close=4,3,2,1,0,9,8,7,6,5,14,13,12,11,10,19,18,17,16,15
@@ -39,7 +40,7 @@ mixed=5,17,8,16,0,4,13,19,10,11,2,15,6,18,7,3,9,14,12,1
 for args in "+seed=1" "+seed=2 +identity=1" "+seed=3 +reset_cycle=6000 +cycles=14000" "+seed=4 +marker_loss_cycle=3000 +cycles=15000" \
             "+seed=5 +identity=1 +skew=280" \
             "+seed=6 $orders +skew=0 +block_ps=12790 +order=$slow" \
-            "+seed=7 $orders +skew=13 +block_ps=12000 +order=$close" \
+            "+seed=7 $orders +skew=13 +block_ps=12560 +order=$close" \
             "+seed=8 $orders +skew=180 +block_ps=12790 +order=$close" \
             "+seed=9 $orders +skew=0 +block_ps=12790 +order=$mixed"; do
   log="$build/run_$(echo "$args" | cut -d' ' -f1-6 | tr -d '+ =,').log"

@@ -205,6 +205,10 @@ and leaves the sync headers alone. Over the concatenated payload stream the
 descrambler gives out[i] = in[i] ^ in[i-39] ^ in[i-58]. A frame whose start
 block is the first block after deskew gains alignment may be received as an
 error, because the descrambler has then seen fewer than 58 bits of the stream.
+That block may read as any block, so an idle there can also start a frame of
+0 bytes, which is counted and sent as any frame of 0 bytes (sections 3.5 and
+5.1). This also happens at the relock after an AM_INTERVAL write or a lane
+reset.
 
 3.5 Block Types and Frames
 --------------------------
@@ -384,8 +388,9 @@ TLP started, the frame ends with a TLP of 4 bytes (frame bytes 256i to
 256i + 3, or zero filler) that carries the status DW 0xFFFFFFFF. A cut by a
 full staging buffer is known one cycle after the word that found the buffer
 full, so a TLP whose last payload word was fetched up to 2 cycles before that
-word reached the staging input can end without the status, followed by the
-TLP of 4 bytes. A TLP of a frame can
+word reached the staging input can end without the status. The frame then
+ends with its next TLP if that started in the cycle of that word, in zero
+filler with the status DW 0xFFFFFFFF, or else with the TLP of 4 bytes. A TLP of a frame can
 start up to 4 cycles before the frame's first word leaves deskew, so a flush
 in that window still sends it, with zero filler and the status DW 0xFFFFFFFF.
 

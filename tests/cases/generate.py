@@ -68,9 +68,10 @@ RING_STRIDE = 0x0100_0000
 RING_PAGES = 4
 CT_MASK = 0xF0
 REQUESTER_ID = 0x0A5C
-LANE_WORDS_MAX = 131072
-EXPECT_WORDS_MAX = 1 << 20
-FRAMES_MAX = 8192
+LANE_WORDS_MAX = 1 << 18
+EXPECT_WORDS_MAX = 1 << 22
+FRAMES_MAX = 1 << 17
+EVENTS_MAX = 256
 FIRST_MARKER_ROUND = 320
 
 # 4,096 core cycles of the flit layer's replay timer and some margin, in
@@ -133,6 +134,7 @@ class Run:
         self.frames = []
         self.events = []
         self.exact_counters = False
+        self.lane_ends = False
         # Deskew starts its queues at the marker round after the one that
         # completes marker lock, so the first frame follows the third round
         self.lead_rounds = (FIRST_MARKER_ROUND + (ALIGN_MARKER_ROUNDS - 1) * (am_interval + 1)
@@ -316,6 +318,8 @@ def write_run(run, root):
         raise ValueError("{}: {} lane words".format(run.name, len(words[0])))
     if len(run.frames) > FRAMES_MAX:
         raise ValueError("{}: {} frames".format(run.name, len(run.frames)))
+    if len(run.events) > EVENTS_MAX:
+        raise ValueError("{}: {} events".format(run.name, len(run.events)))
 
     def word_of(block_index):
         block_index = min(max(block_index, 0), len(position) - 1)
@@ -370,7 +374,21 @@ def write_run(run, root):
         handle.write(banner + hex_lines(expect, 8))
     with open(os.path.join(folder, "config.hex"), "w") as handle:
         handle.write(banner + hex_lines(config, 8))
+    if run.lane_ends:
+        ends = [last_block_bit(position[span.last_fcs_block], run.skew_bits) for span in spans]
+        with open(os.path.join(folder, "ends.hex"), "w") as handle:
+            handle.write(banner + hex_lines(ends, 8))
     return len(words[0]), len(run.frames)
+
+
+def last_block_bit(aggregate_index, skew_bits):
+    """Logical lane (bits 28:24) and bit of that lane's stream (bits 23:0)
+    holding a block's last bit, from which the testbench finds its lane word
+    under any lane order."""
+    logical = aggregate_index % epb_ref.STREAMS
+    local = aggregate_index // epb_ref.STREAMS
+    bit = max(66 * local + 65 - (max(skew_bits) - skew_bits[logical]), 0)
+    return (logical << 24) | bit
 
 
 def pack_prio(rings):

@@ -1465,6 +1465,58 @@ def add_cut_frames_without_data(run):
         run.frame(run.random.choice([64, 300]), pcp=0, flags=FLAG_DELIVER)
 
 
+# -----------------------------------------------------------------------------
+# Nullify bound with short frames
+# -----------------------------------------------------------------------------
+
+EVENT_CREDIT_GRANT = 43
+GRANT_HEADER = 255
+GRANT_DATA = 4095
+
+# Runs of about 6,000 bytes of back-to-back cut-through frames of one size,
+# 64 and 65 bytes and sizes whose status DW needs a word of its own. An eighth
+# of the frames carry a bad FCS. The runs repeat over several marker intervals
+# of 2,000 rounds in the lane order below, and logical lane l lags lane 0 by
+# 442 l / 19 bits.
+SHORT_SIZES = [64, 65, 76, 77, 78, 79, 80, 93]
+SHORT_RUN_BYTES = 6000
+SHORT_REPEATS = 40
+SHORT_SKEW_BITS = 442
+SHORT_LANE_MAP = [10, 5, 4, 15, 16, 14, 13, 12, 11, 17, 2, 8, 1, 0, 6, 18, 9, 3, 19, 7]
+
+
+def run_short_line_rate():
+    run = Run("short_line_rate", 191, am_interval=2000)
+    run.ctrl = 0x1 | 0x2 | (CT_MASK_LOW << 8)
+    run.lane_map = list(SHORT_LANE_MAP)
+    run.lane_ends = True
+    run.skew_bits = [round(SHORT_SKEW_BITS * lane / 19) for lane in range(20)]
+    pick = run.random
+    for _ in range(SHORT_REPEATS):
+        for group, length in enumerate(SHORT_SIZES):
+            for _ in range(SHORT_RUN_BYTES // length):
+                good = pick.random() >= 0.125
+                run.frame(length, pcp=pick.randrange(4), good=good,
+                          flags=FLAG_DELIVER if good else FLAG_LATENCY, group=group)
+    run.event(0, EVENT_CREDIT_GRANT, GRANT_HEADER, GRANT_DATA)
+    return run
+
+
+# Good back-to-back cut-through frames of 64 bytes with PCP at random under
+# ct_prio_mask 0xFF, more than NULLIFY_LAT_MAX[31:16] can count
+SHORT_64_FRAMES = 65600
+
+
+def run_short_line_rate_64():
+    run = Run("short_line_rate_64", 192, am_interval=4000)
+    run.ctrl = 0x1 | 0x2 | (0xFF << 8)
+    run.lane_ends = True
+    for _ in range(SHORT_64_FRAMES):
+        run.frame(64, pcp=run.random.randrange(8), flags=FLAG_DELIVER)
+    run.event(0, EVENT_CREDIT_GRANT, GRANT_HEADER, GRANT_DATA)
+    return run
+
+
 def all_runs():
     return [
         run_workload(),
@@ -1487,6 +1539,8 @@ def all_runs():
         run_link_late(),
         run_lane_sweep(),
         run_mixed_line_rate(),
+        run_short_line_rate(),
+        run_short_line_rate_64(),
     ]
 
 

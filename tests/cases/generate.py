@@ -1466,7 +1466,7 @@ def add_cut_frames_without_data(run):
 
 
 # -----------------------------------------------------------------------------
-# Nullify bound with short frames
+# Nullify bound with short frames, stored-frame count at link drops
 # -----------------------------------------------------------------------------
 
 EVENT_CREDIT_GRANT = 43
@@ -1517,6 +1517,57 @@ def run_short_line_rate_64():
     return run
 
 
+# lnk_up low for 3 cycles, k = 0 to 39 cycles after the start block of a
+# cut-through frame of 300 to 600 bytes has left the lanes, then 400 quiet
+# cycles after the link-up. The lanes run at their nominal rate, so that lane
+# 0's word count times the drop to within one lane word of the start block.
+# The testbench waits 6 cycles of its own after the event's word, which the
+# lead of the event takes back. Each sweep of k is followed by the staging
+# sequence three times with the link up, whose counters are checked from a
+# mark, because a count of stored frames that a drop has put wrong shows only
+# while as many stored frames wait as the count is off.
+LINK_DROP_SWEEPS = 5
+LINK_DROP_OFFSETS = 40
+LINK_DROP_CYCLES = 3
+LINK_QUIET_CYCLES = 400
+LINK_DROP_WAIT_CYCLES = 6
+LATER_REPEATS = 3
+LATER_COUNTERS = {"DROP_OVERFLOW": 0, "DROP_NOSPACE": 0, "DROP_LINK": 0, "FRAMES_RX": 60,
+                  "FRAMES_OK": 57, "FCS_ERRORS": 3}
+
+
+def run_link_drop_sweep():
+    run = Run("link_drop_sweep", 193, am_interval=1000)
+    run.ctrl = 0x1 | 0x2 | (CT_MASK_LOW << 8)
+    run.ppm = [0, 0, 0, 0]
+    pick = run.random
+    lead = int(LINK_DROP_WAIT_CYCLES * BLOCKS_PER_CYCLE)
+    indexes = [epb_ref.COUNTER_NAMES.index(name) for name in LATER_COUNTERS]
+    run.event(0, EVENT_CREDIT_GRANT, GRANT_HEADER, GRANT_DATA)
+    for _ in range(LINK_DROP_SWEEPS):
+
+        # drops
+        for offset in range(LINK_DROP_OFFSETS):
+            gap = int((offset + LINK_DROP_CYCLES + LINK_QUIET_CYCLES) * BLOCKS_PER_CYCLE) + 1
+            dropped = run.frame(pick.randrange(300, 601), pcp=pick.randrange(4),
+                                flags=FLAG_DELIVER | FLAG_LOSSY, gap=gap)
+            run.event(dropped, EVENT_LINK_DROP, offset, LINK_DROP_CYCLES, lead_blocks=lead)
+
+        # later traffic
+        mark = len(run.frames)
+        for repeat in range(LATER_REPEATS):
+            run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS + STAGING_STEP_BLOCKS * repeat
+            for index, (length, pcp) in enumerate(zip(STAGING_LENGTHS, STAGING_PCPS)):
+                run.frame(length, pcp=pcp, good=index != 1,
+                          flags=FLAG_DELIVER if index != 1 else FLAG_LATENCY)
+        run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+        run.event(mark, EVENT_COUNTER_MARK, sum(1 << index for index in indexes), lead_blocks=60)
+        after = run.frame(64, pcp=4, flags=FLAG_DELIVER, gap=RESERVATION_GAP_BLOCKS)
+        for name, index in zip(LATER_COUNTERS, indexes):
+            run.event(after, EVENT_COUNTER_STEP, index, LATER_COUNTERS[name], lead_blocks=300)
+    return run
+
+
 def all_runs():
     return [
         run_workload(),
@@ -1541,6 +1592,7 @@ def all_runs():
         run_mixed_line_rate(),
         run_short_line_rate(),
         run_short_line_rate_64(),
+        run_link_drop_sweep(),
     ]
 
 

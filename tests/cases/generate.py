@@ -68,9 +68,10 @@ RING_STRIDE = 0x0100_0000
 RING_PAGES = 4
 CT_MASK = 0xF0
 REQUESTER_ID = 0x0A5C
-LANE_WORDS_MAX = 131072
-EXPECT_WORDS_MAX = 1 << 20
-FRAMES_MAX = 8192
+LANE_WORDS_MAX = 1 << 18
+EXPECT_WORDS_MAX = 1 << 22
+FRAMES_MAX = 1 << 17
+EVENTS_MAX = 256
 FIRST_MARKER_ROUND = 320
 
 # 4,096 core cycles of the flit layer's replay timer and some margin, in
@@ -138,6 +139,7 @@ class Run:
         self.frames = []
         self.events = []
         self.exact_counters = False
+        self.lane_ends = False
         # Deskew starts its queues at the marker round after the one that
         # completes marker lock, so the first frame follows the third round
         self.lead_rounds = (FIRST_MARKER_ROUND + (ALIGN_MARKER_ROUNDS - 1) * (am_interval + 1)
@@ -321,6 +323,8 @@ def write_run(run, root):
         raise ValueError("{}: {} lane words".format(run.name, len(words[0])))
     if len(run.frames) > FRAMES_MAX:
         raise ValueError("{}: {} frames".format(run.name, len(run.frames)))
+    if len(run.events) > EVENTS_MAX:
+        raise ValueError("{}: {} events".format(run.name, len(run.events)))
 
     def word_of(block_index):
         block_index = min(max(block_index, 0), len(position) - 1)
@@ -375,7 +379,21 @@ def write_run(run, root):
         handle.write(banner + hex_lines(expect, 8))
     with open(os.path.join(folder, "config.hex"), "w") as handle:
         handle.write(banner + hex_lines(config, 8))
+    if run.lane_ends:
+        ends = [last_block_bit(position[span.last_fcs_block], run.skew_bits) for span in spans]
+        with open(os.path.join(folder, "ends.hex"), "w") as handle:
+            handle.write(banner + hex_lines(ends, 8))
     return len(words[0]), len(run.frames)
+
+
+def last_block_bit(aggregate_index, skew_bits):
+    """Logical lane (bits 28:24) and bit of that lane's stream (bits 23:0)
+    holding a block's last bit, from which the testbench finds its lane word
+    under any lane order."""
+    logical = aggregate_index % epb_ref.STREAMS
+    local = aggregate_index // epb_ref.STREAMS
+    bit = max(66 * local + 65 - (max(skew_bits) - skew_bits[logical]), 0)
+    return (logical << 24) | bit
 
 
 def pack_prio(rings):
@@ -1454,6 +1472,109 @@ def add_cut_frames_without_data(run):
         run.frame(run.random.choice([64, 300]), pcp=0, flags=FLAG_DELIVER)
 
 
+# -----------------------------------------------------------------------------
+# Nullify bound with short frames, stored-frame count at link drops
+# -----------------------------------------------------------------------------
+
+EVENT_CREDIT_GRANT = 43
+GRANT_HEADER = 255
+GRANT_DATA = 4095
+
+# Runs of about 6,000 bytes of back-to-back cut-through frames of one size,
+# 64 and 65 bytes and sizes whose status DW needs a word of its own. An eighth
+# of the frames carry a bad FCS. The runs repeat over several marker intervals
+# of 2,000 rounds in the lane order below, and logical lane l lags lane 0 by
+# 442 l / 19 bits.
+SHORT_SIZES = [64, 65, 76, 77, 78, 79, 80, 93]
+SHORT_RUN_BYTES = 6000
+SHORT_REPEATS = 40
+SHORT_SKEW_BITS = 442
+SHORT_LANE_MAP = [10, 5, 4, 15, 16, 14, 13, 12, 11, 17, 2, 8, 1, 0, 6, 18, 9, 3, 19, 7]
+
+
+def run_short_line_rate():
+    run = Run("short_line_rate", 191, am_interval=2000)
+    run.ctrl = 0x1 | 0x2 | (CT_MASK_LOW << 8)
+    run.lane_map = list(SHORT_LANE_MAP)
+    run.lane_ends = True
+    run.skew_bits = [round(SHORT_SKEW_BITS * lane / 19) for lane in range(20)]
+    pick = run.random
+    for _ in range(SHORT_REPEATS):
+        for group, length in enumerate(SHORT_SIZES):
+            for _ in range(SHORT_RUN_BYTES // length):
+                good = pick.random() >= 0.125
+                run.frame(length, pcp=pick.randrange(4), good=good,
+                          flags=FLAG_DELIVER if good else FLAG_LATENCY, group=group)
+    run.event(0, EVENT_CREDIT_GRANT, GRANT_HEADER, GRANT_DATA)
+    return run
+
+
+# Good back-to-back cut-through frames of 64 bytes with PCP at random under
+# ct_prio_mask 0xFF, more than NULLIFY_LAT_MAX[31:16] can count
+SHORT_64_FRAMES = 65600
+
+
+def run_short_line_rate_64():
+    run = Run("short_line_rate_64", 192, am_interval=4000)
+    run.ctrl = 0x1 | 0x2 | (0xFF << 8)
+    run.lane_ends = True
+    for _ in range(SHORT_64_FRAMES):
+        run.frame(64, pcp=run.random.randrange(8), flags=FLAG_DELIVER)
+    run.event(0, EVENT_CREDIT_GRANT, GRANT_HEADER, GRANT_DATA)
+    return run
+
+
+# lnk_up low for 3 cycles, k = 0 to 39 cycles after the start block of a
+# cut-through frame of 300 to 600 bytes has left the lanes, then 400 quiet
+# cycles after the link-up. The lanes run at their nominal rate, so that lane
+# 0's word count times the drop to within one lane word of the start block.
+# The testbench waits 6 cycles of its own after the event's word, which the
+# lead of the event takes back. Each sweep of k is followed by the staging
+# sequence three times with the link up, whose counters are checked from a
+# mark, because a count of stored frames that a drop has put wrong shows only
+# while as many stored frames wait as the count is off.
+LINK_DROP_SWEEPS = 5
+LINK_DROP_OFFSETS = 40
+LINK_DROP_CYCLES = 3
+LINK_QUIET_CYCLES = 400
+LINK_DROP_WAIT_CYCLES = 6
+LATER_REPEATS = 3
+LATER_COUNTERS = {"DROP_OVERFLOW": 0, "DROP_NOSPACE": 0, "DROP_LINK": 0, "FRAMES_RX": 60,
+                  "FRAMES_OK": 57, "FCS_ERRORS": 3}
+
+
+def run_link_drop_sweep():
+    run = Run("link_drop_sweep", 193, am_interval=1000)
+    run.ctrl = 0x1 | 0x2 | (CT_MASK_LOW << 8)
+    run.ppm = [0, 0, 0, 0]
+    pick = run.random
+    lead = int(LINK_DROP_WAIT_CYCLES * BLOCKS_PER_CYCLE)
+    indexes = [epb_ref.COUNTER_NAMES.index(name) for name in LATER_COUNTERS]
+    run.event(0, EVENT_CREDIT_GRANT, GRANT_HEADER, GRANT_DATA)
+    for _ in range(LINK_DROP_SWEEPS):
+
+        # drops
+        for offset in range(LINK_DROP_OFFSETS):
+            gap = int((offset + LINK_DROP_CYCLES + LINK_QUIET_CYCLES) * BLOCKS_PER_CYCLE) + 1
+            dropped = run.frame(pick.randrange(300, 601), pcp=pick.randrange(4),
+                                flags=FLAG_DELIVER | FLAG_LOSSY, gap=gap)
+            run.event(dropped, EVENT_LINK_DROP, offset, LINK_DROP_CYCLES, lead_blocks=lead)
+
+        # later traffic
+        mark = len(run.frames)
+        for repeat in range(LATER_REPEATS):
+            run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS + STAGING_STEP_BLOCKS * repeat
+            for index, (length, pcp) in enumerate(zip(STAGING_LENGTHS, STAGING_PCPS)):
+                run.frame(length, pcp=pcp, good=index != 1,
+                          flags=FLAG_DELIVER if index != 1 else FLAG_LATENCY)
+        run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+        run.event(mark, EVENT_COUNTER_MARK, sum(1 << index for index in indexes), lead_blocks=60)
+        after = run.frame(64, pcp=4, flags=FLAG_DELIVER, gap=RESERVATION_GAP_BLOCKS)
+        for name, index in zip(LATER_COUNTERS, indexes):
+            run.event(after, EVENT_COUNTER_STEP, index, LATER_COUNTERS[name], lead_blocks=300)
+    return run
+
+
 def all_runs():
     return [
         run_workload(),
@@ -1476,6 +1597,9 @@ def all_runs():
         run_link_late(),
         run_lane_sweep(),
         run_mixed_line_rate(),
+        run_short_line_rate(),
+        run_short_line_rate_64(),
+        run_link_drop_sweep(),
     ]
 
 

@@ -216,7 +216,7 @@ round for any lane order, as given in the following table.
 Condition                            Round (cycles)  Output reads  Look-ahead reads  Port load
 ===================================  ==============  ============  ================  =========
 Line rate                            12.79           5             5                 0.78
-Look-ahead at 6 pairs in 7 cycles    11              5             5                 0.91
+Look-ahead at 4 pairs in 5 cycles    12.5            5             5                 0.80
 ===================================  ==============  ============  ================  =========
 
 The lane order sets only when the reads of a round are requested. The order
@@ -233,9 +233,9 @@ given in the following table.
 Reader      Entries  Next need after a     Read latency  Wait allowed  Worst wait
                      take
 ==========  =======  ====================  ============  ============  ===================
-Output      1        10 pairs, 11 cycles   4 cycles      6 cycles      4 cycles (4 other
+Output      1        10 pairs, 12 cycles   4 cycles      7 cycles      4 cycles (4 other
                                                                        queues)
-Look-ahead  2        19 pairs, 22 cycles   4 cycles      17 cycles     7 cycles (measured)
+Look-ahead  2        19 pairs, 23 cycles   4 cycles      18 cycles     7 cycles (measured)
 ==========  =======  ====================  ============  ============  ===================
 
 A take leaves the next round's entry in the look-ahead buffer, so a refetch
@@ -258,15 +258,18 @@ that starts at byte 8 of a word may arrive one cycle early. A frame-end flag
 travels beside each deskew pair, so that a frame whose data end exactly at a
 pair boundary is closed with that pair and not with the next one.
 
-The look-ahead reader takes at most 6 pairs in any 7 cycles. After 6 pairs in
-a row it is held for one cycle, and because the output replays its schedule,
-the deskew output is paced in the same way. Blocks arrive at 4 x 64/66 blocks
-per lane clock period of 2.480 ns, which is shorter than the period at
-+100 ppm (2.482 ns). This is 1.564 blocks, or 0.782 pairs, a core cycle, so the
-paced reader has 0.075 pairs a cycle (9%) to spare for catching up after a
-stall. Marker removal only
-lowers the need. The pacing serves the nullify budget (section 4.7) and keeps
-bursts of frame words below the rate at which the east port drains them
+The look-ahead reader takes at most 4 pairs in 5 cycles. A credit gains 12
+each cycle up to 27, a pair taken costs 15, and a pair is taken only with a
+credit of 15 or more, so no more than 5 pairs are taken in a row. Because the
+output replays its schedule, the deskew output is paced in the same way.
+Blocks arrive at 4 x 64/66 blocks per lane clock period of 2.480 ns, which is
+shorter than the period at +100 ppm (2.482 ns). This is 1.564 blocks, or
+0.782 pairs, a core cycle, so the paced reader has 0.018 pairs a cycle (2.3%)
+to spare for catching up after a stall. Marker removal only lowers the need.
+The pace is set by the east port. At 12.8 bytes a cycle every frame size from
+64 to 2,048 bytes leaves deskew no faster than the east port sends its slots
+(section 4.7), which holds the nullify budget, and bursts of frame words stay
+below the rate at which the east port drains the staging buffer
 (section 4.5). Since the look-ahead runs 24 cycles ahead of the output, it is
 at most 21 pairs (2.1 blocks of each PCS lane) ahead, which the look-ahead row
 of the depth table covers within its spare.
@@ -326,8 +329,8 @@ and no replay runs or waits, a frame is admitted at its start while the frame
 table has room, because the east port drains the buffer faster than frames
 arrive. With 256-byte TLPs the east port moves 16 x 15/16 x 256/272 =
 14.1 bytes of payload a cycle, against 12.5 bytes a cycle of arrival. Over
-short spans the paced deskew output (section 4.3) delivers at most 6 words in
-7 cycles, or 13.7 bytes a cycle, which is still below the drain rate. In the nullify_probe run, 2,000 random back-to-back frames of both
+short spans the paced deskew output (section 4.3) delivers at most 4 words in
+5 cycles, or 12.8 bytes a cycle, which is still below the drain rate. In the nullify_probe run, 2,000 random back-to-back frames of both
 classes at line rate are all admitted and delivered.
 
 While the link is down or a replay runs or waits, nothing drains, so a frame
@@ -448,6 +451,22 @@ A frame of more than 256 bytes ends at least 22 cycles after the previous
 frame's verdict, so no wait behind a previous status word occurs with the
 header case.
 
+Back-to-back short cut-through frames set how long that wait can be. A frame
+of L bytes takes L + 20 bytes of the paced deskew output, so its end leaves
+deskew at least (L + 20)/12.8 cycles after the previous frame's end, while its
+TLP and status word take the slots of section 4.4. For every L from 64 to
+2,048 bytes the slots are fewer than those cycles. The closest cases are the
+77-byte cut-through frame (7.47 slots in 7.58 cycles), the 64-byte one (6.40
+in 6.56) and the 65-byte one (6.40 in 6.64). The east port therefore sends each
+frame's slots before the next frame's status word is due, and for any sequence
+of sizes a status word waits at most behind the previous frame's status word,
+which is the single wait of the table above. A run of 5 pairs in a row after a
+pause is at most one pair ahead of the pace, which is less than one slot. A
+sustained stream of cut-through frames under 64 bytes lies outside the line
+rate requirement and can load the east port more than the pace allows (a
+45-byte frame takes 5.33 slots in 5.08 cycles), so the bound is not derived
+for such a stream.
+
 The stages above assume that all of the frame except the held tail has left
 the segmenter by the verdict. Three effects can leave more, and each is bounded
 by design.
@@ -463,8 +482,8 @@ TLPs of 256 bytes in the chain, e is 1 when the status DW needs a word of its
 own, t is the number of trailer slots in the chain and g is the number of cycles
 by which the frame's bytes take longer than one pair a cycle to leave deskew.
 Without pacing, a 557-byte frame (m = 2, e = 1, t = 2) gave 14 cycles. With the
-output paced to 6 pairs in 7 cycles (section 4.3), 16 data words take at least
-18.7 cycles to leave deskew, while the engine needs 17 slots and on average
+output paced to 4 pairs in 5 cycles (section 4.3), 16 data words take at least
+20 cycles to leave deskew, while the engine needs 17 slots and on average
 1.1 trailer slots for them. The engine therefore keeps within about one slot of
 the data, and the chain no longer grows with the frame's length.
 
@@ -511,20 +530,29 @@ checked frame has the latency of an unchecked one. A frame that ends within
 its first 256 bytes is not checked again. Its only TLP is its last and starts
 by its deadline rule.
 
-The largest latencies measured are given in the following table.
+The largest latencies measured with the RTL of release 4.0 are given in the
+following table. The short_line_rate run holds 25,200 back-to-back cut-through
+frames in runs of about 6,000 bytes of 64, 65, 76, 77, 78, 79, 80 and 93 bytes
+with 442 bits of skew, and is run in six PCS lane orders; short_line_rate_64
+holds 65,600 back-to-back cut-through frames of 64 bytes, run in two lane
+orders (``make bench-repairs``).
 
 =========================================  =========  ===============
 Run                                        Latencies  NULLIFY_LAT_MAX
 =========================================  =========  ===============
-nullify_probe                              2,372      10
-neighbours                                 998        10
-replay                                     594        10
+short_line_rate, each of 6 lane orders     25,200     9
+short_line_rate_64, each of 2 lane orders  65,535     8
+nullify_probe                              2,361      10
+neighbours                                 1,001      10
+mixed_line_rate                            706        10
+sizes                                      138        10
+replay                                     593        9
 fcs                                        433        9
-sizes                                      138        9
-mixed_line_rate                            714        10
+link_drop_sweep                            218        9
 segmenter unit testbench, heldmix          164        11
 =========================================  =========  ===============
 
+The count of the 64-byte runs saturates at 65,535.
 Frames cut at the staging input are not measured.
 
 The nullify_probe run holds the sequences that passed the bound before the
@@ -538,7 +566,8 @@ in the word bypass, which were nullified and counted as overflow drops.
 Sixteen further random sequences of 1,800 to 2,200 back-to-back frames of
 both classes under ct_prio_mask 0x0F, with cut-through frames of 257 to 420,
 280 to 340, 513 to 700 or 64 to 2,048 bytes, gave no more than 10 cycles in
-the testbench. The largest latency measured is 11 cycles, in the segmenter
+the testbench with the RTL of release 3.0, and were not run again with the
+pace of release 4.0. The largest latency measured is 11 cycles, in the segmenter
 unit testbench's heldmix run, against the bound of 12. The argument above is
 not a proof for every sequence, so every bench run prints the
 largest latency measured and fails above the bound. Any stage added to this

@@ -332,10 +332,15 @@ The chip team should note the following.
   chip-level DRC, LVS, density or fill run needs the macro layouts merged by
   the chip team.
 * The FCS-to-nullify bound of 12 cycles is shown by measurement and by a
-  derivation that does not cover every sequence, not by a proof (Gandak-EPB
-  specification, section 4.7). The largest latency measured is 11 cycles, in
-  the segmenter unit testbench's heldmix run, and 10 cycles over the sign-off
-  runs and the random back-to-back sequences of the testbench.
+  derivation, not by a proof (Gandak-EPB specification, section 4.7). The
+  derivation covers back-to-back frames of 64 to 2,048 bytes in any sequence
+  but not a word left in the TLP engine's output queue by an earlier trailer
+  slot, nor a sustained stream of cut-through frames under 64 bytes. With
+  release 4.0's RTL the largest latency measured is 11 cycles, in the
+  segmenter unit testbench's heldmix run, 10 cycles over the sign-off runs
+  and the back-to-back sequences of the testbench, and 9 cycles in the
+  short_line_rate run of back-to-back short cut-through frames in six PCS
+  lane orders.
 * Macro power is an estimate from the figures above, and IR drop was
   analysed with the bump model of section 5.
 
@@ -345,16 +350,18 @@ The chip team should note the following.
 Release 1.1 was release 1.0 with functional ECO 1, and release 2.0 a new
 base layout of the same function. Release 3.0, commit 4cdecbb, is a new base
 layout of that function with repairs of the RTL and 50 ps of setup
-uncertainty between core_clk and cfg_clk (Gandak-EPB specification, section
-11). Software sees ID 0x45504202 in releases 1.1 to 3.0 and can clear
+uncertainty between core_clk and cfg_clk, and release 4.0, commit f60efab,
+a new base layout with two more repairs, the deskew pace and the count of
+stored frames at a link drop (Gandak-EPB specification, section 11).
+Software sees ID 0x45504202 in releases 1.1 to 4.0 and can clear
 NULLIFY_LAT_MAX by a write (Gandak-EPB interface specification, section 9.3).
-The ports, pins, pin order and outline of releases 2.0 and 3.0 equal release
+The ports, pins, pin order and outline of releases 2.0 to 4.0 equal release
 1.0's, pin by pin in layer and rectangle, and each base layout has clock
 trees, scan chains and placement of its own. Releases 1.0 and 1.1 are rebuilt
 with their views by make signoff at commit 9ddb988, and release 2.0 at
 3044e04.
 
-Release 3.0 carries 73 clusters of spare cells for a metal-only change, as
+Releases 3.0 and 4.0 carry 73 clusters of spare cells for a metal-only change, as
 release 2.0 does (Gandak-EPB specification, section 7.5). Their instances are
 named spare_CLUSTER_KIND_N, each cluster's inputs are on the net
 spare_CLUSTER_tie driven by its own tie-low cell, and their outputs are open.

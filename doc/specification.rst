@@ -26,7 +26,7 @@ A 576-bit fabric bus passes north to south through the block in exactly two
 core_clk register stages.
 
 The block is built flat in ASAP7 at a 1.0 GHz core clock. It holds 12 SRAM
-macros and, at its first synthesis, 80,820 cells (section 2). Release 3.0,
+macros and, at its first synthesis, 80,820 cells (section 2). Release 4.0,
 described here, is revision 1.1's function with repairs of the RTL (section
 11) on a new layout with release 1.0's pins and outline, spare cells for
 metal-only changes, and the pass-through stages in bands under their pins.
@@ -1261,6 +1261,9 @@ Release  Commit    Build
                    uncertainty between core_clk and cfg_clk, new base layout
                    (route-12) with release 1.0's pins and outline and spare
                    cells and bands as in release 2.0
+4.0      f60efab   release 3.0 with two more repairs of the RTL (deskew pace
+                   of 4 pairs in 5 cycles, stored-frame count at a link
+                   drop), new base layout (route-13) as release 3.0's
 =======  ========  =============================================================
 
 11.2 Revision 1.1

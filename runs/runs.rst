@@ -39,6 +39,7 @@ eco1 (11)  9ddb988   ECO 1      +79.5     0        +5.9 ps   0         0      94
 route-11a  77b255a   GDS (12)   +59.0     0        +9.1 ps   0 (13)    0      98,271      n/r (14)
 route-11   ef8f5ae   GDS (12)   +78.7     0        +8.7 ps   0 (13)    0      98,789      23,983 (routed, 4)
 route-12   4cdecbb   GDS (15)   +72.5     0        +7.0 ps   0 (16)    0      104,054     24,933 (routed, 4)
+route-13   f60efab   GDS (15)   +86.7     0        +8.3 ps   0 (16)    0      102,512     24,804 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -140,3 +141,6 @@ The runs that decided something have a record each:
 * route-12 and signoff-9: release 3.0, the repairs of the RTL with their
   tests and reviews, the setup between core_clk and cfg_clk, and the
   clean-checkout sign-off run of commit 4cdecbb (``signoff-9.rst``).
+* route-13 and signoff-10: release 4.0, the deskew pace and the stored-frame
+  count at a link drop with their tests, and the clean-checkout sign-off run
+  of commit f60efab (``signoff-10.rst``).

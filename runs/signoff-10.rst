@@ -137,9 +137,14 @@ Excerpt of the sign-off summary of run signoff-10::
 
 The record check wrote 15 figures to ``runs/signoff.csv`` and compared none.
 The mutant survivors are 9 (u_segmenter.u_ct.next_plast[2] inverted), 13
-(u_mac_rx.blocks_q[7] stuck at 1 in the compare of blocks_full), 26 and 28.
-Survivors 26 and 28 are of the kinds argued in run record bench-5, section 4.
-Survivors 9 and 13 have no test yet.
+(u_mac_rx.blocks_q[7] stuck at 1 in the compare of blocks_full), 26 and 28
+of the whole draw, and 95 and 96 of the control draw. Survivors 26 and 28
+are of the kinds argued in run record bench-5, section 4, and 95 changes no
+output (run record signoff-9, section 3). Survivor 96 (head_open stuck at 0
+in flush_cut) was caught by the lanes case with release 3.0's pace and
+survives with the new one. Survivors 9, 13 and 96 have no test that catches
+them. CI of commit 12b612b, with the head's testbench, gives the same
+survivors.
 
 5 Timing
 ========
@@ -219,7 +224,7 @@ The clock trees (``runs/signoff-10-clock.png``), all three made by
 * The testbench and case changes after commit f60efab (the new runs and the
   testbench extensions) were not part of this run's bench check; they were
   run on the same RTL in the working checkout.
-* Mutant survivors 9 and 13 have no test that catches them.
+* Mutant survivors 9, 13 and 96 have no test that catches them.
 * The random sequences of specification 4.7 were not run again with the new
   pace.
 * A sustained stream of cut-through frames under 64 bytes is outside the

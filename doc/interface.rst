@@ -330,7 +330,11 @@ one in which the look-ahead has seen more than 224 of its bytes to the one in
 which it has seen more than 256. It stays cut-through from the first cycle
 that finds the space, and it is stored and forwarded if no cycle did, also
 when its end is among those bytes. A frame that ends within its first
-256 bytes is not checked again and stays cut-through.
+256 bytes is checked once more at its end, with its length known, and is
+stored and forwarded if that check fails. Until such a frame passes its
+check, it holds back no stored TLP, and it is stored and forwarded if a stored
+TLP starts in the meantime. A frame whose end is an error (a start block, or a
+deskew flush) before its check keeps its class.
 
 Each TLP but the last of a cut-through frame takes 1 header credit,
 16 data credits and 17 window slots out of the frame's reservation as it

@@ -324,27 +324,60 @@ bytes.
 -----------
 
 The staging buffer is 256 words of 128 bits (4 KB), so it holds one whole
-2,048-byte frame (128 words) and the frame behind it. While the link is active
-and no replay runs or waits, a frame is admitted at its start while the frame
-table has room, because the east port drains the buffer faster than frames
-arrive. With 256-byte TLPs the east port moves 16 x 15/16 x 256/272 =
-14.1 bytes of payload a cycle, against 12.5 bytes a cycle of arrival. Over
-short spans the paced deskew output (section 4.3) delivers at most 4 words in
-5 cycles, or 12.8 bytes a cycle, which is still below the drain rate. In the nullify_probe run, 2,000 random back-to-back frames of both
-classes at line rate are all admitted and delivered.
+2,048-byte frame (128 words) and the frame behind it. A frame of L bytes takes
+ceil(min(L, 2048)/16) + 1 words, its data and a descriptor word. Words are
+freed in the order in which they were written, each when it has been read for
+sending, so the words in use are those written since the oldest word that is
+still to be sent. While the link is active and no replay runs or waits, a
+frame is admitted at its start while the frame table has room, and no frame
+at line rate meets a full buffer, as derived below.
+
+At line rate a frame of L bytes takes L + 20 bytes of line time, at
+12.5 bytes a cycle. The most words a cycle arrive with 65-byte frames,
+6 words in 6.8 cycles (0.882), and the paced deskew output (section 4.3)
+delivers at most 4 data words in 5 cycles over short spans. The east port
+sends one slot a cycle and a trailer slot after every 15 TLP words. A stored
+frame of W words in n TLPs takes W - 1 + n slots, its data words and a header
+for each TLP, so it frees 15W/(16(W - 1 + n)) words a cycle while it is sent.
+This is least for a 2,048-byte frame, 129 words in 136 slots (0.889), and the
+TLP engine issues stored TLPs back to back with no idle slot. Whenever the port
+sends only stored TLPs, it therefore frees words at least as fast as any
+sequence of frames writes them.
+
+Only cut-through frames can keep the port from the stored TLPs. A cut-through
+frame holds back the stored frames queued ahead of it until its last TLP
+starts, because a stored TLP of 256 bytes does not fit within its deadlines
+(section 4.7). With stored frames in the buffer, a frame is therefore taken
+as cut-through only if its own 129 words and 16 words for the frame behind it
+fit on top of every word in use. This allows at most 111 words at its
+look-ahead start (256 - 129 - 16). A frame that fails this is checked again,
+with its own words counted, against 240 words (256 - 16), in the cycles before
+its first chunk or, if it ends within its first 256 bytes, at its end (Gandak-EPB
+interface specification, section 4.2). A frame waiting for that check holds
+back no stored TLP, and is stored and forwarded if one starts.
+
+The bound follows for any sequence of frame sizes and classes. Let E be the
+cycle of the end event of the last frame committed to cut-through. The words
+in use then, its own included, are at most 240, counted with the full length
+of every frame ahead of it. The frame behind it writes its first word no
+earlier than E + 25, since the end word reaches the segmenter at E + 24
+(section 4.7). By then the committed frame's last TLP, which starts at
+E + 20 - p at the latest for p payload words, has been fetched, and the port
+has started a stored TLP, since no other frame holds the stored TLPs back. From
+then on words are freed at least as fast as they arrive, and the header and
+trailer slots of a stored TLP, in which nothing is freed, let at most 3 words
+in ahead of the drain. The words in use therefore stay at or below 243 of 256.
+A frame committed while no stored frame is in the buffer is sent by its
+deadlines, within 24 cycles of its end event, and a stored frame behind it
+waits only for its own end. The store rule (section 4.7) adds a second limit.
+It is not needed for the bound.
+
+The largest staging occupancy measured in the runs is given in section 10.2.
 
 While the link is down or a replay runs or waits, nothing drains, so a frame
 is admitted only if at most 128 words are held by frames that have not passed
 their check. Space held by checked stored frames counts as free. If the stall
 lasts, the buffer fills and the frames then arriving end as overflow drops.
-
-A cut-through frame holds back the stored frames queued ahead of it until its
-last TLP starts, because a stored TLP of 256 bytes does not fit within its
-deadlines (section 4.7). With stored frames in the buffer, it is therefore
-taken as cut-through only if its own 129 words and 16 words for the frame
-behind it fit on top of every word in use. This allows at most 111 words at
-its look-ahead start (256 - 129 - 16), or at most 240 with its own words at
-the check that ends at its first chunk (256 - 16).
 
 A frame that does not find space is dropped at its start and counted. If a
 stall later fills the buffer, a store-and-forward frame (none of it sent yet)
@@ -504,10 +537,10 @@ that carries it leaves the segmenter 5 cycles later when both trailer slots
 that fall among the 17 + p + 2 slots from the start of the last full TLP
 delay it, and is at the east port 2 cycles after that, which gives 11 cycles.
 A frame of more than 256 bytes meets no wait behind a previous status word
-(above). The segmenter unit testbench reaches 11 cycles with frames whose last
+(above). The segmenter unit testbench's heldmix run holds frames whose last
 TLP follows a full one with d = 2 and whose status DW needs a word of its own
 (L mod 16 of 0 or 13 to 15), for example a 1,054-byte frame (p = 2,
-F - T = 1) in its heldmix run.
+F - T = 1), and gives 10 cycles at most.
 
 The argument does not cover a word that an earlier trailer slot left in the
 engine's output queue when the last full TLP starts, which would add one
@@ -527,10 +560,13 @@ delayed by c cycles delays every later TLP of the frame by c, and while the
 chain decides the last TLP's start each cycle of c adds one cycle to the
 latency. Ending at the crossing, the check never delays the first TLP, and a
 checked frame has the latency of an unchecked one. A frame that ends within
-its first 256 bytes is not checked again. Its only TLP is its last and starts
-by its deadline rule.
+its first 256 bytes is checked at its end event, the first cycle in which its
+only TLP, its last, can be ready, so this check adds no delay either. A frame
+waiting for its check holds back no stored TLP, and is stored and forwarded if
+one starts. A frame that passes has therefore seen no stored TLP start after
+its look-ahead start, as if it had held them back from then on.
 
-The largest latencies measured with the RTL of release 4.0 are given in the
+The largest latencies measured with the RTL of release 5.0 are given in the
 following table. The short_line_rate run holds 25,200 back-to-back cut-through
 frames in runs of about 6,000 bytes of 64, 65, 76, 77, 78, 79, 80 and 93 bytes
 with 442 bits of skew, and is run in six PCS lane orders; short_line_rate_64
@@ -542,14 +578,14 @@ Run                                        Latencies  NULLIFY_LAT_MAX
 =========================================  =========  ===============
 short_line_rate, each of 6 lane orders     25,200     9
 short_line_rate_64, each of 2 lane orders  65,535     8
-nullify_probe                              2,361      10
+nullify_probe                              2,363      10
 neighbours                                 1,001      10
-mixed_line_rate                            706        10
-sizes                                      138        10
-replay                                     593        9
+mixed_line_rate                            674        10
+sizes                                      143        10
+replay                                     594        9
 fcs                                        433        9
 link_drop_sweep                            218        9
-segmenter unit testbench, heldmix          164        11
+segmenter unit testbench, heldmix          153        10
 =========================================  =========  ===============
 
 The count of the 64-byte runs saturates at 65,535.
@@ -567,8 +603,8 @@ Sixteen further random sequences of 1,800 to 2,200 back-to-back frames of
 both classes under ct_prio_mask 0x0F, with cut-through frames of 257 to 420,
 280 to 340, 513 to 700 or 64 to 2,048 bytes, gave no more than 10 cycles in
 the testbench with the RTL of release 3.0, and were not run again with the
-pace of release 4.0. The largest latency measured is 11 cycles, in the segmenter
-unit testbench's heldmix run, against the bound of 12. The argument above is
+pace of release 4.0. The largest latency measured is 10 cycles, against the
+bound of 12, and the argument above allows 11. The argument is
 not a proof for every sequence, so every bench run prints the
 largest latency measured and fails above the bound. Any stage added to this
 path is recorded against this budget.
@@ -577,8 +613,8 @@ A frame is taken as cut-through only when, at its look-ahead start, its class
 is cut-through, the link is active, no replay is running or waiting, posted credits
 for a whole 2,048-byte frame (8 header and 128 data credits) and 12 flits of
 window space are free of other reservations, fewer than 8 cut-through frames
-are in progress, the staging space condition holds or is met again at its
-first chunk (Gandak-EPB interface specification, section 4.2), and the store
+are in progress, the staging space condition holds or is met again by its
+first chunk or its end (Gandak-EPB interface specification, section 4.2), and the store
 rule below is not in force. The reservation is given back as its TLPs start
 (section 4.6).
 Otherwise the frame is stored and forwarded. A Nak that arrives while a frame
@@ -587,9 +623,11 @@ been sent. The east port has no ready signal, so no stall can arise outside the
 block.
 
 The deadlines can refuse a stored TLP for as long as short cut-through frames
-keep arriving (review case C5). Once a stored TLP has been refused for
-64 cycles, new frames are therefore stored and forwarded until that frame and
-every stored frame queued behind it have been sent.
+keep arriving (review case C5). With stored frames in the buffer, the staging
+space condition ends such a run once the words in use pass 240 (section 4.5).
+Once a stored TLP has been refused for 64 cycles, new frames are also stored
+and forwarded until that frame and every stored frame queued behind it have
+been sent.
 
 5 Clocks and Modes
 ==================

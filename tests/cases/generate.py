@@ -423,6 +423,7 @@ def run_workload():
         for _ in range(3):
             run.frame(run.random.choice([64, 65, 100]), flags=FLAG_DELIVER | FLAG_LOSSY,
                       group=group)
+    add_workload_chains(run, group + 1)
     run.exact_counters = True
     return run
 
@@ -1575,6 +1576,118 @@ def run_link_drop_sweep():
     return run
 
 
+
+# -----------------------------------------------------------------------------
+# Staging at line rate behind long stored frames
+# -----------------------------------------------------------------------------
+
+# A long stored frame, then short cut-through frames with stored frames among
+# them, back to back at line rate from an idle staging buffer. The link never
+# stalls, so every frame must be delivered. PCP 0 to 3 are of the
+# cut-through class under ct_prio_mask 0x0F.
+CHAIN_LENGTHS = [2022, 71, 71, 68, 83, 94, 68, 581, 95, 69, 82, 831, 228, 361, 255, 86, 89, 72]
+CHAIN_PCPS = [6, 1, 5, 3, 1, 1, 2, 2, 2, 0, 3, 6, 0, 5, 3, 3, 2, 3]
+CHAIN_REPEATS = 8
+CHAIN_RANDOM_SECTIONS = 6
+CHAIN_GROUP_SECTIONS = 6
+CHAIN_GROUPS = 8
+CHAIN_SKEW_BITS = 929
+CHAIN_COUNTERS = ["DROP_OVERFLOW", "DROP_NOSPACE", "FRAMES_OK"]
+
+
+def add_chain_sequence(run, pcp_flip=0, flags=FLAG_DELIVER, group=0xFF):
+    """pcp_flip 4 keeps the classes of the sequence under ct_prio_mask 0xF0."""
+    for length, pcp in zip(CHAIN_LENGTHS, CHAIN_PCPS):
+        run.frame(length, pcp=pcp ^ pcp_flip, flags=flags, group=group)
+
+
+def add_chain_group(run, pick, pcp_flip=0, flags=FLAG_DELIVER, group=0xFF):
+    """A stored frame of 1,500 to 2,048 bytes, then three to six runs of 150
+    to 1,500 bytes of cut-through frames of 64 to 100 bytes, each run followed
+    by a frame of 64 to 1,200 bytes of either class."""
+    stored = [4, 5, 6, 7]
+    cut = [0, 1, 2, 3]
+    run.frame(pick.randint(1500, 2048), pcp=pick.choice(stored) ^ pcp_flip, flags=flags,
+              group=group)
+    for _ in range(pick.randint(3, 6)):
+        run_bytes = pick.randint(150, 1500)
+        while run_bytes > 0:
+            length = pick.randint(64, 100)
+            run.frame(length, pcp=pick.choice(cut) ^ pcp_flip, flags=flags, group=group)
+            run_bytes -= length
+        run.frame(pick.randint(64, 1200), pcp=pick.randrange(8) ^ pcp_flip, flags=flags,
+                  group=group)
+
+
+def random_line_frames(run, pick, count):
+    for _ in range(count):
+        run.frame(pick.randint(64, 2048), pcp=pick.randrange(8), flags=FLAG_DELIVER)
+
+
+# The staging_chain sequence and groups in the workload, with PCP 4 to 7 as
+# the cut-through class. Each repetition of the sequence starts from an idle
+# staging buffer, and the random groups follow back to back.
+WORKLOAD_CHAIN_REPEATS = 6
+WORKLOAD_CHAIN_GROUPS = 12
+
+
+def add_workload_chains(run, group):
+    pick = random.Random(195)
+    flags = FLAG_DELIVER | FLAG_LOSSY
+    for repeat in range(WORKLOAD_CHAIN_REPEATS):
+        run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS + STAGING_STEP_BLOCKS * repeat
+        add_chain_sequence(run, pcp_flip=4, flags=flags, group=group)
+    run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS
+    for _ in range(WORKLOAD_CHAIN_GROUPS):
+        add_chain_group(run, pick, pcp_flip=4, flags=flags, group=group + 1)
+
+
+def run_staging_chain():
+    run = Run("staging_chain", 194, am_interval=2000)
+    run.ctrl = 0x1 | 0x2 | (CT_MASK_LOW << 8)
+    run.lane_ends = True
+    run.skew_bits = [run.random.randrange(0, CHAIN_SKEW_BITS + 1) for _ in range(20)]
+    run.skew_bits[run.random.randrange(20)] = 0
+    run.skew_bits[run.random.randrange(20)] = CHAIN_SKEW_BITS
+    run.event(0, EVENT_CREDIT_GRANT, GRANT_HEADER, GRANT_DATA)
+    pick = run.random
+    indexes = [epb_ref.COUNTER_NAMES.index(name) for name in CHAIN_COUNTERS]
+    sections = []
+
+    # the sequence alone, each time from an idle staging buffer
+    for repeat in range(CHAIN_REPEATS):
+        sections.append(len(run.frames))
+        add_chain_sequence(run)
+        run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS + STAGING_STEP_BLOCKS * repeat
+
+    # the sequence amid random frames
+    for _ in range(CHAIN_RANDOM_SECTIONS):
+        sections.append(len(run.frames))
+        random_line_frames(run, pick, pick.randint(4, 20))
+        add_chain_sequence(run)
+        random_line_frames(run, pick, pick.randint(4, 20))
+        run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS + pick.randrange(20)
+
+    # random groups of a long stored frame and short cut-through frames
+    for _ in range(CHAIN_GROUP_SECTIONS):
+        sections.append(len(run.frames))
+        for _ in range(CHAIN_GROUPS):
+            add_chain_group(run, pick)
+        run.frames[-1].gap_blocks = STORED_DRAIN_BLOCKS + pick.randrange(20)
+
+    # counters over each section, read in the pause after it
+    after = run.frame(64, pcp=4, flags=FLAG_DELIVER)
+    sections.append(after)
+    for first, following in zip(sections, sections[1:]):
+        run.event(first, EVENT_COUNTER_MARK, sum(1 << index for index in indexes),
+                  lead_blocks=60)
+        steps = {"DROP_OVERFLOW": 0, "DROP_NOSPACE": 0, "FRAMES_OK": following - first}
+        for name, index in zip(CHAIN_COUNTERS, indexes):
+            run.event(following, EVENT_COUNTER_STEP, index, steps[name], lead_blocks=200)
+    run.exact_counters = True
+    return run
+
+
 def all_runs():
     return [
         run_workload(),
@@ -1600,6 +1713,7 @@ def all_runs():
         run_short_line_rate(),
         run_short_line_rate_64(),
         run_link_drop_sweep(),
+        run_staging_chain(),
     ]
 
 

@@ -313,16 +313,23 @@ bench:
 bench-repairs:
 	bash tests/run_bench.sh --list tests/cases/repairs.runs
 
-# Deskew queue occupancy over the bench's runs, against the derived need
+# Deskew queue occupancy over the bench's runs, against the derived need, and
+# the staging words in use, which must never reach 256 at line rate
 occupancy:
 	python3 tests/occupancy/run_occupancy.py --build $(BUILD)/occupancy
 
-# The same logs judged against a limit below the skew runs' occupancy must fail
+# The same logs judged against a limit below the skew runs' occupancy must
+# fail, and so must a staging limit of 100 words
 occupancy-self-test: occupancy
 	if python3 tests/occupancy/run_occupancy.py --build $(BUILD)/occupancy --reuse --limit 10 \
 	  > $(BUILD)/occupancy/self_test.log 2>&1; then cat $(BUILD)/occupancy/self_test.log; exit 1; fi
 	grep -q '^FAIL test=skew,case=skew_identity: 1[0-9] blocks held' $(BUILD)/occupancy/self_test.log
 	@echo "occupancy self-test: a limit of 10 blocks fails on the skew runs"
+	if python3 tests/occupancy/run_occupancy.py --build $(BUILD)/occupancy --reuse --staging-limit 100 \
+	  > $(BUILD)/occupancy/staging_self_test.log 2>&1; then cat $(BUILD)/occupancy/staging_self_test.log; exit 1; fi
+	grep -q '^FAIL test=skew,case=skew_identity: [0-9]* staging words in use' \
+	  $(BUILD)/occupancy/staging_self_test.log
+	@echo "occupancy self-test: a staging limit of 100 words fails on the skew runs"
 
 -include model/model.mk
 

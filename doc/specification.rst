@@ -1127,7 +1127,10 @@ Run             Purpose
 ==============  =================================================================================
 workload        line-rate sweep of 64 to 2,048 bytes, mixed cut-through and store-and-forward,
                 long stored frames followed by short ones, short frames of both classes behind a
-                stored 2,048-byte frame, printing line_rate_pct and giving the power activity
+                stored 2,048-byte frame, a stored 2,022-byte frame followed by 17 short and
+                medium frames of both classes from an idle staging buffer, and random groups of
+                a long stored frame and runs of short cut-through frames, printing
+                line_rate_pct and giving the power activity
 skew_identity   180 ns of skew across PCS lanes at full line rate, identity lane map, lanes at
                 both rx_lclk ppm limits
 skew_reordered  the same with a reordered lane map
@@ -1172,12 +1175,17 @@ neighbours      a stored TLP admitted during a long cut-through frame ahead of a
 
 Runs that need a set-up of their own (ct_prio_mask, lnk_up low at the start,
 lane faults, PCS lane orders) are listed in ``tests/cases/repairs.runs`` and
-are run by ``make bench-repairs``.
+are run by ``make bench-repairs``. Among them, the staging_chain run sends the
+workload's sequences behind long stored frames under ct_prio_mask 0x0F, with
+180 ns of skew and a grant of 255 header and 4,095 data credits, in three PCS
+lane orders. None of its frames may be lost, and DROP_OVERFLOW and
+DROP_NOSPACE must not rise.
 
-line_rate_pct is the lowest share of offered frames delivered over the sizes of
-the sweep at full line rate, and its target is 100. nullify_latency_cycles is
-the largest latency measured, counted as in section 4.7, and its target is at
-most 12.
+line_rate_pct is the lowest share of offered frames delivered over the groups
+of the workload run (each size of the sweep, and each kind of sequence behind
+long stored frames) at full line rate, and its target is 100.
+nullify_latency_cycles is the largest latency measured, counted as in section
+4.7, and its target is at most 12.
 
 Unit benches check each unit alone, as given in the following table.
 

@@ -314,7 +314,7 @@ bench-repairs:
 	bash tests/run_bench.sh --list tests/cases/repairs.runs
 
 # Deskew queue occupancy over the bench's runs, against the derived need, and
-# the staging words in use, which must never reach 256 at line rate
+# the staging words in use, within the bound of 243 at line rate
 occupancy:
 	python3 tests/occupancy/run_occupancy.py --build $(BUILD)/occupancy
 

@@ -10,8 +10,8 @@
 # lines are missing or unparsed, when a pointer pair is inconsistent, when the
 # largest deskew occupancy exceeds the limit (by default the derived need of
 # the specification, section 4.3, rounded up: 21 of 25 blocks), or when a run
-# at line rate with no stall fills the staging buffer (by default 255 of 256
-# words at most).
+# at line rate with no stall holds more staging words than the bound derived
+# in the specification, section 4.5 (243 of 256 words).
 #
 # Usage, from the repository root:
 #   python3 tests/occupancy/run_occupancy.py [--limit N] [--staging-limit N] [--build DIR]
@@ -46,7 +46,7 @@ STAGING_RISE = re.compile(r"^staging (\S+) rose to (\d+)$")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--limit", type=int, default=21, help="largest occupancy allowed, in blocks")
-    parser.add_argument("--staging-limit", type=int, default=255,
+    parser.add_argument("--staging-limit", type=int, default=243,
                         help="largest staging use allowed in the runs at line rate, in words")
     parser.add_argument("--build", default="build/occupancy", help="build folder")
     parser.add_argument("--reuse", action="store_true",

@@ -1219,6 +1219,12 @@ workload's sequences behind long stored frames under ct_prio_mask 0x0F, with
 lane orders. None of its frames may be lost, and DROP_OVERFLOW and
 DROP_NOSPACE must not rise.
 
+``make occupancy`` also reports the largest number of staging words in use in
+each run. With the RTL of release 5.0 it reads 241 in staging_chain, 230 in
+nullify_probe, 222 in workload and at most 220 in the other runs at line rate
+with no stall, against the bound of 243 derived in section 4.5, above which
+the check fails (run record signoff-11).
+
 line_rate_pct is the lowest share of offered frames delivered over the groups
 of the workload run (each size of the sweep, and each kind of sequence behind
 long stored frames) at full line rate, and its target is 100.

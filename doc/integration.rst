@@ -336,11 +336,10 @@ The chip team should note the following.
   derivation covers back-to-back frames of 64 to 2,048 bytes in any sequence
   but not a word left in the TLP engine's output queue by an earlier trailer
   slot, nor a sustained stream of cut-through frames under 64 bytes. With
-  release 4.0's RTL the largest latency measured is 11 cycles, in the
-  segmenter unit testbench's heldmix run, 10 cycles over the sign-off runs
-  and the back-to-back sequences of the testbench, and 9 cycles in the
-  short_line_rate run of back-to-back short cut-through frames in six PCS
-  lane orders.
+  release 5.0's RTL the largest latency measured is 10 cycles, over the
+  sign-off runs, the back-to-back sequences of the testbench and the
+  segmenter unit testbench, and 9 cycles in the short_line_rate run of
+  back-to-back short cut-through frames in six PCS lane orders.
 * Macro power is an estimate from the figures above, and IR drop was
   analysed with the bump model of section 5.
 
@@ -352,17 +351,21 @@ base layout of the same function. Release 3.0, commit 4cdecbb, is a new base
 layout of that function with repairs of the RTL and 50 ps of setup
 uncertainty between core_clk and cfg_clk, and release 4.0, commit f60efab,
 a new base layout with two more repairs, the deskew pace and the count of
-stored frames at a link drop (Gandak-EPB specification, section 11).
-Software sees ID 0x45504202 in releases 1.1 to 4.0 and can clear
+stored frames at a link drop. Release 5.0, commit 25af6ca, is a new base
+layout with a repair of the staging space rule, so that no sequence of frames
+at line rate fills the staging buffer without a stall (Gandak-EPB
+specification, sections 4.5 and 11). Software sees ID 0x45504202 in releases
+1.1 to 5.0 and can clear
 NULLIFY_LAT_MAX by a write (Gandak-EPB interface specification, section 9.3).
-The ports, pins, pin order and outline of releases 2.0 to 4.0 equal release
+The ports, pins, pin order and outline of releases 2.0 to 5.0 equal release
 1.0's, pin by pin in layer and rectangle, and each base layout has clock
 trees, scan chains and placement of its own. Releases 1.0 and 1.1 are rebuilt
 with their views by make signoff at commit 9ddb988, and release 2.0 at
 3044e04.
 
-Releases 3.0 and 4.0 carry 73 clusters of spare cells for a metal-only change, as
-release 2.0 does (Gandak-EPB specification, section 7.5). Their instances are
+Releases 3.0 and 4.0 carry 73 clusters of spare cells for a metal-only
+change, as release 2.0 does, and release 5.0 carries 72 of 1,329 cells (run
+signoff-11; Gandak-EPB specification, section 7.5). Their instances are
 named spare_CLUSTER_KIND_N, each cluster's inputs are on the net
 spare_CLUSTER_tie driven by its own tie-low cell, and their outputs are open.
 The spare flops are clocked by core_clk, or by cfg_clk in the clusters over the

@@ -24,10 +24,10 @@ changes only the register port: ID reads 0x45504202, and a write to
 NULLIFY_LAT_MAX clears the nullify latency monitor (sections 9.2 and 9.3).
 Everything else is the same in both. Release 1.1 was built from release 1.0
 by a functional ECO, and release 2.0 is revision 1.1's function in its RTL, on
-a new layout with the same pins. Releases 3.0 and 4.0 are revision 1.1's function
+a new layout with the same pins. Releases 3.0 to 5.0 are revision 1.1's function
 with repairs of the RTL at the ports where earlier releases break rules of
 this document, each on a new layout with the same pins. What this document
-gives for revision 1.1 holds for release 4.0.
+gives for revision 1.1 holds for release 5.0.
 
 2 Ports
 =======

@@ -26,7 +26,7 @@ A 576-bit fabric bus passes north to south through the block in exactly two
 core_clk register stages.
 
 The block is built flat in ASAP7 at a 1.0 GHz core clock. It holds 12 SRAM
-macros and, at its first synthesis, 80,820 cells (section 2). Release 4.0,
+macros and, at its first synthesis, 80,820 cells (section 2). Release 5.0,
 described here, is revision 1.1's function with repairs of the RTL (section
 11) on a new layout with release 1.0's pins and outline, spare cells for
 metal-only changes, and the pass-through stages in bands under their pins.
@@ -109,7 +109,10 @@ size is therefore about 23,500 registers at N_RINGS = 8. No
 function is cut and no logic is added to meet the estimate. The RTL of
 release 3.0 (commit 4cdecbb) synthesizes to 84,730 cells with 23,597
 registers, and its routed design holds 105,405 cells after the clock trees,
-repair, port buffers and 1,351 spare cells (route-12, run signoff-9). Release
+repair, port buffers and 1,351 spare cells (route-12, run signoff-9). The RTL
+of release 5.0 (commit 25af6ca) synthesizes to 84,537 cells with 23,597
+registers, and route-14 holds 104,501 cells with 1,329 spare cells (run
+signoff-11). Release
 1.0's RTL (commit d629e77) gave 80,409 cells with 22,134 registers and 94,438
 routed cells (run signoff-7).
 
@@ -963,21 +966,25 @@ spare report of the final layout (make spare-report, and on the placed
 layout in CI) counts the clusters by kind, gives their area and leakage, and
 the largest distance from any placed cell to the nearest spare of each kind,
 and fails when a bound is missed or a spare is not tied or not open. Its
-figures for route-12, the layout of release 3.0, are given in the following
-table.
+figures for route-12, the layout of release 3.0, and route-14, the layout of
+release 5.0, are given in the following table. In route-14 the grid over the
+register block gave 13 sites.
 
-==================================  ================================================
-Quantity                            route-12
-==================================  ================================================
-Clusters                            73: 51 on the grid, 14 over the register
-                                    block, 8 over the counters
-Spare cells                         1,351, of them 146 flops
-Area                                167.6 um2, 0.99% of the standard cells
-Leakage, TT                         1.62 uW, 0.57% of the standard cells
-Largest distance, any placed cell   29.9 um (limit 40 um)
-Largest distance, register block    13.5 um (limit 20 um)
-Largest distance, counters          12.8 um (limit 20 um)
-==================================  ================================================
+==================================  =========================  =========================
+Quantity                            route-12                   route-14
+==================================  =========================  =========================
+Clusters                            73: 51 on the grid, 14     72: 51 on the grid, 13
+                                    over the register block,   over the register block,
+                                    8 over the counters        8 over the counters
+Spare cells                         1,351, of them 146 flops   1,329, of them 144 flops
+Area                                167.6 um2, 0.99% of the    165.0 um2, 0.98% of the
+                                    standard cells             standard cells
+Leakage, TT                         1.62 uW, 0.57% of the      1.59 uW, 0.57% of the
+                                    standard cells             standard cells
+Largest distance, any placed cell   29.9 um (limit 40 um)      29.8 um
+Largest distance, register block    13.5 um (limit 20 um)      14.1 um
+Largest distance, counters          12.8 um (limit 20 um)      12.5 um
+==================================  =========================  =========================
 
 8 Constraints
 =============
@@ -1281,7 +1288,7 @@ Clock pair paths                    no negative setup or hold slack between
                                     core_clk and cfg_clk at SS, TT and FF
 ==================================  ==============================================
 
-Run signoff-9, on a clean checkout of commit 4cdecbb (release 3.0), passes
+Run signoff-11, on a clean checkout of commit 25af6ca (release 5.0), passes
 every check of the sign-off command and every own check listed above
 (Gandak-EPB integration notes, section 6). Its figures stand in the Gandak-EPB run records; figures
 that involve the SRAMs are estimates from their typical views and the macro
@@ -1316,6 +1323,10 @@ Release  Commit    Build
 4.0      f60efab   release 3.0 with two more repairs of the RTL (deskew pace
                    of 4 pairs in 5 cycles, stored-frame count at a link
                    drop), new base layout (route-13) as release 3.0's
+5.0      25af6ca   release 4.0 with a repair of the staging space rule (a
+                   short frame without space checked at its end, a frame
+                   waiting for its check holding back no stored TLP), new
+                   base layout (route-14) as release 4.0's
 =======  ========  =============================================================
 
 11.2 Revision 1.1

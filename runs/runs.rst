@@ -40,6 +40,7 @@ route-11a  77b255a   GDS (12)   +59.0     0        +9.1 ps   0 (13)    0      98
 route-11   ef8f5ae   GDS (12)   +78.7     0        +8.7 ps   0 (13)    0      98,789      23,983 (routed, 4)
 route-12   4cdecbb   GDS (15)   +72.5     0        +7.0 ps   0 (16)    0      104,054     24,933 (routed, 4)
 route-13   f60efab   GDS (15)   +86.7     0        +8.3 ps   0 (16)    0      102,512     24,804 (routed, 4)
+route-14   25af6ca   GDS (17)   +84.6     0        +7.9 ps   0 (18)    0      103,172     24,841 (routed, 4)
 =========  ========  =========  ========  =======  ========  ========  =====  ==========  ==================
 
 Notes:
@@ -105,6 +106,13 @@ Notes:
 16. The global route kept 372 gcell edges over their adjusted capacity after
     its repair, by 405 tracks in all, each with free tracks left, near the
     deskew read-ahead buffers; detailed routing ended with 0 markers.
+17. Release 5.0's layout, release 4.0's RTL with the repaired staging space
+    rule, built as route-13 was; synthesis gave 84,537 cells, and the cells
+    are those of the spare report, without its 1,329 spares (72 clusters).
+    It is the layout of run signoff-11, a clean clone of commit 25af6ca.
+18. The global route kept 560 gcell edges over their adjusted capacity after
+    its repair, by 617 tracks in all, each with free tracks left; detailed
+    routing ended with 0 markers.
 
 2 Records
 =========
@@ -144,3 +152,6 @@ The runs that decided something have a record each:
 * route-13 and signoff-10: release 4.0, the deskew pace and the stored-frame
   count at a link drop with their tests, and the clean-checkout sign-off run
   of commit f60efab (``signoff-10.rst``).
+* route-14 and signoff-11: release 5.0, the staging space rule with its
+  tests and the staging bound, and the clean-checkout sign-off run of commit
+  25af6ca (``signoff-11.rst``).

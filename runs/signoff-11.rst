@@ -241,6 +241,11 @@ Every own check passed in run signoff-11::
     clock pair paths: PASS
     bench_repairs: passed (39 runs, staging_chain in three lane orders)
 
+CI (``.ci/run``) of commit 25af6ca in a clean clone with an empty HOME, at
+THREADS=4, passed every step in 19 minutes 45 seconds, with the floorplan
+check failing as ``signoff/pending`` lists it and the occupancy self-test
+failing a staging limit of 100 words on the skew runs as it must.
+
 8 Pictures
 ==========
 

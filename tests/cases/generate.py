@@ -1037,6 +1037,104 @@ def run_nullify_probe():
 LONG_FRAME_LENGTH = 16400
 
 
+# Tagged frames of 15 to 31 bytes. The look-ahead takes a frame's PCP from
+# its second data block, and a frame this short can end in the same block pair
+# as that block or in the next, with the second data block in either block of
+# the pair. Every length is sent with every PCP, its start block once in the
+# first and once in the second block of a pair of the block stream, under
+# ct_prio_mask 0xAA and then 0x55, so that the class and the ring of PCP 0
+# differ from those of every other PCP. The rings of the PCPs are a
+# permutation, and each frame is followed by a good 64-byte frame of the same
+# PCP, whose slot address shows the ring that the short frame took. The steps
+# of the outcome counters are checked over each mask.
+TAGGED_RUNT_LENGTHS = list(range(15, 32))
+TAGGED_RUNT_MASKS = [0xAA, 0x55]
+TAGGED_RUNT_RINGS = [5, 2, 7, 0, 6, 1, 3, 4]
+TAGGED_RUNT_GAP_BLOCKS = 24
+TAGGED_RUNT_COUNTERS = ["FRAMES_RX", "FRAMES_OK", "FRAMES_CT", "NULLIFIED", "LENGTH_ERRORS",
+                        "DROP_NOSPACE", "TLPS"]
+
+
+def tagged_runt(run, length, pcp, flags=0):
+    """A frame of 15 to 31 bytes: DA, SA with the frame number, a VLAN tag
+    with the given PCP, and random bytes."""
+    ident = len(run.frames)
+    tag_control = (pcp << 13) | 0x001
+    data = (epb_ref.DESTINATION + bytes([0x02, 0xEE]) + ident.to_bytes(4, "big")
+            + bytes([0x81, 0x00]) + tag_control.to_bytes(2, "big"))
+    data += bytes(run.random.getrandbits(8) for _ in range(max(0, length - len(data))))
+    frame = epb_ref.Frame(ident=ident, length=length, pcp=pcp, tagged=True, flags=flags)
+    frame.data = data[:length]
+    run.frames.append(frame)
+    return ident
+
+
+class BlockCount:
+    """Start block of the next frame by the encoder's idle rule; the spans of
+    the encoded run confirm each place that it gives."""
+
+    def __init__(self, lead):
+        self.blocks = lead
+        self.balance = 0
+
+    def add(self, frame):
+        tail = 0 if frame.end_type >= 0 else len(frame.data) % 8
+        self.blocks += 2 + len(frame.data) // 8
+        gap = 8 - tail
+        idle_count = 0
+        while (self.balance + gap + 8 * idle_count - epb_ref.MIN_AVERAGE_GAP
+               < -epb_ref.GAP_DEFICIT_LIMIT):
+            idle_count += 1
+        self.balance = min(self.balance + gap + 8 * idle_count - epb_ref.MIN_AVERAGE_GAP, 0)
+        self.blocks += idle_count + frame.gap_blocks
+
+
+def add_tagged_runts(run):
+    lead = run.lead_rounds * 20
+    count = BlockCount(lead)
+    for frame in run.frames[:-1]:
+        count.add(frame)
+    indexes = [epb_ref.COUNTER_NAMES.index(name) for name in TAGGED_RUNT_COUNTERS]
+    places = []
+    steps = None
+    for mask in TAGGED_RUNT_MASKS:
+        run.frames[-1].gap_blocks = 1000
+        first = len(run.frames)
+        rings = TAGGED_RUNT_RINGS
+        run.event(first, EVENT_REG_WRITE, 0x008, 0x1 | 0x2 | (mask << 8), lead_blocks=500)
+        run.event(first, EVENT_REG_WRITE, 0x014, pack_prio(rings[0:4]), lead_blocks=480)
+        run.event(first, EVENT_REG_WRITE, 0x018, pack_prio(rings[4:8]), lead_blocks=460)
+        if steps is not None:
+            for name, index in zip(TAGGED_RUNT_COUNTERS, indexes):
+                run.event(first, EVENT_COUNTER_STEP, index, steps[name], lead_blocks=200)
+        run.event(first, EVENT_COUNTER_MARK, sum(1 << index for index in indexes), lead_blocks=60)
+        cases = [(length, pcp, place) for length in TAGGED_RUNT_LENGTHS
+                 for pcp in range(8) for place in range(2)]
+        run.random.shuffle(cases)
+        for length, pcp, place in cases:
+            # one more idle block behind the frame ahead where the short
+            # frame's start block would fall in the other block of its pair
+            count.add(run.frames[-1])
+            if count.blocks % 2 != place:
+                run.frames[-1].gap_blocks += 1
+                count.blocks += 1
+            flags = FLAG_DELIVER | FLAG_MUST_CT if (mask >> pcp) & 1 else 0
+            places.append((tagged_runt(run, length, pcp, flags), place))
+            count.add(run.frames[-1])
+            run.frame(64, pcp=pcp, flags=FLAG_DELIVER, gap=TAGGED_RUNT_GAP_BLOCKS)
+        steps = {name: 0 for name in epb_ref.COUNTER_NAMES}
+        for frame in run.frames[first:]:
+            epb_ref.count_frame(steps, frame, bool((mask >> frame.pcp) & 1), True)
+    run.frames[-1].gap_blocks = 1000
+    after = run.frame(64, pcp=0, flags=FLAG_DELIVER)
+    for name, index in zip(TAGGED_RUNT_COUNTERS, indexes):
+        run.event(after, EVENT_COUNTER_STEP, index, steps[name], lead_blocks=200)
+    _, spans = epb_ref.encode_frames(run.frames, lead_blocks=lead)
+    for ident, place in places:
+        if spans[ident].start_block % 2 != place:
+            raise ValueError("{}: frame {} starts off its place".format(run.name, ident))
+
+
 def run_sizes():
     run = Run("sizes", 91, am_interval=127)
 
@@ -1078,6 +1176,7 @@ def run_sizes():
         run.frame(run.random.choice([64, 300, 1518]), flags=FLAG_DELIVER)
     add_frames_without_data(run)
     add_cut_frames_without_data(run)
+    add_tagged_runts(run)
     return run
 
 

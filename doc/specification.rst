@@ -1211,9 +1211,13 @@ nullify_probe   a bad 847-byte and a bad 336-byte cut-through frame back to back
                 ahead of a 2,033-byte cut-through frame at 8 idle offsets
 sizes           every length from 64 to 330 bytes, last TLPs of 1 to 15 bytes, sync-header errors
                 in a frame's last six blocks, 16,400-byte frames ahead of a measured bad frame,
-                and start blocks followed at once by a terminate 0x87, an idle block and a block
+                start blocks followed at once by a terminate 0x87, an idle block and a block
                 with an invalid sync header, in the stored and in the cut-through class, alone
-                and 16 bytes behind a stored 2,048-byte frame
+                and 16 bytes behind a stored 2,048-byte frame, and tagged frames of 15 to 31
+                bytes with every PCP, starting in either block of a block pair, under two
+                ct_prio_mask values and a permuted PRIO_RING, each followed by a 64-byte frame
+                of its PCP whose slot shows the ring taken, with the outcome counters' steps
+                checked over each mask
 neighbours      a stored TLP admitted during a long cut-through frame ahead of a must-be-cut-through
                 frame, and runts between cut-through frames in every frame-table entry
 ==============  =================================================================================

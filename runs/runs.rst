@@ -155,3 +155,6 @@ The runs that decided something have a record each:
 * route-14 and signoff-11: release 5.0, the staging space rule with its
   tests and the staging bound, and the clean-checkout sign-off run of commit
   25af6ca (``signoff-11.rst``).
+* bench-7: tagged frames of 15 to 31 bytes in the sizes run, which fail
+  with a fault of the look-ahead's PCP that every earlier run passed, and
+  the clean-checkout sign-off run of commit 452c322 (``bench-7.rst``).

@@ -148,6 +148,13 @@ sign-off set. Every own check passed, the 39 runs of ``make bench-repairs``
 among them. The added frames also pass in the gate-level runs on the
 synthesized and the final netlist.
 
+CI (``.ci/run``) of commit 618924e, which adds only this record and
+documents to commit 452c322, in a clean clone with an empty HOME at
+THREADS=4, passed every step in 19 minutes 31 seconds (source checks with
+mutants 26 of 30 and 18 of 20, placement step 52 s, equivalence 33 s,
+bench-repairs 232 s), with the floorplan check failing as signoff/pending
+lists.
+
 6 Not Run
 =========
 
